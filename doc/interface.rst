@@ -424,8 +424,9 @@ them.
 therefore have room for all 128 late quads that can be out for shading, or
 stall only on results that it can take without a shader return.
 
-An early result leaves at most 11 cycles after its quad's beat was taken,
-when nothing else is queued for its slot and its lane is ready.
+An early result is on its lane, with ``disp_valid`` high, at most 11 cycles
+after the edge at which its quad's beat was taken, when nothing else is queued
+for its slot and its lane is ready.
 
 Shader return word
 ------------------
@@ -455,9 +456,16 @@ Shader return word
 The shader core returns exactly one word for every shade result, also for a
 quad whose shader neither writes depth nor discards, in any order and at most
 one per cycle. ``shd_ready`` is high whenever the block is out of reset. A
-return with ``depth_written`` clear uses the interpolated depth of the quad
-word, whatever the quad's ``writes_depth`` flag said. A return whose tag has no
-shade result waiting is dropped.
+return whose tag has no shade result waiting is dropped.
+
+The interpolated depths of a late quad are kept only when its
+``writes_depth`` flag is clear, because the depth macros of the reorder buffer
+take one write a cycle. A quad with ``writes_depth`` set must therefore return
+``depth_written`` 1 with four valid depths, giving the interpolated depth for a
+sample where the shader wrote none. A return with ``depth_written`` clear for a
+quad with ``writes_depth`` clear uses the interpolated depths of the quad word.
+The block asserts in simulation that a return for a quad with ``writes_depth``
+set has ``depth_written`` set.
 
 Late tests run in classification order, one per cycle at most.
 
@@ -578,9 +586,12 @@ or 8) itself.
      - 2
      - each set bit returns one result credit
 
-The slice starts with 8 result credits after reset and never sends a result
-without one. The top's result buffer for a slice has 8 entries and returns a
-credit for each result that it removes. ``in_ready`` and ``late_ready`` come
+The slice starts with 16 result credits after reset and never sends a result
+without one. The top's result buffer for a slice has 16 entries and returns a
+credit for each result that it removes. Sixteen credits cover the round trip
+from issue in the slice to the credit's return with two results a cycle. The
+four slices are identical, so a slice sends 0 in the slot field of its results
+and the top writes the slice number there. ``in_ready`` and ``late_ready`` come
 from registers in the slice, so the slice takes what they offer whatever is
 presented. The top sends entry 1 only with entry 0, and only when the two are
 quads of one word (same y, x of entry 0 even and x of entry 1 one higher).

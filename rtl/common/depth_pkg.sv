@@ -14,7 +14,7 @@ package depth_pkg;
   localparam int SLOTS = 4;
   localparam int BLOCKS = 64;
   localparam int STATES = 4;
-  localparam int RESULT_CREDITS = 8;
+  localparam int RESULT_CREDITS = 16;
   localparam int SLICE_CHAINS = 4;
   localparam int TOP_CHAINS = 20;
 
