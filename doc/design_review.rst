@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan's review worked concrete cases through the plan and reported the
+faults below, DR1 to DR12, each with its failing case. Cases S1 to S4 were
+found later by reading the plan. Every fix is held in the plan and in the
+interface specification. A case is closed when the run in its last column
+passes, and the results of those runs are recorded with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR1
+     - Slot 0 holds 0.2 at a quad and is cleared to 1.0. A quad covering only
+       sample 0 at 0.5 passes under LESS and its bit mask writes macro 0
+       alone. Once the flag drops, macros 1 to 3 return 0.2, and a later quad
+       on samples 1 to 3 at 0.5 fails where it should pass. Stencil bits
+       outside the write mask and the block summary go wrong the same way.
+     - high
+     - The first write to a flagged quad fills its half in all four macros
+       with the clear value wherever the quad sets nothing, and the flag
+       drops with it. A flagged block's summary starts from the clear depth.
+     - bench run test=clear, case DR1
+   * - DR2
+     - A quad that may discard is in flight in a block, so the next opaque
+       quad of that block is made late. Neither its allocation nor its
+       return writes macros B and C, and its late test uses the depths of
+       the entry's previous owner.
+     - high
+     - The interpolated depths are written at allocation (widened to every
+       late and bounded quad by S3). Every shade result gets exactly one
+       return.
+     - bench run test=late, case DR2
+   * - DR3
+     - A block holds 0.5. Draw 1 (ALWAYS, write, may discard) sends L1 at 0.9
+       late. Draw 2 (LESS, shader depth greater) sends bounded Q2 at 0.6,
+       which is culled against the max of 0.5. L1 then writes 0.9, against
+       which Q2 would have passed.
+     - high
+     - A bounded quad whose block has a late quad in flight is classified
+       late and gets no cull test.
+     - bench run test=bounded, case DR3 (L1's return held until after Q2's
+       first pass)
+   * - DR4
+     - A quad, a clear and a quad on one word of one slot arrive in
+       consecutive cycles. The older quad writes in S3 after the flags are
+       set, or is forwarded into the younger one, or drops its flag, so the
+       younger quad sees the old tile. The summary forward carries the old
+       min and max across the clear.
+     - high
+     - The clear is a barrier that holds in S0 until S1 to S3 are empty and
+       invalidates the write echo register.
+     - bench run test=clear, case DR4 (every spacing from 0 to 4 cycles,
+       then a bounded quad in the block)
+   * - DR5
+     - Beats alternate slots 0, 0, 1, 1 and 2, 2, 3, 3. Steering one quad per
+       slice per cycle and holding the beat until every lane has gone takes
+       two cycles a beat, so 8 samples per cycle. At ``SAMPLES_PER_CYCLE`` of
+       8 a slice still gets one quad per cycle.
+     - medium
+     - One queue per slot in the spine takes every quad of a beat in one
+       cycle and releases the beat at once. Each queue feeds its slice
+       ``SAMPLES_PER_CYCLE/4`` quads per cycle. The sustained workload is the
+       bursty four-tile walk.
+     - bench run test=workload, case DR5 (``bench_samples_per_cycle`` at
+       least 16.0), and bench run test=one_slot, case DR5 (4 at the planned
+       size)
+   * - DR6
+     - 100 tags are out for shading and ``rst_n`` alone is pulsed. A new late
+       quad gets tag 0, and the shader core then returns the old tag 0 into
+       its entry.
+     - high
+     - The interface requires the shader core to discard every quad that it
+       holds for the block when ``rst_n`` is asserted. A return to an entry that is
+       not waiting is dropped.
+     - bench run test=reset, case DR6 (``rst_n`` alone at its minimum length
+       with 100 tags out, stray returns to free entries)
+   * - DR7
+     - The sensor's droop output settles 2 ns after its clock, so a
+       synchronizer fed straight from the pin needs a crossing bound of at
+       least 2 ns against 0.909 ns. With ``sensor_rst_n`` low and droop high,
+       ``throttle_droop`` stays 1.
+     - high
+     - Droop is sampled into a ``sensor_clk`` register that
+       ``sensor_rst_n`` resets, and is then synchronized into ``clk`` like the
+       over-temperature flag.
+     - the sign-off crossings check and timing on the placed top, and bench
+       run test=sensor, case DR7 (droop high through a sensor reset)
+   * - DR8
+     - ``rast_ready`` is 1 from its register when ``rst_n`` falls mid-cycle.
+       At the next edge the rasterizer completes a handshake while the beat
+       register takes its reset, and the beat is lost.
+     - medium
+     - ``rast_ready``, ``shd_ready`` and ``disp_valid`` are gated by the reset
+       synchronizer output, which asserts asynchronously. That path is bounded
+       in the constraints.
+     - bench run test=reset, case DR8 (``rst_n`` dropped at random points in
+       a cycle, with a port monitor that fails on any handshake at an edge
+       where the internal reset is asserted)
+   * - DR9
+     - ``sensor_rst_n`` is held low at boot. A settings word starts a
+       transfer that is never acknowledged, and a second settings word holds
+       ``rast_ready`` low until the sensor reset ends. A single capture after
+       the reset could also catch a settings write in progress.
+     - medium
+     - A synchronized flag says that the sensor domain is in reset. While it
+       is set, settings words overwrite the held settings without waiting.
+       After it clears, the held settings go over in a normal transfer, and
+       nothing is captured without a request.
+     - bench run test=sensor, case DR9 (``sensor_rst_n`` low during
+       traffic with two settings words, and a release in each ``clk`` cycle
+       around a settings write)
+   * - DR10
+     - The locked cell ceilings (44,000 for the slice, 32,000 for the top)
+       are twice the estimates, so the size check passes a design far larger
+       than planned.
+     - high (no change)
+     - The cells key bounds the synthesized netlist and is set at twice each
+       level's estimate, because synthesis settings alone move the count by
+       half. The size target is the placed count against the estimates
+       (22,000 per slice, 16,000 for the top, 104,000 in all), which
+       ``SAMPLES_PER_CYCLE`` is set to meet.
+     - the size report at first synthesis and at placement, against the
+       estimates
+   * - DR11
+     - Clock buffers are about 0.6 times as slow at FF as at SS, so an SRAM
+       clock advance of 60 ps at SS is about 36 ps at FF, against 50 ps of
+       SRAM hold and 8 ps of uncertainty. About 3,300 SRAM inputs would need
+       hold buffers.
+     - medium
+     - The advance is sized at FF (at least 50 ps there, about 80 ps at SS),
+       and the hold buffers that remain are counted in the estimates.
+     - flat hold at FF with extracted parasitics on every SRAM input, and the
+       SRAM-to-flop clock offset report at SS and FF
+   * - DR12
+     - The sensor with its keep-out takes 20 x 24 um. Beside it the three
+       reorder macros with their pin channels need 41 to 45 um, more than a
+       40 um spine has, and the corridor left for about 700 nets past the
+       sensor is 79% full before the cells' own routing.
+     - medium
+     - The reorder macros sit north of the sensor band, the spine is 48 um
+       wide, and the plan gives the track budget of the band (42% of the
+       available tracks at the planned size).
+     - the CI floorplan check that no macro or cell lies in the keep-out,
+       and global route overflow in the band
+   * - S1
+     - With a toggle handshake, one settings word leaves request and
+       acknowledge both at 1. A sensor reset then clears the acknowledge and
+       the captured settings. The toggle sent after the reset brings the
+       request back to the parity that the reset left, so nothing is
+       captured and the sensor stays disabled.
+     - high
+     - A four-phase handshake. The request is held at 0 while either domain
+       is in reset, and a transfer starts after either reset once the
+       synchronized acknowledge is 0.
+     - bench run test=sensor, case S1 (one settings word, then
+       ``sensor_rst_n`` alone, then a temperature above the threshold)
+   * - S2
+     - Each slice has one dispatch lane and one ``disp_ready``. When the
+       shader core stops taking shade results because its storage is full,
+       the late results queued behind them on the same lane cannot leave,
+       and those are what the shader core needs to free its storage.
+     - high
+     - The interface states that ``disp_ready`` must never wait for a late
+       result, and that the shader core needs room for all 128 late quads
+       that can be out for shading.
+     - bench run test=backpressure, case S2 (128 late quads out, with
+       ``disp_ready`` low only as the contract allows)
+   * - S3
+     - A late quad whose shader writes depth gets no depths written at
+       allocation. Its return comes back with ``depth_written`` clear, and
+       its late test uses the depths that macros B and C still hold from
+       the entry's previous owner.
+     - high
+     - The interpolated depths are written at allocation for every late and
+       bounded quad, and a return with ``depth_written`` clear uses them.
+     - bench run test=late, case S3 (reorder entries left dirty by
+       earlier traffic)
+   * - S4
+     - At ``SAMPLES_PER_CYCLE`` of 8 a slice makes two results per cycle but
+       has one dispatch lane, so it stays at 4 samples per cycle.
+     - medium
+     - At 8 each slice has two result outputs. Results carry their slot and
+       may leave on any lane whose own slice has nothing waiting.
+     - bench run test=one_slot at ``SAMPLES_PER_CYCLE`` of 8, case S4 (8
+       samples per cycle)
+
+The review also noted that the clock insertion split of 300 ps and 250 ps
+leaves only about 17 ps of the 595 ps cap once the late derate is applied.
+The plan now states both figures as maxima with the derate included.
+
+Ordering model findings
+-----------------------
+
+The findings of the ordering models in ``doc/ordering_models.rst`` are
+entered here, each with the bench case that replays its counterexample.
