@@ -1,0 +1,49 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Scan shift and test mode are held off in function.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The depth and summary macros have a typical view alone, so they take twice
+# the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+
+# PORT BUDGETS
+# Every input comes from a top register through the spine, and every output
+# goes to one. The top's share of each path is counted from the slice's own
+# mean clock arrival, to which the top's registers are balanced.
+set core [at_mean_arrival clk]
+set from_top [get_ports {rst_n in_valid* in_data* late_valid late_data* out_credit*}]
+set_input_delay {*}$core -max 350 $from_top
+set_input_delay {*}$core -min 0 $from_top
+
+set_output_delay {*}$core -max 400 [get_ports {out_valid* out_data*}]
+set_output_delay {*}$core -min 0 [get_ports {out_valid* out_data*}]
+
+# The top advances its slot queue and reorder retire on the ready bits, so it
+# keeps more of their cycle.
+set_output_delay {*}$core -max 455 [get_ports {in_ready* late_ready}]
+set_output_delay {*}$core -min 0 [get_ports {in_ready* late_ready}]
+
+# SCAN PORTS
+# Scan ports carry nothing in function. They take the data budgets so that no
+# endpoint is left unconstrained.
+set_input_delay {*}$core -max 350 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 400 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,0 +1,44 @@
+{
+  "top": "depth_arbiter",
+  "files": [
+    "rtl/common/depth_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_128x64.sv",
+    "rtl/common/sram_64x64.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "sensor_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "sensor_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "depth_arbiter_tb",
+    "files": [
+      "model/depth_model_pkg.sv",
+      "tb/models/sensor_env_pkg.sv",
+      "tb/bench_pkg.sv",
+      "tb/port_monitor.sv",
+      "tb/rast_driver.sv",
+      "tb/dispatch_sink.sv",
+      "tb/shader_core.sv",
+      "tb/depth_arbiter_tb.sv"
+    ],
+    "inc": ["tb"],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/depth_model_pkg.sv",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "thermal_droop_sensor", "depth_slice"],
+  "platform": "asap7",
+  "flow": {"config": "flow/depth_arbiter/config.mk", "sdc": ["constraints/depth_arbiter_func.sdc"]},
+  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

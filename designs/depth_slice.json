@@ -1,0 +1,41 @@
+{
+  "top": "depth_slice",
+  "files": [
+    "rtl/common/depth_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_128x64.sv",
+    "rtl/common/sram_64x64.sv",
+    "rtl/slice/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "depth_arbiter_tb",
+    "files": [
+      "rtl/common/reset_sync.sv",
+      "rtl/common/sync_2ff.sv",
+      "rtl/top/*.sv",
+      "model/depth_model_pkg.sv",
+      "tb/models/sensor_env_pkg.sv",
+      "tb/bench_pkg.sv",
+      "tb/port_monitor.sv",
+      "tb/rast_driver.sv",
+      "tb/dispatch_sink.sv",
+      "tb/shader_core.sv",
+      "tb/depth_arbiter_tb.sv"
+    ],
+    "inc": ["tb"],
+    "instance": "dut.u_slice0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/depth_model_pkg.sv",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/depth_slice/config.mk", "sdc": ["constraints/depth_slice_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,96 @@
+include = "signoff/depth_arbiter.limits.toml"
+design = "designs/depth_arbiter.json"
+
+[files]
+synth = "build/depth_arbiter/results/asap7/depth_arbiter/base/1_2_yosys.v"
+odb = "build/depth_arbiter/results/asap7/depth_arbiter/base/6_final.odb"
+gds = "build/depth_arbiter/results/asap7/depth_arbiter/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/depth_arbiter_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/depth_arbiter_shift.sdc"]
+
+# SCAN PORT BUDGETS
+# The specification gives scan ports a budget in shift alone. In function they
+# are held to the rasterizer and dispatch budgets, as the func SDC sets them.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.455]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "thermal_droop_sensor"
+lef = "views/thermal_droop_sensor.lef"
+lib = { slow = "views/thermal_droop_sensor_ss.lib", typical = "views/thermal_droop_sensor_tt.lib", fast = "views/thermal_droop_sensor_ff.lib" }
+model = ["tb/models/thermal_droop_sensor.sv"]
+
+[[macro]]
+name = "depth_slice"
+lef = "build/depth_slice/out/depth_slice.lef"
+gds = "build/depth_slice/out/depth_slice.gds"
+lib = { slow = "build/depth_slice/out/depth_slice_ss.lib", typical = "build/depth_slice/out/depth_slice_tt.lib", fast = "build/depth_slice/out/depth_slice_ff.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "sensor_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous inputs, released through a two-stage synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "sensor_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the tester drives the reset tree and the synchronizer clears directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_control.request_q"]
+reason = "settings request into sensor_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_control.acknowledge_q"]
+reason = "settings acknowledge back into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["u_sensor_control.u_sensor_reset_sync.stage1"]
+reason = "flag that the sensor domain is in reset, into clk; its source is the sensor reset synchronizer, whose register synthesis may merge or rename, so the entry names its first stage"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_control.over_temp_q", "u_sensor_control.droop_sample_q"]
+reason = "over-temperature and droop flags, registered in the sensor domain, into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_control.held_enable_q", "u_sensor_control.held_droop_q", "u_sensor_control.held_temp_q"]
+reason = "held settings, captured in the sensor domain only on the synchronized request and stable until the acknowledge returns"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis, and the RTL ties the top chains low"

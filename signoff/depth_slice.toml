@@ -1,0 +1,66 @@
+include = "signoff/depth_slice.limits.toml"
+design = "designs/depth_slice.json"
+
+[files]
+synth = "build/depth_slice/results/asap7/depth_slice/base/1_2_yosys.v"
+odb = "build/depth_slice/results/asap7/depth_slice/base/6_final.odb"
+gds = "build/depth_slice/results/asap7/depth_slice/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/depth_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/depth_slice_shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's budgets in the plan: inputs come from top registers
+# and outputs go to top registers through the spine.
+[[timing.port]]
+name = ["rst_n", "in_valid*", "in_data*", "late_valid", "late_data*", "out_credit*"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["out_valid*", "out_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["in_ready*", "late_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# The top's RTL stands in the bench around the slice, so the sensor needs its model here.
+[[macro]]
+name = "thermal_droop_sensor"
+model = ["tb/models/thermal_droop_sensor.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis, and the RTL ties scan_out low"
