@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan's review worked concrete cases through the plan and reported the
-faults below, DR1 to DR12, each with its failing case. Cases S1 to S4 were
-found later by reading the plan. Every fix is held in the plan and in the
+faults below, DR1 to DR12, each with its failing case. Cases SR1 to SR4
+came from a second reading of the plan. Every fix is held in the plan and in the
 interface specification. A case is closed when the run in its last column
 passes, and the results of those runs are recorded with the runs.
 
@@ -33,9 +33,9 @@ passes, and the results of those runs are recorded with the runs.
        return writes macros B and C, and its late test uses the depths of
        the entry's previous owner.
      - high
-     - The interpolated depths are written at allocation (widened to every
-       late and bounded quad by S3). Every shade result gets exactly one
-       return.
+     - The interpolated depths are written at allocation for every late
+       quad whose ``writes_depth`` flag is clear. Every shade result gets
+       exactly one return.
      - bench run test=late, case DR2
    * - DR3
      - A block holds 0.5. Draw 1 (ALWAYS, write, may discard) sends L1 at 0.9
@@ -149,7 +149,7 @@ passes, and the results of those runs are recorded with the runs.
        available tracks at the planned size).
      - the CI floorplan check that no macro or cell lies in the keep-out,
        and global route overflow in the band
-   * - S1
+   * - SR1
      - With a toggle handshake, one settings word leaves request and
        acknowledge both at 1. A sensor reset then clears the acknowledge and
        the captured settings. The toggle sent after the reset brings the
@@ -159,9 +159,9 @@ passes, and the results of those runs are recorded with the runs.
      - A four-phase handshake. The request is held at 0 while either domain
        is in reset, and a transfer starts after either reset once the
        synchronized acknowledge is 0.
-     - bench run test=sensor, case S1 (one settings word, then
+     - bench run test=sensor, case SR1 (one settings word, then
        ``sensor_rst_n`` alone, then a temperature above the threshold)
-   * - S2
+   * - SR2
      - Each slice has one dispatch lane and one ``disp_ready``. When the
        shader core stops taking shade results because its storage is full,
        the late results queued behind them on the same lane cannot leave,
@@ -170,25 +170,30 @@ passes, and the results of those runs are recorded with the runs.
      - The interface states that ``disp_ready`` must never wait for a late
        result, and that the shader core needs room for all 128 late quads
        that can be out for shading.
-     - bench run test=backpressure, case S2 (128 late quads out, with
+     - bench run test=backpressure, case SR2 (128 late quads out, with
        ``disp_ready`` low only as the contract allows)
-   * - S3
+   * - SR3
      - A late quad whose shader writes depth gets no depths written at
        allocation. Its return comes back with ``depth_written`` clear, and
        its late test uses the depths that macros B and C still hold from
        the entry's previous owner.
      - high
-     - The interpolated depths are written at allocation for every late and
-       bounded quad, and a return with ``depth_written`` clear uses them.
-     - bench run test=late, case S3 (reorder entries left dirty by
-       earlier traffic)
-   * - S4
+     - Macros B and C take one write a cycle, so writing them both at
+       allocation and at return would halve the late rate. The interface
+       now requires a quad with ``writes_depth`` set to return
+       ``depth_written`` 1 with four depths, the interpolated depth where
+       the shader wrote none, and the reorder buffer asserts it in
+       simulation.
+     - bench run test=late, case SR3 (depth-writing shader that writes no
+       depth, entries left dirty by earlier traffic), and the contract
+       violation script that must fail on the assertion
+   * - SR4
      - At ``SAMPLES_PER_CYCLE`` of 8 a slice makes two results per cycle but
        has one dispatch lane, so it stays at 4 samples per cycle.
      - medium
      - At 8 each slice has two result outputs. Results carry their slot and
        may leave on any lane whose own slice has nothing waiting.
-     - bench run test=one_slot at ``SAMPLES_PER_CYCLE`` of 8, case S4 (8
+     - bench run test=one_slot at ``SAMPLES_PER_CYCLE`` of 8, case SR4 (8
        samples per cycle)
 
 The review also noted that the clock insertion split of 300 ps and 250 ps

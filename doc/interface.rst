@@ -294,9 +294,12 @@ Sensor settings
 ~~~~~~~~~~~~~~~
 
 A ``SENSOR`` word replaces the held settings, which are then sent to the
-sensor domain. A second ``SENSOR`` word waits, with ``rast_ready`` low, until
-the transfer of the first has completed, except while the sensor domain is in
-reset.
+sensor domain. A ``SENSOR`` word waits, with ``rast_ready`` low, while a
+transfer is pending or in flight, including the transfer that follows the end
+of either reset, except while the sensor domain is in reset. After a ``clk``
+reset the request stays low for 128 ``clk`` cycles, longer than five
+``sensor_clk`` periods, so that the sensor domain has seen the request fall
+and dropped its acknowledge before a new transfer starts.
 
 Classification
 --------------
@@ -414,11 +417,16 @@ An early quad gives one early result. A late quad gives one shade result and,
 after its shader return, one late result. A bounded quad gives either one
 culled result, or a shade result and later a late result.
 
-Results of slice s leave on lane s. When a slice makes two results in a cycle
-(``SAMPLES_PER_CYCLE`` of 8), the second may leave on any lane whose own
-slice has no result waiting. The order of results on different lanes is free.
+Results of slice s leave on lane s. When a slice has two or more results
+waiting (``SAMPLES_PER_CYCLE`` of 8 makes two a cycle), the second may leave
+on an empty lane whose own slice has none waiting. The order of results on different lanes is free.
 On one lane the results of one slice keep the order in which the slice made
 them.
+
+A tag is free for a new quad once the late or culled result of its previous
+quad has been made, which can be before that result has left on dispatch. So
+two results waiting on dispatch can carry the same tag, and the shader core
+must match a shade result's return by the tag alone, as sent.
 
 ``disp_ready`` must never wait for a late result. The shader core must
 therefore have room for all 128 late quads that can be out for shading, or
@@ -594,7 +602,10 @@ four slices are identical, so a slice sends 0 in the slot field of its results
 and the top writes the slice number there. ``in_ready`` and ``late_ready`` come
 from registers in the slice, so the slice takes what they offer whatever is
 presented. The top sends entry 1 only with entry 0, and only when the two are
-quads of one word (same y, x of entry 0 even and x of entry 1 one higher).
+quads of one word (same y, x of entry 0 even and x of entry 1 one higher)
+that arrived on neighbouring lanes of one beat. A pair split across two beats
+is sent one quad at a time, so one slot alone reaches 8 samples a cycle only
+when the rasterizer sends its pairs within a beat.
 
 Slice entry (130 bits)
 ~~~~~~~~~~~~~~~~~~~~~~

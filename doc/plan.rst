@@ -125,14 +125,16 @@ Reorder buffer
 An entry is 192 bits across three macros. Macro A holds the slot, position,
 quad id, coverage, state number and class, written at allocation. Macros B
 and C hold the four 24-bit depths. They are written at allocation with the
-interpolated depths of every late and bounded quad, and written again at the
-return when its ``depth_written`` bit is set. A return with the bit clear
-therefore finds the quad's own interpolated depths, whatever its
-``writes_depth`` flag said.
+interpolated depths of every late quad whose ``writes_depth`` flag is clear
+(discard-only quads and early quads made late), and at the return of a quad
+whose shader wrote depth. Each late quad therefore writes B and C once, so
+their single write port keeps up with one late quad a cycle. A quad with
+``writes_depth`` set must return ``depth_written`` 1 with four depths, and
+the reorder buffer asserts this in simulation.
 
-B and C have one write port. When an allocation and a return with depth meet
-in one cycle, the return is written and the allocation waits a cycle, which is
-seen only as a cycle of ``rast_ready`` low. The returned flag, the surviving
+When an allocation that stores depths and a return with depth meet in one
+cycle, the return is written and the allocation waits a cycle, which is seen
+only as a cycle of ``rast_ready`` low. The returned flag, the surviving
 coverage and the waiting flag of every entry are registers. A return whose
 entry is not waiting is dropped. ``shd_ready`` is high whenever the top is out
 of reset, because every tag in flight has its storage.
