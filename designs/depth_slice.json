@@ -21,6 +21,7 @@
       "model/depth_model_pkg.sv",
       "tb/models/sensor_env_pkg.sv",
       "tb/bench_pkg.sv",
+      "tb/bench_tests_pkg.sv",
       "tb/port_monitor.sv",
       "tb/rast_driver.sv",
       "tb/dispatch_sink.sv",
@@ -29,7 +30,21 @@
     ],
     "inc": ["tb"],
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=one_slot",
+      "+test=late",
+      "+test=bounded",
+      "+test=stencil",
+      "+test=clear",
+      "+test=backpressure",
+      "+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=sensor",
+      "+test=random +seed=7",
+      "+test=random +seed=11"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/depth_model_pkg.sv",

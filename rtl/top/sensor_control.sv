@@ -183,8 +183,11 @@ module sensor_control (
   assign throttle_droop = throttle_droop_q;
 
   // CHECKS
+  // A word already taken can still be written in the two edges between the
+  // reset's assertion and the registered core reset. The held settings are
+  // reset right after, so the check waits for crossing_rst_n as well.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && crossing_rst_n) begin
       assert (!(settings_write && (request_q || raise)));
     end
   end
