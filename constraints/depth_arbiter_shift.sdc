@@ -26,13 +26,11 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 
-# ASYNCHRONOUS RESETS
-# rst_n and sensor_rst_n assert at any time. They reach the reset synchronizers
-# and, in test mode, the reset tree and the port gates directly. Each path is
-# bounded to 909 ps, the function clock period, and hold is not checked
-# because no clock launches them.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n sensor_rst_n}]
-set_false_path -hold -from [get_ports {rst_n sensor_rst_n}]
+# RESETS
+# The tester holds both resets inactive while it shifts, so neither reset
+# reaches the ports or the reset tree in this mode. Reset paths are timed in
+# func, where each is bounded to 909 ps.
+set_case_analysis 1 [get_ports {rst_n sensor_rst_n}]
 
 # CLOCK CROSSINGS
 # Every path between clk and sensor_clk ends on a synchronizer first stage

@@ -1,0 +1,154 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD_DIR := $(CURDIR)/build
+
+# The platform config sets DONT_USE_CELLS itself, so it is passed here.
+# DFFHQx4 has no scan twin, so synthesis must map to DFFHQN.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+SLICE_DIR := $(BUILD_DIR)/depth_slice
+TOP_DIR := $(BUILD_DIR)/depth_arbiter
+SLICE_RESULTS := $(SLICE_DIR)/results/asap7/depth_slice/base
+TOP_RESULTS := $(TOP_DIR)/results/asap7/depth_arbiter/base
+SLICE_VIEWS := $(SLICE_DIR)/out
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/depth_slice/config.mk WORK_HOME=$(SLICE_DIR)
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/depth_arbiter/config.mk WORK_HOME=$(TOP_DIR) \
+  SLICE_VIEWS=$(SLICE_VIEWS)
+
+# STAGE INPUTS
+# Each stage keeps a stamp with the hash of its inputs, and runs again only
+# when that hash changes. Dates are not used, because build/ outlives a
+# checkout. Config sections are hashed up to the stage that reads them.
+RTL_COMMON := rtl/common/depth_pkg.sv $(filter-out rtl/common/depth_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+SLICE_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+SHARED_TCL := $(addprefix flow/scripts/,layer_rc.tcl scan_swap.tcl scan_stitch.tcl tapcell.tcl post_place.tcl)
+SLICE_TCL := $(SHARED_TCL) $(sort $(wildcard flow/scripts/slice_*.tcl))
+TOP_TCL := $(SHARED_TCL) $(sort $(wildcard flow/scripts/top_*.tcl))
+
+config_upto = sed -n '1,/^\# $(2)/p' flow/$(1)/config.mk
+tool_versions = { yosys -V; openroad -version; }
+
+# $(1) stamp, $(2) output that must exist, $(3) command listing the inputs,
+# $(4) the stage's commands
+define stage
+	@mkdir -p $(dir $(1))
+	@hash=$$( { $(3); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(1) ] && [ -f $(2) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+	  echo "$(notdir $(1)) is up to date"; \
+	else \
+	  rm -f $(1); \
+	  start=$$(date +%s); \
+	  $(4) || exit 1; \
+	  echo "$$hash" > $(1); \
+	  echo "$(notdir $(1)) took $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: all ci ci-flow model clean-flow check-cases
+.PHONY: slice-synth slice-floorplan slice-place slice-views slice-check
+.PHONY: top-synth top-floorplan top-place top-check
+
+all: slice-check slice-views top-check
+
+ci-flow: slice-check
+
+# The test command of the README. The slice is judged early on its placed
+# database, the top on its netlist.
+ci:
+	NUM_CORES=$(NUM_CORES) bash scripts/ci.sh
+
+model:
+	$(MAKE) -C models
+
+# SLICE
+slice-synth:
+	$(call stage,$(SLICE_DIR)/stamps/synth,$(SLICE_RESULTS)/1_synth.odb, \
+	  sha256sum $(SLICE_RTL) $(CONSTRAINTS); $(call config_upto,depth_slice,FLOORPLAN); \
+	  echo "$(DONT_USE)"; $(tool_versions), \
+	  rm -f $(SLICE_RESULTS)/clock_period.txt && \
+	  $(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+slice-floorplan: slice-synth
+	$(call stage,$(SLICE_DIR)/stamps/floorplan,$(SLICE_RESULTS)/2_floorplan.odb, \
+	  cat $(SLICE_DIR)/stamps/synth; $(call config_upto,depth_slice,PLACEMENT); sha256sum $(SLICE_TCL), \
+	  $(SLICE_ORFS) do-floorplan)
+
+slice-place: slice-floorplan
+	$(call stage,$(SLICE_DIR)/stamps/place,$(SLICE_RESULTS)/3_place.odb, \
+	  cat $(SLICE_DIR)/stamps/floorplan; sha256sum flow/depth_slice/config.mk $(SLICE_TCL), \
+	  $(SLICE_ORFS) do-place)
+
+slice-check: slice-place
+	$(call stage,$(SLICE_DIR)/stamps/check,$(SLICE_RESULTS)/3_place.odb, \
+	  cat $(SLICE_DIR)/stamps/place; sha256sum scripts/check_floorplan.tcl flow/scripts/check_constraints.tcl, \
+	  for sdc in constraints/depth_slice_*.sdc; do \
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_constraints.tcl \
+	      RUN_LOG_NAME_STEM=check_$$(basename $$sdc .sdc) CHECK_SDC=$(CURDIR)/$$sdc || exit 1; \
+	  done && \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    CHECK_ODB=$(SLICE_RESULTS)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/depth_slice/config.mk)
+
+# The floorplan check must fail on each bad case, and for the reason that the
+# case names in its first line.
+CASES := $(sort $(wildcard tests/cases/slice_*.tcl))
+check-cases: slice-place
+	@mkdir -p $(SLICE_DIR)/cases
+	@for case in $(CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/$$case RUN_LOG_NAME_STEM=case_$$name \
+	    CASE_INPUT=$(SLICE_RESULTS)/3_place.odb CASE_OUTPUT=$(SLICE_DIR)/cases/$$name.odb > /dev/null || exit 1; \
+	  if $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_$$name \
+	      CHECK_ODB=$(SLICE_DIR)/cases/$$name.odb > $(SLICE_DIR)/cases/$$name.log 2>&1; then \
+	    echo "$$name: the floorplan check passed a bad floorplan"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(SLICE_DIR)/cases/$$name.log; \
+	  grep -q "^FAIL: $$(sed -n 's/^# expect: //p' $$case)" $(SLICE_DIR)/cases/$$name.log || \
+	    { echo "$$name: the check failed for another reason"; exit 1; }; \
+	done
+
+# The top reads the slice through these views. Each corner is written in a
+# session of its own, because with several corners loaded every view gets
+# the slow clock-to-output.
+slice-views: slice-place
+	$(call stage,$(SLICE_DIR)/stamps/views,$(SLICE_VIEWS)/depth_slice_ff.lib, \
+	  cat $(SLICE_DIR)/stamps/place; sha256sum flow/scripts/write_slice_views.tcl, \
+	  mkdir -p $(SLICE_VIEWS) && \
+	  for corner in ss tt ff; do \
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_slice_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	      VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
+	  done)
+
+# TOP
+top-synth: slice-views
+	$(call stage,$(TOP_DIR)/stamps/synth,$(TOP_RESULTS)/1_synth.odb, \
+	  sha256sum $(TOP_RTL) $(CONSTRAINTS) $(SLICE_VIEWS)/*; $(call config_upto,depth_arbiter,FLOORPLAN); \
+	  sha256sum views/*; echo "$(DONT_USE)"; $(tool_versions), \
+	  rm -f $(TOP_RESULTS)/clock_period.txt && \
+	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+top-floorplan: top-synth
+	$(call stage,$(TOP_DIR)/stamps/floorplan,$(TOP_RESULTS)/2_floorplan.odb, \
+	  cat $(TOP_DIR)/stamps/synth; $(call config_upto,depth_arbiter,PLACEMENT); sha256sum $(TOP_TCL), \
+	  $(TOP_ORFS) do-floorplan)
+
+top-place: top-floorplan
+	$(call stage,$(TOP_DIR)/stamps/place,$(TOP_RESULTS)/3_place.odb, \
+	  cat $(TOP_DIR)/stamps/floorplan; sha256sum flow/depth_arbiter/config.mk $(TOP_TCL), \
+	  $(TOP_ORFS) do-place)
+
+top-check: top-place
+	$(call stage,$(TOP_DIR)/stamps/check,$(TOP_RESULTS)/3_place.odb, \
+	  cat $(TOP_DIR)/stamps/place; sha256sum scripts/check_floorplan.tcl flow/scripts/check_constraints.tcl, \
+	  for sdc in constraints/depth_arbiter_*.sdc; do \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_constraints.tcl \
+	      RUN_LOG_NAME_STEM=check_$$(basename $$sdc .sdc) CHECK_SDC=$(CURDIR)/$$sdc || exit 1; \
+	  done && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/depth_arbiter/config.mk)
+
+clean-flow:
+	rm -rf $(SLICE_DIR) $(TOP_DIR)

@@ -1,0 +1,71 @@
+export DESIGN_NAME = depth_arbiter
+export DESIGN_NICKNAME = depth_arbiter
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/depth_slice/out
+SENSOR_VIEWS = $(PROJECT_DIR)/views
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# SOURCES
+# depth_slice and thermal_droop_sensor are black boxes, taken from their
+# Liberty views.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/common/depth_pkg.sv \
+  $(filter-out %/depth_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))) \
+  $(filter-out %/thermal_droop_sensor.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/depth_arbiter_func.sdc
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(SENSOR_VIEWS)/thermal_droop_sensor.lef $(SLICE_VIEWS)/depth_slice.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SENSOR_VIEWS)/thermal_droop_sensor_ss.lib $(SLICE_VIEWS)/depth_slice_ss.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) \
+  $(SENSOR_VIEWS)/thermal_droop_sensor_ss.lib $(SLICE_VIEWS)/depth_slice_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) \
+  $(SENSOR_VIEWS)/thermal_droop_sensor_ff.lib $(SLICE_VIEWS)/depth_slice_ff.lib
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 909
+# The block counters and the reorder flags are register arrays by design.
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# FLOORPLAN
+# Outline from the placed slice (80.19 x 106.65 um) and the spine:
+#   width    3.024 + 80.19 + 48.0 + 80.19 + 3.024 = 214.43 um, on the site grid 214.434
+#   height   3.24 + 106.65 + 10.0 + 106.65 + 3.24 = 229.78 um, on the row grid 230.04
+# The core margin of about 3 um is a whole number of sites and rows, and the
+# slice origins sit on the M4 track grid.
+export DIE_AREA = 0 0 214.434 230.040
+export CORE_AREA = 3.024 3.240 211.410 226.800
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+# Pin regions follow the slice positions, so they are set once the macros stand.
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+# Synchronizer first stages stay plain flops, off the chains.
+export SCAN_SKIP = sync\.stage1
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_sensor_pins.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
+export SCAN_CHAINS = clk:16:18 sensor_clk:19:19
