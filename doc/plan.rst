@@ -77,8 +77,9 @@ Top units
      - classification, late count lookup and update, with a bypass between the
        lanes of one beat
    * - ``block_counters``
-     - 256 late counters of 8 bits (4 slots by 64 blocks), per-slot and
-       per-state late counts
+     - a block record for each of the 128 tags, which makes the busy flag of
+       each of the 256 blocks (4 slots by 64 blocks), per-slot and per-state
+       late counts
    * - ``slot_queues``
      - one input queue per slot, up to four writes per cycle into one queue
    * - ``reorder_buffer``
@@ -87,7 +88,7 @@ Top units
    * - ``shader_return``
      - shader return register, tag lookup, stray return filter
    * - ``result_output``
-     - result buffers of 8 entries per slice, lane steering, dispatch
+     - result buffers of 16 entries per slice, lane steering, dispatch
        registers
    * - ``sensor_control``
      - settings handshake, sensor domain registers, threshold compare,
@@ -104,11 +105,16 @@ one address or resource. The design keeps those rules with five mechanisms.
 - Every quad, late ones included, passes through its slot queue and its slice
   pipeline once, in arrival order. A late quad is sent for shading only from
   that pass, so its late test can never overtake an older quad of its slot.
-- The block counters count the late and bounded quads in flight in each block.
-  A count rises when such a quad is classified and falls when its late test
-  has written back in S3 or it is culled. The classifier includes the older
-  lanes of the same beat through its bypass. An increment and a decrement of
-  one counter in the same cycle both take effect.
+- The block counters keep, for each late and bounded quad in flight, its block
+  and whether a younger quad of the same block followed it. A block is busy
+  from the classification of such a quad until its youngest one has written
+  back in S3 or been culled. This takes the place of 256 counters of 8 bits,
+  which mapped to about 15,900 cells against 8,300 for the records. It relies
+  on the quads of one block leaving in classification order, which holds
+  because late tests retire in order and only the oldest quad of a block can
+  be culled, and an assertion checks it. The classifier includes the older
+  lanes of the same beat through its bypass. A classification and a release
+  in one cycle both take effect.
 - The reorder buffer retires in allocation order, at most one entry per cycle,
   so late tests run in classification order. A culled entry is skipped when
   its turn comes.
@@ -244,15 +250,38 @@ no initialization.
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
-``SAMPLES_PER_CYCLE`` (2, 4 or 8, planned 4) is set inside ``depth_slice``,
-because a hardened block is instantiated without parameter overrides.
+``SAMPLES_PER_CYCLE`` (2, 4 or 8) is set inside ``depth_slice``, because a
+hardened block is instantiated without parameter overrides. It was planned at
+4. We set it to 8, the value whose cell count comes nearest the estimate of
+22,000 placed cells per slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SAMPLES_PER_CYCLE``
+     - cells at synthesis
+     - placed cells
+     - run
+   * - 2
+     - 11,689
+     - not placed
+     - flow synthesis of a scratch copy (runs/R1)
+   * - 4
+     - 14,065
+     - not placed
+     - flow synthesis of a scratch copy (runs/R1)
+   * - 8
+     - 24,415 at the first synthesis, 24,645 now
+     - 24,342 (taps aside)
+     - runs/R1, runs/R3
 
 - At 2 a quad issues twice, top row then bottom row, and the second issue is
   treated as a younger quad of the same block, so that its summary merge
-  follows the first.
+  follows the first. The four-tile walk then reaches only 8 samples a cycle.
 - At 8 the slice takes two quads of one word per cycle (entry 1 with entry 0).
   They read the same words, write different halves in one write, and both
-  merge into the block summary.
+  merge into the block summary. The slice sends up to two results a cycle,
+  and the top sends the second on a free lane.
 
 State numbers
 -------------
@@ -500,21 +529,36 @@ side, they block about 2,820 um2.
 
 At 54% of the unblocked area the cells need about 5,740 um2, and the slice
 about 8,560 um2 in all. At 4:3, taller than wide, that is about 80 x 107 um.
-We keep the first figure of 84 x 112 um (9,408 um2), which starts at about
-47% at the estimate and reaches 54% at about 25,000 cells or at a mean cell of
-0.16 um2. The outline is fixed at RTL freeze from the first synthesized area,
-so that placement starts at 54%. Counted instead as cells and macros over the
-core area, the same outline starts at about 48%.
+The first synthesis at ``SAMPLES_PER_CYCLE`` of 8 (runs/R1) gave 4,505 um2
+of cells and macros, so the outline follows from it rather than from the
+estimate: 4,505 / 0.54 = 8,342 um2 of core, 79.11 x 105.57 um on the site
+and row grid at 4:3 (53.9%), and a die of 80.19 x 106.65 um with two rows of
+margin on every side. The arithmetic stands in the slice's flow
+configuration. At that width three macros with their channels no longer fit
+east of the middle with 8 um channels, so the pin channels are 7 um. The
+outline is fixed at RTL freeze.
 
 Top estimate
 ~~~~~~~~~~~~
 
 Most of the top's registers are storage: two beat registers, the classified
-beat, 256 late counters, four slot queues of at least four entries, the
-returned flags of 128 tags, four result buffers of 8 entries and the four
-states. They come to about 8,500 flops, which leaves less than half of the
-16,000 cell estimate for logic. The top estimate is the
-figure most at risk, and the size report at first synthesis settles it.
+beat, the per-tag block records, four slot queues of four entries, the
+returned flags of 128 tags, four result buffers of 16 entries and the four
+states. They come to about 8,600 flops, more than half of the 16,000 cell
+estimate before any logic.
+
+Measured sizes
+~~~~~~~~~~~~~~
+
+The first placements (runs/R3) give 24,342 cells per slice and 39,883 own
+cells at the top, taps aside, so the block has about 137,000 placed cells
+against the estimate of 104,000. The slice is 11% over its estimate at
+``SAMPLES_PER_CYCLE`` of 8, and 4 would leave it 35% under. The top is 2.5
+times its estimate, because its storage alone exceeds half of it. We take
+these figures as the planned sizes from now on: slice 24,500 and top 40,000
+placed cells, about 138,000 in all. Neither level was padded or cut to reach
+a figure. The synthesized counts stay below the ceilings of the
+specification's limits (44,000 and 32,000 times 1.5).
 
 Floorplan
 ---------
@@ -526,22 +570,24 @@ between the columns.
    :header-rows: 1
 
    * - item
-     - first figure
+     - figure
    * - slice outline
-     - 84 x 112 um
+     - 80.19 x 106.65 um
    * - spine
      - 48 um wide, full core height
    * - channel between the north and south slice of a column
-     - 10 um (at most 12 um)
+     - 10.04 um (at most 12 um)
    * - core margin
-     - 3 um on every side
+     - about 3 um on every side, whole sites and rows
    * - die
-     - 222 x 240 um
+     - 214.434 x 230.04 um
 
 The die width is two slices, the spine and the margins
-(2 x 84 + 48 + 2 x 3 = 222 um). The height is two slices, the channel and the
-margins (2 x 112 + 10 + 2 x 3 = 240 um). The die center lies in the middle of
-the channels.
+(3.024 + 80.19 + 48 + 80.19 + 3.024 = 214.434 um). The height is two slices,
+the channel and the margins (3.24 + 106.65 + 10 + 106.65 + 3.24, rounded up
+to the row grid, 230.04 um). The plan's first figures (84 x 112 um slices, a
+222 x 240 um die) assumed a slice at 47% on the estimate. The die area is
+now 49,328 um2, and the die center lies in the middle of the channels.
 
 Slices
 ~~~~~~
@@ -550,13 +596,13 @@ The east pair is placed R0 with its ports on the west edge, facing the spine.
 The west pair is mirrored (MY). In the slice, depth macros 1 and 0 and the
 summary macro sit in a row against the north edge, from east to west, and
 depth macros 3 and 2 against the south edge. Both rows start flush with the
-east core edge, east of center. Their pins face west with an 8 um channel in
+east core edge, east of center. Their pins face west with a 7 um channel in
 front of each macro. Each sample lane's test logic lies beside its macro, and
 the input registers and S0 sit at the port edge.
 
 The four instances share one pin plan. The sensor and its keep-out sit in
 front of the top 24 um of the south-west slice's port edge, so the pin plan
-keeps the top 26 um of the port edge free of signal pins. The remaining 86 um
+keeps the top 26 um of the port edge free of signal pins. The remaining 80 um
 hold the 471 ports on M4 at one pin every third track. The quad entries take
 the north part of what remains, the late entry and the controls the middle and
 the results the south part.

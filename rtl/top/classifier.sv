@@ -9,6 +9,8 @@ module classifier
   input  logic                       beat_valid,
   input  logic [3:0]                 beat_lanes,
   input  logic [4*QUAD_W-1:0]        beat_data,
+  input  logic [4*32-1:0]            beat_block_row,
+  input  logic [4*8-1:0]             beat_block_column,
   output logic                       beat_release,
 
   // late counts
@@ -49,6 +51,7 @@ module classifier
   output logic                       alloc_valid,
   output logic [QUAD_W-1:0]          alloc_quad,
   output logic [1:0]                 alloc_class,
+  output logic [3:0]                 alloc_lane,
   output logic [1:0]                 alloc_state
 );
 
@@ -67,6 +70,7 @@ module classifier
   logic [3:0] blocked;
   logic [3:0] processed;
   logic [3:0] eligible;                 // processed if the queues have space
+  logic [3:0] first_counted;
   logic [3:0] lane_done;
   logic [3:0] config_lane;
   logic [7:0] count_index [4];
@@ -117,14 +121,32 @@ module classifier
   end
 
   // COUNT LOOKUP
+  // The row and column selects come one-hot from the beat register, so the
+  // lookup is a shallow AND-OR tree instead of a mux tree behind the index.
+  assign pending_index = {pending_slot, pending_block};
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lookup
+    logic [7:0] column_busy;
+
+    for (genvar column = 0; column < 8; column++) begin : g_column
+      logic [31:0] column_blocks;
+
+      for (genvar row = 0; row < 32; row++) begin : g_row
+        assign column_blocks[row] = block_busy[8*row + column];
+      end
+
+      assign column_busy[column] = |(column_blocks & beat_block_row[32*lane +: 32]);
+    end
+
+    assign lookup_busy[lane] = |(column_busy & beat_block_column[8*lane +: 8])
+                            || (pending_valid && pending_index == count_index[lane]);
+  end
+
   // An older quad of the beat in the same block makes the block busy only
   // through its own shader flags, because a quad made late by the count
   // shares that count with every younger quad of its block.
-  assign pending_index = {pending_slot, pending_block};
-
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lookup_busy[lane] = block_busy[count_index[lane]] || (pending_valid && pending_index == count_index[lane]);
       busy[lane] = lookup_busy[lane];
       for (int older = 0; older < lane; older++) begin
         if (window[older] && shader_flags[older] && count_index[older] == count_index[lane]) begin
@@ -249,13 +271,26 @@ module classifier
   end
 
   // ALLOCATION
+  // Only the oldest counted lane can allocate, so the allocation fields are
+  // selected by it alone and alloc_valid qualifies them.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      first_counted[lane] = counted[lane];
+      for (int older = 0; older < lane; older++) begin
+        if (counted[older]) begin
+          first_counted[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     alloc_quad = '0;
     alloc_class = '0;
     increment_slot = '0;
     increment_block = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      if (counted[lane] && eligible[lane]) begin
+      if (first_counted[lane]) begin
         alloc_quad = alloc_quad | word[lane];
         alloc_class = alloc_class | lane_class[lane];
         increment_slot = increment_slot | count_index[lane][7:6];
@@ -264,6 +299,7 @@ module classifier
     end
   end
 
+  assign alloc_lane = first_counted;
   assign alloc_valid = space_ok && (|(counted & eligible));
   assign alloc_state = state_number;
   assign increment_valid = alloc_valid;

@@ -54,6 +54,8 @@ module depth_arbiter
   logic beat_valid;
   logic [3:0] beat_lanes;
   logic [4*QUAD_W-1:0] beat_data;
+  logic [4*32-1:0] beat_block_row;
+  logic [4*8-1:0] beat_block_column;
   logic beat_release;
 
   rast_input u_rast_input (
@@ -67,6 +69,8 @@ module depth_arbiter
     .beat_valid  (beat_valid),
     .beat_lanes  (beat_lanes),
     .beat_data   (beat_data),
+    .beat_block_row(beat_block_row),
+    .beat_block_column(beat_block_column),
     .beat_release(beat_release)
   );
 
@@ -104,6 +108,7 @@ module depth_arbiter
   logic alloc_valid;
   logic [QUAD_W-1:0] alloc_quad;
   logic [1:0] alloc_class;
+  logic [3:0] alloc_lane;
   logic [1:0] alloc_state;
 
   classifier u_classifier (
@@ -112,6 +117,8 @@ module depth_arbiter
     .beat_valid     (beat_valid),
     .beat_lanes     (beat_lanes),
     .beat_data      (beat_data),
+    .beat_block_row (beat_block_row),
+    .beat_block_column(beat_block_column),
     .beat_release   (beat_release),
     .block_busy     (block_busy),
     .pending_valid  (pending_valid),
@@ -144,6 +151,7 @@ module depth_arbiter
     .alloc_valid    (alloc_valid),
     .alloc_quad     (alloc_quad),
     .alloc_class    (alloc_class),
+    .alloc_lane     (alloc_lane),
     .alloc_state    (alloc_state)
   );
 
@@ -263,6 +271,8 @@ module depth_arbiter
     .alloc_valid         (alloc_valid),
     .alloc_quad          (alloc_quad),
     .alloc_class         (alloc_class),
+    .alloc_lane          (alloc_lane),
+    .beat_data           (beat_data),
     .alloc_state         (alloc_state),
     .alloc_ready         (alloc_ready),
     .depth_write_busy    (depth_write_busy),

@@ -12,6 +12,8 @@ module rast_input
   output logic                beat_valid,
   output logic [3:0]          beat_lanes,
   output logic [4*QUAD_W-1:0] beat_data,
+  output logic [4*32-1:0]     beat_block_row,     // one-hot {slot, y[3:1]} of each lane
+  output logic [4*8-1:0]      beat_block_column,  // one-hot x[3:1] of each lane
   input  logic                beat_release      // every lane of the beat is done
 );
 
@@ -22,6 +24,8 @@ module rast_input
   logic [3:0] skid_lanes_q;
   logic [4*QUAD_W-1:0] beat_data_q;
   logic [4*QUAD_W-1:0] skid_data_q;
+  logic [4*32-1:0] beat_row_q;
+  logic [4*8-1:0] beat_column_q;
 
   logic accept;
   logic beat_free;
@@ -30,6 +34,10 @@ module rast_input
   logic skid_valid_next;
   logic beat_clk;
   logic skid_clk;
+  logic [3:0] load_lanes;
+  logic [4*QUAD_W-1:0] load_data;
+  logic [4*32-1:0] load_row;
+  logic [4*8-1:0] load_column;
 
   // HANDSHAKE
   assign rast_ready = ready_q & port_enable;
@@ -62,14 +70,28 @@ module rast_input
     .gated_clk  (beat_clk)
   );
 
+  assign load_lanes = skid_valid_q ? skid_lanes_q : rast_valid;
+  assign load_data = skid_valid_q ? skid_data_q : rast_data;
+
+  // The block of each lane is decoded on its way into the beat register, so
+  // the late count lookup of the classifier starts from one-hot selects.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_decode
+    logic [1:0] slot;
+    logic [2:0] row;
+    logic [2:0] column;
+
+    assign slot = load_data[QUAD_W*lane + Q_SLOT_LSB +: 2];
+    assign row = load_data[QUAD_W*lane + Q_Y_LSB + 1 +: 3];
+    assign column = load_data[QUAD_W*lane + Q_X_LSB + 1 +: 3];
+    assign load_row[32*lane +: 32] = 32'(1) << {slot, row};
+    assign load_column[8*lane +: 8] = 8'(1) << column;
+  end
+
   always_ff @(posedge beat_clk) begin
-    if (skid_valid_q) begin
-      beat_lanes_q <= skid_lanes_q;
-      beat_data_q <= skid_data_q;
-    end else begin
-      beat_lanes_q <= rast_valid;
-      beat_data_q <= rast_data;
-    end
+    beat_lanes_q <= load_lanes;
+    beat_data_q <= load_data;
+    beat_row_q <= load_row;
+    beat_column_q <= load_column;
   end
 
   // SKID BUFFER
@@ -88,5 +110,7 @@ module rast_input
   assign beat_valid = beat_valid_q;
   assign beat_lanes = beat_lanes_q;
   assign beat_data = beat_data_q;
+  assign beat_block_row = beat_row_q;
+  assign beat_block_column = beat_column_q;
 
 endmodule

@@ -11,6 +11,8 @@ module reorder_buffer
   input  logic [QUAD_W-1:0]      alloc_quad,
   input  logic [1:0]             alloc_class,
   input  logic [1:0]             alloc_state,
+  input  logic [3:0]             alloc_lane,      // one-hot lane of alloc_quad in beat_data
+  input  logic [4*QUAD_W-1:0]    beat_data,
   output logic                   alloc_ready,
   output logic                   depth_write_busy,   // a return writes B and C in the next cycle
   output logic [TAG_W-1:0]       alloc_tag,
@@ -48,6 +50,9 @@ module reorder_buffer
   localparam int A_STATE_LSB = 22;
   localparam int A_CLASS_LSB = 24;
 
+  // Depth, coverage, slot, x, y and quad id lie in bits 117 to 0 of a quad.
+  localparam int COPY_W = Q_ID_LSB + 8;
+
   logic [TAG_W:0] alloc_count_q;           // pointers with a wrap bit
   logic [TAG_W:0] retire_count_q;
   logic [TAG_W-1:0] alloc_pointer_q;
@@ -60,8 +65,12 @@ module reorder_buffer
   logic alloc_depth_write_q;
   logic [TAGS-1:0] shader_depth_q;
   logic [TAG_W-1:0] alloc_write_tag_q;
-  logic [63:0] alloc_a_q;
-  logic [4*DEPTH_W-1:0] alloc_depth_q;
+  logic [3:0] alloc_lane_q;
+  logic [1:0] alloc_class_q;
+  logic [1:0] alloc_state_q;
+  logic [COPY_W-1:0] beat_copy_q [4];
+  logic [COPY_W-1:0] alloc_fields;
+  logic [4*DEPTH_W-1:0] alloc_depth;
   logic [63:0] alloc_a;
   logic alloc_clk;
 
@@ -91,17 +100,28 @@ module reorder_buffer
     end
   end
 
-  always_comb begin
-    alloc_a = '0;
-    alloc_a[A_SLOT_LSB +: 2] = alloc_quad[Q_SLOT_LSB +: 2];
-    alloc_a[A_X_LSB +: 4] = alloc_quad[Q_X_LSB +: 4];
-    alloc_a[A_Y_LSB +: 4] = alloc_quad[Q_Y_LSB +: 4];
-    alloc_a[A_ID_LSB +: 8] = alloc_quad[Q_ID_LSB +: 8];
-    alloc_a[A_COVER_LSB +: 4] = alloc_quad[Q_COVER_LSB +: 4];
-    alloc_a[A_STATE_LSB +: 2] = alloc_state;
-    alloc_a[A_CLASS_LSB +: 2] = alloc_class;
+  // alloc_valid settles late in the cycle, so it only opens the clock of
+  // the allocation pointer and stays off the incrementer.
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (alloc_valid || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      alloc_count_q <= '0;
+    end else begin
+      alloc_count_q <= alloc_count_q + (TAG_W+1)'(1);
+    end
   end
 
+  // The lane select settles late, so every lane of the beat is copied at
+  // the allocation edge and the allocated one is picked from the copies in
+  // the next cycle, when macros A, B and C are written.
   clock_gate u_alloc_gate (
     .clk        (clk),
     .enable     (alloc_valid),
@@ -111,9 +131,33 @@ module reorder_buffer
 
   always_ff @(posedge alloc_clk) begin
     alloc_write_tag_q <= alloc_pointer_q;
-    alloc_a_q <= alloc_a;
-    alloc_depth_q <= alloc_quad[Q_DEPTH_LSB +: 4*DEPTH_W];
+    alloc_lane_q <= alloc_lane;
+    alloc_class_q <= alloc_class;
+    alloc_state_q <= alloc_state;
+    for (int lane = 0; lane < 4; lane++) begin
+      beat_copy_q[lane] <= beat_data[QUAD_W*lane +: COPY_W];
+    end
   end
+
+  always_comb begin
+    alloc_fields = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      alloc_fields = alloc_fields | ({COPY_W{alloc_lane_q[lane]}} & beat_copy_q[lane]);
+    end
+  end
+
+  always_comb begin
+    alloc_a = '0;
+    alloc_a[A_SLOT_LSB +: 2] = alloc_fields[Q_SLOT_LSB +: 2];
+    alloc_a[A_X_LSB +: 4] = alloc_fields[Q_X_LSB +: 4];
+    alloc_a[A_Y_LSB +: 4] = alloc_fields[Q_Y_LSB +: 4];
+    alloc_a[A_ID_LSB +: 8] = alloc_fields[Q_ID_LSB +: 8];
+    alloc_a[A_COVER_LSB +: 4] = alloc_fields[Q_COVER_LSB +: 4];
+    alloc_a[A_STATE_LSB +: 2] = alloc_state_q;
+    alloc_a[A_CLASS_LSB +: 2] = alloc_class_q;
+  end
+
+  assign alloc_depth = alloc_fields[Q_DEPTH_LSB +: 4*DEPTH_W];
 
   // TAG FLAGS
   // An entry is never waiting when it is allocated, since its last owner
@@ -175,7 +219,7 @@ module reorder_buffer
   assign return_depth_write = return_valid && return_depth_written;
   assign depth_write = alloc_depth_write_q || return_depth_write;
   assign depth_write_tag = return_depth_write ? return_tag : alloc_write_tag_q;
-  assign depth_write_data = return_depth_write ? return_depth : alloc_depth_q;
+  assign depth_write_data = return_depth_write ? return_depth : alloc_depth;
 
   sram_128x64 u_reorder_a (
     .clk          (clk),
@@ -184,7 +228,7 @@ module reorder_buffer
     .read_data    (a_read_data),
     .write_enable (alloc_write_q),
     .write_address(alloc_write_tag_q),
-    .write_data   (alloc_a_q),
+    .write_data   (alloc_a),
     .write_mask   ('1)
   );
 
@@ -242,16 +286,31 @@ module reorder_buffer
   assign retire_step = skip || issue;
   assign a_read_enable = issue;
 
+  // The retire pointer is gated like the allocation pointer, because
+  // retire_step ends in the late_ready and flag lookups.
+  logic retire_clk;
+
+  clock_gate u_retire_gate (
+    .clk        (clk),
+    .enable     (retire_step || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (retire_clk)
+  );
+
+  always_ff @(posedge retire_clk) begin
+    if (!rst_n) begin
+      retire_count_q <= '0;
+    end else begin
+      retire_count_q <= retire_count_q + (TAG_W+1)'(1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_count_q <= '0;
-      retire_count_q <= '0;
       read_valid_q <= 1'b0;
       issued_q <= 1'b0;
     end else begin
       issued_q <= issue;
-      alloc_count_q <= alloc_count_q + (TAG_W+1)'(alloc_valid);
-      retire_count_q <= retire_count_q + (TAG_W+1)'(retire_step);
       if (issue) begin
         read_valid_q <= 1'b1;
       end else if (read_advance) begin
@@ -301,8 +360,15 @@ module reorder_buffer
   assign late_valid = late_valid_q;
   assign late_data = late_data_q;
 
+  logic [3:0] unused_lanes;
   logic unused_bits;
-  assign unused_bits = ^{a_read_data[63:A_CLASS_LSB], b_read_data[63:48], c_read_data[63:48], alloc_quad[QUAD_W-1:Q_WRITES_DEPTH + 1]};
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_unused
+    assign unused_lanes[lane] = ^beat_data[QUAD_W*lane + COPY_W +: QUAD_W - COPY_W];
+  end
+
+  assign unused_bits = ^{a_read_data[63:A_CLASS_LSB], b_read_data[63:48], c_read_data[63:48],
+                         alloc_quad[QUAD_W-1:Q_WRITES_DEPTH + 1], alloc_quad[Q_WRITES_DEPTH-1:0], unused_lanes};
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -32,7 +32,7 @@ module result_output
   localparam int LANE_W = RESULT_W - 1;
 
   logic [SLOTS-1:0] lane_valid_q;
-  logic [LANE_W-1:0] lane_data_q [SLOTS];
+  logic [LANE_W-1:0] lane_data [SLOTS];
 
   logic [SLOTS-1:0] taken;
   logic [SLOTS-1:0] lane_free;
@@ -105,6 +105,7 @@ module result_output
     logic [DEPTH:1] fill_popped;
     logic even_step;
     logic odd_step;
+    logic read_clk;
     logic unused_slot;
 
     // RESULT WORDS
@@ -196,25 +197,38 @@ module result_output
     assign even_step = pops == 2'd2 || (pops == 2'd1 && !read_odd_q);
     assign odd_step = pops == 2'd2 || (pops == 2'd1 && read_odd_q);
 
-    always_ff @(posedge clk) begin
+    // The read pointers move only when the own lane is free, so disp_ready
+    // drives just their clock gate enable.
+    clock_gate u_read_gate (
+      .clk        (clk),
+      .enable     (lane_free[slice] || !rst_n),
+      .test_enable(test_mode),
+      .gated_clk  (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
       if (!rst_n) begin
-        write_pointer_q <= '0;
         read_odd_q <= 1'b0;
         even_row_q <= ROWS'(1);
         odd_row_q <= ROWS'(1);
+      end else begin
+        read_odd_q <= read_odd_q ^ pops[0];
+        if (even_step) begin
+          even_row_q <= {even_row_q[ROWS-2:0], even_row_q[ROWS-1]};
+        end
+        if (odd_step) begin
+          odd_row_q <= {odd_row_q[ROWS-2:0], odd_row_q[ROWS-1]};
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer_q <= '0;
         fill_q <= '0;
         credit_q <= 2'b00;
       end else begin
         write_pointer_q <= write_pointer_q + POINTER_W'(writes);
-        if (lane_free[slice]) begin
-          read_odd_q <= read_odd_q ^ pops[0];
-        end
-        if (lane_free[slice] && even_step) begin
-          even_row_q <= {even_row_q[ROWS-2:0], even_row_q[ROWS-1]};
-        end
-        if (lane_free[slice] && odd_step) begin
-          odd_row_q <= {odd_row_q[ROWS-2:0], odd_row_q[ROWS-1]};
-        end
         fill_q <= lane_free[slice] ? fill_popped : fill_kept;
         credit_q <= {extra_load[slice], own_load[slice]};
       end
@@ -235,6 +249,9 @@ module result_output
   // The top writes the slot field, since every slice sends 0 there.
   for (genvar lane = 0; lane < SLOTS; lane++) begin : g_lane
     logic lent_load;
+    logic data_load;
+    logic data_clk;
+    logic [LANE_W-1:0] data_q;
 
     assign lent_load = lent[lane] && extra_load[borrower[lane]];
 
@@ -250,16 +267,29 @@ module result_output
 
     // A lent lane is empty, and a free lane with nothing to load turns
     // invalid, so either may take a word whatever happens to the result.
-    always_ff @(posedge clk) begin
+    // disp_ready reaches the data only through the gate enable, which keeps
+    // it off the word select.
+    assign data_load = lent[lane] || lane_free[lane];
+
+    clock_gate u_data_gate (
+      .clk        (clk),
+      .enable     (data_load),
+      .test_enable(test_mode),
+      .gated_clk  (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
       if (lent[lane]) begin
-        lane_data_q[lane] <= {borrower[lane], second_word[borrower[lane]]};
-      end else if (lane_free[lane]) begin
-        lane_data_q[lane] <= {2'(lane), own_word[lane]};
+        data_q <= {borrower[lane], second_word[borrower[lane]]};
+      end else begin
+        data_q <= {2'(lane), own_word[lane]};
       end
     end
 
+    assign lane_data[lane] = data_q;
+
     assign disp_valid[lane] = lane_valid_q[lane] & port_enable;
-    assign disp_data[RESULT_W*lane +: RESULT_W] = {1'b0, lane_data_q[lane]};
+    assign disp_data[RESULT_W*lane +: RESULT_W] = {1'b0, lane_data[lane]};
   end
 
   // UPDATES
@@ -277,7 +307,7 @@ module result_output
       release_valid_q <= '0;
     end else begin
       for (int lane = 0; lane < SLOTS; lane++) begin
-        shade_valid_q[lane] <= taken[lane] && lane_data_q[lane][R_KIND_LSB +: 2] == KIND_SHADE;
+        shade_valid_q[lane] <= taken[lane] && lane_data[lane][R_KIND_LSB +: 2] == KIND_SHADE;
       end
       for (int source = 0; source < 2*SLOTS; source++) begin
         release_valid_q[source] <= out_valid[source] && out_data[RESULT_W*source + R_KIND_LSB + 1];
@@ -287,7 +317,7 @@ module result_output
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < SLOTS; lane++) begin
-      shade_tag_q[lane] <= lane_data_q[lane][R_TAG_LSB +: TAG_W];
+      shade_tag_q[lane] <= lane_data[lane][R_TAG_LSB +: TAG_W];
     end
     for (int source = 0; source < 2*SLOTS; source++) begin
       release_tag_q[source] <= out_data[RESULT_W*source + R_TAG_LSB +: TAG_W];
