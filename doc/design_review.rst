@@ -69,8 +69,9 @@ passes, and the results of those runs are recorded with the runs.
        ``SAMPLES_PER_CYCLE/4`` quads per cycle. The sustained workload is the
        bursty four-tile walk.
      - bench run test=workload, case DR5 (``bench_samples_per_cycle`` at
-       least 16.0), and bench run test=one_slot, case DR5 (4 at the planned
-       size)
+       least 16.0), and bench run test=one_slot, case DR5
+       (``bench_samples_per_cycle_one_slot`` 8.0 at ``SAMPLES_PER_CYCLE`` of
+       8)
    * - DR6
      - 100 tags are out for shading and ``rst_n`` alone is pulsed. A new late
        quad gets tag 0, and the shader core then returns the old tag 0 into
@@ -127,7 +128,8 @@ passes, and the results of those runs are recorded with the runs.
        (22,000 per slice, 16,000 for the top, 104,000 in all), which
        ``SAMPLES_PER_CYCLE`` is set to meet.
      - the size report at first synthesis and at placement, against the
-       estimates
+       estimates (runs/R1 and runs/R3: the top is 2.5 times its estimate,
+       and the plan takes the measured sizes)
    * - DR11
      - Clock buffers are about 0.6 times as slow at FF as at SS, so an SRAM
        clock advance of 60 ps at SS is about 36 ps at FF, against 50 ps of
@@ -146,7 +148,8 @@ passes, and the results of those runs are recorded with the runs.
      - medium
      - The reorder macros sit north of the sensor band, the spine is 48 um
        wide, and the plan gives the track budget of the band (42% of the
-       available tracks at the planned size).
+       available tracks at ``SAMPLES_PER_CYCLE`` of 4 and 65% at 8, the
+       value now set).
      - the CI floorplan check that no macro or cell lies in the keep-out,
        and global route overflow in the band
    * - SR1
@@ -196,6 +199,13 @@ passes, and the results of those runs are recorded with the runs.
      - bench run test=one_slot at ``SAMPLES_PER_CYCLE`` of 8, case SR4 (8
        samples per cycle)
 
+Status of the covering runs: every bench case above passes in all eleven
+runs (``signoff run --only bench`` on both levels, in CI), the ordering
+models pass, and the CI floorplan check finds nothing in the sensor
+keep-out. Not run yet, because they need the clock tree or routing: the
+crossings and timing check of DR7 on the placed top, the flat hold and
+clock offset reports of DR11, and the global-route overflow of DR12.
+
 The review also noted that the clock insertion split of 300 ps and 250 ps
 leaves only about 17 ps of the 595 ps cap once the late derate is applied.
 The plan now states both figures as maxima with the derate included.
@@ -203,5 +213,64 @@ The plan now states both figures as maxima with the derate included.
 Ordering model findings
 -----------------------
 
-The findings of the ordering models in ``doc/ordering_models.rst`` are
-entered here, each with the bench case that replays its counterexample.
+The ordering models (``doc/ordering_models.rst``, ``make model``) found no
+fault in the rules as now specified. Each item below is a rule that writing
+them made us decide, with the model check or bench case that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - id
+     - rule
+     - covered by
+   * - OM1
+     - The first write to a flagged quad fills what it does not set from the
+       data it read (clear value merged with forwarded writes). The slice
+       drops the flag when that write issues, so a second write never sees
+       the flag.
+     - pipeline model (variant ``FILL_FROM_READ`` fails), bench run
+       test=clear, case DR1
+   * - OM2
+     - Writes are forwarded to younger quads of the same word or block at
+       distances 1, 2 and 3, the last from a register that holds the previous
+       write, because a read and a write of one word at one edge are not
+       defined by the macro views.
+     - pipeline model (three forwarding variants fail), bench run
+       test=clear, case DR4 at spacings 0 to 4
+   * - OM3
+     - A state number is in use from the classification of a late or bounded
+       quad, not from the point where a bounded quad is found not culled.
+     - messages model (variant ``STATE_USE_FROM_CLASSIFY`` fails), bench run
+       test=late, state numbers with 128 tags out
+   * - OM4
+     - A quad with ``writes_depth`` set returns ``depth_written`` 1, since
+       only other quads keep their interpolated depths (SR3).
+     - messages model, bench run test=late, case SR3, and
+       ``tests/contract_violation.sh``
+   * - OM5
+     - An entry waits for its return from the dispatch handshake of its shade
+       result, so a stale return after a reset cannot land in it.
+     - messages model (variant ``WAITING_FROM_DISPATCH`` fails), bench run
+       test=reset, case DR6
+   * - OM6
+     - An entry is freed at retire while its late test is still in the slice.
+       The top gives a tag to a new quad only once the old quad's late or
+       culled result has been made, so at most 128 late quads are in flight.
+     - messages model, and the assertion in ``block_counters`` that releases
+       of one block come in classification order
+   * - OM7
+     - The shader core needs room for as many quads as there are reorder
+       entries, or a shade result can block the late result it waits for
+       (SR2).
+     - messages model (shader room 1 deadlocks), bench run
+       test=backpressure, case SR2
+   * - OM8
+     - A state entry writes the slice's table as it leaves S0 and a quad
+       reads its state by S2. Four state numbers leave two cycles of margin,
+       which early quads rely on.
+     - pipeline model
+   * - OM9
+     - The tile clear barrier is needed as stated.
+     - pipeline model (variant ``CLEAR_BARRIER`` fails), bench run
+       test=clear, case DR4

@@ -720,6 +720,48 @@ global router also takes a quarter of each layer's capacity away
 390 tracks) are not counted and are the reserve. A late entry bus per slice
 instead of one shared bus would add 127 nets.
 
+Slice port budgets
+------------------
+
+The slice's ports face top registers through the spine, so its budgets are
+derived from the top's side of each path at the slow corner. The clock to
+output (65 ps) and setup (20 ps) are those of an LVT ``DFFHQNx1``. The route
+and logic figures are estimates for the spine lengths of the floorplan, and
+30 ps is the skew allowed at port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - top side of the path
+     - total
+     - budget
+     - left in the slice of 882 ps
+   * - ``rst_n``, ``in_*``, ``late_valid``, ``late_data``, ``out_credit``,
+       ``scan_in`` (inputs)
+     - clock to output 65, route up to 180 um 160, derate 11, skew 30
+     - 266 ps
+     - 350 ps
+     - 532 ps
+   * - ``out_valid``, ``out_data``, ``scan_out`` (outputs)
+     - route up to 220 um 200, buffer write select 50, setup 20, derate 14,
+       skew 30
+     - 314 ps
+     - 400 ps
+     - 482 ps
+   * - ``in_ready``, ``late_ready`` (outputs)
+     - route 160, queue select 130, setup 20, derate 15, skew 30
+     - 355 ps
+     - 455 ps
+     - 427 ps
+   * - every port in ``shift``
+     - top port 4000, east edge route up to 500
+     - 4,500 ps
+     - 4,500 ps
+     - 5,473 ps of 9,973
+
+The budgets stand in the slice's SDC and sign-off configuration.
+
 Clocking
 --------
 

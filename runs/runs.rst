@@ -1,0 +1,93 @@
+Runs
+====
+
+Every run of the flow that decided something, at the slow corner (SS,
+0.63 V, 100 C) in func mode with 27 ps of setup uncertainty and 5% derate.
+Clocks are ideal before the clock tree, so hold is not judged yet. Figures
+that rest on the fakeregfile timing are estimates, because those macros have
+a typical view only. Cells are standard cells without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - R1
+     - slice
+     - 4e1d6e3
+     - synthesis at ``SAMPLES_PER_CYCLE`` 2, 4 and 8
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 11,689 / 14,065 / 24,415
+     - 4,505 um2 cells and macros at 8
+   * - R1
+     - top
+     - 0104bcd
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 42,278
+     - not recorded
+   * - R2
+     - top
+     - 0104bcd
+     - detailed placement
+     - -142.2
+     - -22,426
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - die 214.434 x 230.04 um
+   * - R3
+     - slice
+     - 4e1d6e3
+     - detailed placement, setup repair
+     - +74.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 24,342
+     - die 80.19 x 106.65 um, 59.0% placed
+   * - R3
+     - top
+     - between 0104bcd and 98b96d1
+     - detailed placement, setup repair
+     - +1.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 39,883
+     - 56.5% outside the macros
+   * - R4
+     - top
+     - 98b96d1
+     - detailed placement, setup repair
+     - +5.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 40,050
+     - 57.4% outside the macros
+
+Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
+``R4_top_final_rtl.rst``. Pictures: ``depth_slice_place.png`` (R3) and
+``depth_arbiter_place.png`` (R4), drawn by ``scripts/layout_image.py``.
