@@ -52,7 +52,8 @@ A reset of the ``clk`` domain alone:
   every late counter,
 - marks all four tiles as cleared to depth ``0xFFFFFF`` and stencil ``0x00``,
   and resets the four depth and stencil states to the reset state (below),
-- drops both throttle flags to 0 and sets the held sensor settings to their
+- drops both throttle flags to 0 by the third rising edge of ``clk`` after
+  ``rst_n`` falls, and sets the held sensor settings to their
   reset values (enable 0, thresholds 0). Once the reset ends, the held settings
   are sent to the sensor domain, so the sensor is disabled until a new sensor
   settings word arrives.

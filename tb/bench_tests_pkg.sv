@@ -623,20 +623,22 @@ package bench_tests_pkg;
       // Every tag is out under one state. The next three state numbers are free and
       // must go at once, and the fourth must wait for the returns. Behind a waiting
       // beat the port takes one more into its skid buffer, so the beat two places
-      // after a word shows that the word has gone.
+      // after a word shows that the word has gone. The rounds start from numbers 1
+      // and 2, so that every bit of the number recorded with a tag is seen both set
+      // and clear.
       phase_name = "state numbers";
-      drain();
-      if (board.model.current == 0) begin
-        send_one(depth_word(depth_value(1, FUNC_LESS, 1)));
-        drain();
-      end
-      hold_returns = 1;
-      shaded = board.shade_results;
-      for (int index = 0; index < TAGS; index++)
-        send_one(quad(index % 4, below(16), below(16), flat(24'h100000 + below(24'hE00000)), 4'hF, 0, 1));
-      wait_shaded(shaded + TAGS);
-      begin
+      for (int start_number = 1; start_number <= 2; start_number++) begin
         int numbers[6];
+        drain();
+        while (board.model.current != start_number) begin
+          send_one(depth_word(depth_value(1, FUNC_LESS, 1)));
+          drain();
+        end
+        hold_returns = 1;
+        shaded = board.shade_results;
+        for (int index = 0; index < TAGS; index++)
+          send_one(quad(index % 4, below(16), below(16), flat(24'h100000 + below(24'hE00000)), 4'hF, 0, 1));
+        wait_shaded(shaded + TAGS);
         for (int step = 0; step < 6; step++) begin
           int taken = board.config_words + board.accepted_quads;
           int start = cycle;
@@ -653,10 +655,11 @@ package bench_tests_pkg;
             fail($sformatf("state number %0d went while %0d late quads of that number were in flight", numbers[3],
                            shader_queue.size()));
         end
+        hold_returns = 0;
+        drain();
+        $display("state numbers from %0d: three free numbers went and the one in use waited with %0d tags out",
+                 start_number, TAGS);
       end
-      hold_returns = 0;
-      drain();
-      $display("state numbers: three free numbers went and the one in use waited with %0d tags out", TAGS);
 
       // CASE SR3
       // Depth-writing quads whose shaders write no depth come back with depth_written 1

@@ -62,8 +62,10 @@ module port_monitor (
       fail("shd_ready low while the block is out of reset");
 
     // THROTTLE FLAGS
-    if (checking && low_edges >= 8 && (throttle_over_temp || throttle_droop))
-      fail("throttle flag high while rst_n is held low");
+    // rst_n asserts the synchronizer at once and passes the two registered stages
+    // of the reset tree, so the flag registers are cleared at the third edge.
+    if (checking && low_edges >= 4 && (throttle_over_temp || throttle_droop))
+      fail("throttle flag high 3 clk edges after rst_n fell");
     if (checking && sensor_reset_edges > 4 && (throttle_over_temp || throttle_droop))
       fail("throttle flag high 4 clk cycles after the first sensor_clk edge under sensor reset");
     if (checking && rst_n && !held_sensor[0] && cycle - held_sensor_cycle > 16 &&
