@@ -29,7 +29,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 # rst_n and sensor_rst_n assert at any time. They reach the reset synchronizers
 # and, in test mode, the reset tree and the port gates directly. Each path is
 # bounded to 909 ps, the function clock period, and hold is not checked
-# because no clock launches them.
+# because no clock launches them. The timer follows the synchronizers' clear
+# arcs, so the path that closes rast_ready, shd_ready and disp_valid at once
+# is timed as well.
+set sta_preset_clear_arcs_enabled 1
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n sensor_rst_n}]
 set_false_path -hold -from [get_ports {rst_n sensor_rst_n}]
 

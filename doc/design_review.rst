@@ -103,7 +103,8 @@ passes, and the results of those runs are recorded with the runs.
        in the constraints.
      - bench run test=reset, case DR8 (``rst_n`` dropped at random points in
        a cycle, with a port monitor that fails on any handshake at an edge
-       where the internal reset is asserted)
+       where the internal reset is asserted), and the timed reset path on
+       the placed top (runs/R4, +19.8 ps)
    * - DR9
      - ``sensor_rst_n`` is held low at boot. A settings word starts a
        transfer that is never acknowledged, and a second settings word holds

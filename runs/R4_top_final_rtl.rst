@@ -45,5 +45,17 @@ within 4 um of the sensor, 818 ports on their edges, VDD, VSS and
 VDD_SENSOR each in one piece, and chains of 3,050, 3,050, 3,051 (``clk``) and
 33 (``sensor_clk``) flops.
 
+The func SDC then enabled the timer's clear arcs, so that the reset path of
+DR8 is timed. On the same database it reads, against the 909 ps bound less
+the 455 ps output budget:
+
+::
+
+    disp_valid[2] (output)   454.00  434.18   19.82 (MET)
+    shd_ready (output)       454.00  410.78   43.22 (MET)
+    rast_ready (output)      454.00  369.40   84.60 (MET)
+
+and the worst setup slack stays at +5.3 ps.
+
 Not run: hold (ideal clocks), global route and its overflow in the band past
 the sensor, routing and everything after it.

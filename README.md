@@ -62,6 +62,9 @@ Closed:
   both levels. Mutant bars pass on both levels.
 - Sensor views (LEF, Liberty at SS, TT and FF, model), constraints by mode,
   sign-off configurations with the locked limits.
+- The reset path that closes `rast_ready`, `shd_ready` and `disp_valid`
+  (DR8) is timed through the synchronizers' clear arcs: +19.8 ps against its
+  909 ps bound on the placed top of R4.
 - Both levels placed at full size with scan swapped in and stitched, the
   power grid with its own VDD_SENSOR straps, and placed setup met at the slow
   corner.
@@ -73,10 +76,6 @@ Open:
   DRC, LVS and global-route overflow in the band past the sensor (DR12) are
   therefore not measured.
 - Coverage is not in CI yet.
-- The reset path from `rst_n` through the reset synchronizer to
-  `rast_ready`, `shd_ready` and `disp_valid` (DR8) is bounded by a
-  `set_max_delay` but not timed, because OpenSTA does not time through a
-  flip-flop's clear pin unless told to. It is tested in the bench only.
 - Mutant survivors that the bars allow and no test catches yet are listed in
   `doc/verification.rst`.
 - The top's own size is 2.5 times its estimate.
