@@ -26,6 +26,7 @@ SLICE_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 SHARED_TCL := $(addprefix flow/scripts/,layer_rc.tcl scan_swap.tcl scan_stitch.tcl tapcell.tcl post_place.tcl)
+CTS_TCL := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl)
 SLICE_TCL := $(SHARED_TCL) $(sort $(wildcard flow/scripts/slice_*.tcl))
 TOP_TCL := $(SHARED_TCL) $(sort $(wildcard flow/scripts/top_*.tcl))
 
@@ -48,9 +49,9 @@ define stage
 	fi
 endef
 
-.PHONY: all ci ci-flow model clean-flow check-cases
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-check
-.PHONY: top-synth top-floorplan top-place top-check
+.PHONY: all ci ci-flow model clean-flow check-cases signoff
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check bump-sources
 
 all: slice-check slice-views top-check
 
@@ -60,6 +61,10 @@ ci-flow: slice-check
 # database, the top on its netlist.
 ci:
 	NUM_CORES=$(NUM_CORES) bash scripts/ci.sh
+
+# Both levels to GDS, sign-off on each and the project's own checks.
+signoff:
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
 
 model:
 	$(MAKE) -C models
@@ -79,7 +84,7 @@ slice-floorplan: slice-synth
 
 slice-place: slice-floorplan
 	$(call stage,$(SLICE_DIR)/stamps/place,$(SLICE_RESULTS)/3_place.odb, \
-	  cat $(SLICE_DIR)/stamps/floorplan; sha256sum flow/depth_slice/config.mk $(SLICE_TCL), \
+	  cat $(SLICE_DIR)/stamps/floorplan; $(call config_upto,depth_slice,CLOCK TREE); sha256sum $(SLICE_TCL), \
 	  $(SLICE_ORFS) do-place)
 
 slice-check: slice-place
@@ -91,6 +96,21 @@ slice-check: slice-place
 	  done && \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	    CHECK_ODB=$(SLICE_RESULTS)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/depth_slice/config.mk)
+
+slice-cts: slice-place
+	$(call stage,$(SLICE_DIR)/stamps/cts,$(SLICE_RESULTS)/4_cts.odb, \
+	  cat $(SLICE_DIR)/stamps/place; $(call config_upto,depth_slice,ROUTING); sha256sum $(SLICE_TCL) $(CTS_TCL), \
+	  $(SLICE_ORFS) do-cts)
+
+slice-route: slice-cts
+	$(call stage,$(SLICE_DIR)/stamps/route,$(SLICE_RESULTS)/5_route.odb, \
+	  cat $(SLICE_DIR)/stamps/cts; sha256sum flow/depth_slice/config.mk, \
+	  $(SLICE_ORFS) do-route)
+
+slice-final: slice-route
+	$(call stage,$(SLICE_DIR)/stamps/final,$(SLICE_RESULTS)/6_final.gds, \
+	  cat $(SLICE_DIR)/stamps/route; sha256sum flow/depth_slice/config.mk, \
+	  $(SLICE_ORFS) do-finish do-gds)
 
 # The floorplan check must fail on each bad case, and for the reason that the
 # case names in its first line.
@@ -110,17 +130,35 @@ check-cases: slice-place
 	    { echo "$$name: the check failed for another reason"; exit 1; }; \
 	done
 
-# The top reads the slice through these views. Each corner is written in a
-# session of its own, because with several corners loaded every view gets
-# the slow clock-to-output.
-slice-views: slice-place
+# The top reads the slice through these views, written from the routed slice
+# with its extracted parasitics. CI's early run of the top synthesizes against
+# views from the placed slice (SLICE_VIEW_STAGE=place). Each corner is written
+# in a session of its own, because with several corners loaded every view
+# gets the slow clock-to-output.
+SLICE_VIEW_STAGE ?= final
+ifeq ($(SLICE_VIEW_STAGE),place)
+VIEW_SOURCE := slice-place
+VIEW_ODB := $(SLICE_RESULTS)/3_place.odb
+VIEW_SPEF :=
+else
+VIEW_SOURCE := slice-final
+VIEW_ODB := $(SLICE_RESULTS)/6_final.odb
+VIEW_SPEF := $(SLICE_RESULTS)/6_final.spef
+endif
+
+slice-views: $(VIEW_SOURCE)
 	$(call stage,$(SLICE_DIR)/stamps/views,$(SLICE_VIEWS)/depth_slice_ff.lib, \
-	  cat $(SLICE_DIR)/stamps/place; sha256sum flow/scripts/write_slice_views.tcl, \
-	  mkdir -p $(SLICE_VIEWS) && \
+	  cat $(SLICE_DIR)/stamps/$(subst slice-,,$(VIEW_SOURCE)); sha256sum flow/scripts/write_slice_views.tcl, \
+	  rm -rf $(SLICE_VIEWS) && mkdir -p $(SLICE_VIEWS) && \
 	  for corner in ss tt ff; do \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_slice_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	      VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
-	  done)
+	      VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_SPEF) || exit 1; \
+	  done && \
+	  if [ -n "$(VIEW_SPEF)" ]; then \
+	    cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/depth_slice.gds && \
+	    cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/depth_slice.v && \
+	    cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/depth_slice.spef; \
+	  fi)
 
 # TOP
 top-synth: slice-views
@@ -137,8 +175,30 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(call stage,$(TOP_DIR)/stamps/place,$(TOP_RESULTS)/3_place.odb, \
-	  cat $(TOP_DIR)/stamps/floorplan; sha256sum flow/depth_arbiter/config.mk $(TOP_TCL), \
+	  cat $(TOP_DIR)/stamps/floorplan; $(call config_upto,depth_arbiter,CLOCK TREE); sha256sum $(TOP_TCL), \
 	  $(TOP_ORFS) do-place)
+
+top-cts: top-place
+	$(call stage,$(TOP_DIR)/stamps/cts,$(TOP_RESULTS)/4_cts.odb, \
+	  cat $(TOP_DIR)/stamps/place; $(call config_upto,depth_arbiter,ROUTING); sha256sum $(TOP_TCL) $(CTS_TCL); \
+	  cat $(SLICE_VIEWS)/depth_slice_latency_ss.txt, \
+	  $(TOP_ORFS) do-cts)
+
+top-route: top-cts
+	$(call stage,$(TOP_DIR)/stamps/route,$(TOP_RESULTS)/5_route.odb, \
+	  cat $(TOP_DIR)/stamps/cts; sha256sum flow/depth_arbiter/config.mk, \
+	  $(TOP_ORFS) do-route)
+
+top-final: top-route
+	$(call stage,$(TOP_DIR)/stamps/final,$(TOP_RESULTS)/6_final.gds, \
+	  cat $(TOP_DIR)/stamps/route; sha256sum flow/depth_arbiter/config.mk flow/scripts/final_rc.tcl, \
+	  $(TOP_ORFS) do-finish do-gds)
+
+# The top's power sources, the M9 points under each bump pad, go into the
+# sign-off configuration. They follow the floorplan's grid alone.
+bump-sources: top-floorplan
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources \
+	  BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=$(CURDIR)/signoff/depth_arbiter.power.toml
 
 top-check: top-place
 	$(call stage,$(TOP_DIR)/stamps/check,$(TOP_RESULTS)/3_place.odb, \

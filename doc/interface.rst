@@ -169,8 +169,12 @@ fall without a transfer.
 
 Scan chains 0 to 15 are those of the slices (chain c of slice s is number
 4s + c). Chains 16 to 18 are the top's ``clk`` chains and chain 19 is the
-sensor domain chain, clocked by ``sensor_clk``. Synchronizer first stages and
-reset synchronizers are on no chain.
+sensor domain chain, clocked by ``sensor_clk``. Synchronizers and reset
+synchronizers, whose flops have an asynchronous reset, are on no chain.
+
+With ``test_mode`` high the block is in scan capture, and only the reset path
+is specified there (synchronizers bypassed). Quad traffic needs ``test_mode``
+low, because open clock gates load their registers in every cycle.
 
 Rasterizer port
 ---------------

@@ -798,6 +798,36 @@ Hold buffers that remain on SRAM inputs are counted in the cell estimates.
 ``sensor_clk`` enters on the west edge through the channel between the west
 slices and clocks only the sensor domain and its scan chain.
 
+Clock tree structure
+~~~~~~~~~~~~~~~~~~~~
+
+The tree builder works only below root buffers that the flow places first
+(``flow/scripts/cts_pre.tcl``). On the first slice run the stock tree put the
+15 clock gates on an H-tree of their own, three ``BUFx24`` levels deep, and
+padded the free registers with five delay buffers to match, for 281 ps of
+mean insertion at SS. The structure is now as follows.
+
+- A ``BUFx24`` at the ``clk`` port drives a trunk.
+- On the trunk, one ``BUFx24`` drives every clock gate and another drives the
+  registers that no gate controls.
+- The tree builder makes a tree below the free registers' root and below each
+  gate, from ``BUFx12f`` to ``BUFx24``, with leaf clusters of up to 30 sinks.
+- The clock gates are swapped from ``ICGx1`` to ``ICGx4``, which drive the
+  root of their own tree in about 40 ps rather than 60 ps.
+- Delay buffers go ahead of the free registers' root until their mean
+  arrival is within 10 ps of that of the gated registers, because the tree
+  builder does not balance the two when it is given the nets.
+- Each SRAM gets a ``BUFx16f`` of its own beside its clock pins, hung on the
+  tree tap that gives at least the advance above. The two pins of one macro
+  load a buffer with about 50 fF, which a ``BUFx4`` drove in 140 ps.
+- At the top, each slice clock pin gets a ``BUFx16f`` in the same way, hung
+  ahead of the top's registers by the slice's own mean register arrival,
+  which the slice's views carry (``depth_slice_latency_ss.txt``). Where even
+  the trunk is too late for that, the top's two root buffers get delay
+  buffers ahead of them instead.
+
+``sensor_clk`` gets the same port buffer and root buffers.
+
 Power
 -----
 
@@ -931,9 +961,9 @@ Scan
 ----
 
 Mux-D scan flops are swapped in by script, and the chains are stitched in
-placement order. Synchronizer first stages and reset synchronizers are on no
-chain. The chains are numbered as in the interface specification, and shift
-runs at 100 MHz in ``shift`` mode.
+placement order. Synchronizers and reset synchronizers, whose flops have an
+asynchronous reset, are on no chain. The chains are numbered as in the
+interface specification, and shift runs at 100 MHz in ``shift`` mode.
 
 .. list-table::
    :header-rows: 1

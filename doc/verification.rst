@@ -28,8 +28,8 @@ Runs
    * - ``+test=bounded``
      - bounded and culled quads, summary merges on all eight lanes, case DR3
    * - ``+test=stencil``
-     - every stencil operation on each path, state changes with late quads in
-       flight
+     - every stencil operation on each path in every sample lane, from each
+       start value and its complement, state changes with late quads in flight
    * - ``+test=clear``
      - tile clears, partial writes after a clear (DR1), quad, clear and quad on
        one word at every spacing from 0 to 4 cycles (DR4)
@@ -40,17 +40,54 @@ Runs
      - each reset alone and both together in mid-traffic at the minimum
        lengths, an access in the first cycle after each reset, 100 tags out
        at a reset (DR6), resets at random points in a cycle with a port
-       monitor (DR8)
+       monitor (DR8), and a reset in test mode, where ``shd_ready`` must rise
+       two edges sooner than in function because the synchronizers are
+       bypassed
    * - ``+test=sensor``
      - temperature ramp across the threshold to ``throttle_over_temp``, a
        droop event, droop through a sensor reset (DR7), settings during a
        sensor reset (DR9), a reset in each cycle of a settings transfer,
        case SR1, every threshold bit
    * - ``+test=random +seed=7`` and ``+seed=11``
-     - random mixes of every word kind
+     - random mixes of every word kind, including configuration words of the
+       ignored indices 4 to 255 with random values
 
-The runs take about 5 s together. RTL assertions are off until the reset has
-acted, because the bench also starts from random register contents.
+The runs take about 5 s together (``rtl_simulation_s`` 4.3 to 6.3 s in the
+sign-off runs below, depending on the load of the machine). RTL assertions
+are off until the reset has acted, because the bench also starts from random
+register contents.
+
+Coverage
+--------
+
+Line and branch coverage of all eleven runs together comes from
+``signoff run signoff/depth_slice.toml --only coverage`` and the same run of
+``signoff/depth_arbiter.toml``. The slice is measured where it stands in the
+top's bench. No ``[[coverage.exclude]]`` entry is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - ``depth_slice``
+     - 100% (370 of 370)
+     - 100% (122 of 122)
+   * - ``depth_arbiter``
+     - 100% (905 of 905)
+     - 100% (309 of 309)
+
+The top first reached 903 of 905 lines and 307 of 309 branches. The
+configuration decode had never seen an ignored register index, and the
+test-mode arm of the reset synchronizer was never taken because the bench
+held ``test_mode`` at 0. The random runs now send words of indices 4 to 255
+with random values, and the reset run ends with a reset in test mode. Test
+mode is entered and left only while ``rst_n`` is low, and a reset in function
+mode follows it, because open clock gates load data registers without their
+enables. Each new check was seen to fail on a scratch copy of the RTL (not
+kept): a decode that reads only the low two index bits fails both random
+runs, and a synchronizer without the bypass fails the reset run.
 
 Mutants
 -------
@@ -59,8 +96,28 @@ Mutants
 levels (run by ``make ci``). A survivor in a state number record of the top
 (``block_counters.sv``, a stuck bit of tag 95's recorded state) was then
 caught by running the state-number phase of the late run from two starting
-numbers, so every bit is seen set and clear. With that bench the top catches
-29 of 30 and 19 of 20 in control logic, the slice 28 of 30 and 18 of 20.
+numbers, so every bit is seen set and clear.
+
+The new random traffic let a stuck input bit of the INVERT operation on the
+depth fail path of one sample lane (``stencil_operation.sv`` line 24) survive.
+The old random seed had caught it by chance, while the stencil operations
+phase had started slot 0 from stencil 0x00 only and used a random write mask
+for a quarter of the operations. That phase now runs a second round from the
+complemented start values with the full write mask. With the present bench,
+``signoff run ... --only bench,mutants`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all mutants
+     - control logic
+   * - ``depth_arbiter``
+     - 29 of 30
+     - 19 of 20
+   * - ``depth_slice``
+     - 28 of 30
+     - 18 of 20
 
 The survivors left are listed here as weaknesses of the bench. Each was read
 against the RTL, and no test at the ports can catch it under the interface
@@ -106,8 +163,176 @@ Own checks
 Not run yet
 -----------
 
-Coverage, gate-level simulation, the scan shift simulation through every
-chain, the four-state simulation in Icarus and flat timing across the levels
-need the later stages of the flow and are not run. ``make model`` is not in
+Gate-level simulation, the scan shift simulation through every chain, the
+four-state simulation in Icarus and flat timing across the levels need the
+later stages of the flow and are not run. ``make model`` is not in
 CI, because the checker comes from a Debian package and takes about two
 minutes.
+
+Own simulations
+---------------
+
+Two short Icarus Verilog runs cover what the bench does not: every scan chain
+of a netlist must shift, and no control signal may be unknown once reset has
+acted. Both take their cell models from the kit's typical Liberty files
+through yosys ``read_liberty`` (``scripts/scan/cell_models.tcl``). The clock
+gates are modeled by hand in the same script, because ``read_liberty`` skips
+their state table. Icarus 12.0 (Debian package ``iverilog``) and 13.0 both run
+them, and they also need ``tclsh`` (package ``tcl8.6``) and ``patch``.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan/trace_chains.tcl`` reads the netlist and walks every chain back
+from ``scan_out[N]`` to ``scan_in[N]`` through scan flops, buffers, inverters
+and, at the top, the slice netlist. It fails on any other cell on the way, on
+a chain that starts at another input and on a scan flop that is on no chain.
+The SDFH flops have only ``QN``, so a chain comes out inverted when its flops
+and inverters are odd in number. At the top, chain c of slice s must be chain
+4s + c.
+
+The bench (``tb/own/scan_checker.sv``) holds shift mode: ``scan_en`` and
+``test_mode`` at 1, both resets at 1, function inputs at 0 and both clocks at
+10 ns. ``sensor_clk`` lags ``clk`` by a quarter period, so that a chain
+passing from ``clk`` into ``sensor_clk`` flops would lose a stage. Each chain
+gets 64 pseudo-random bits and then zeros, and its output is sampled at the
+falling edge. From the traced length on, every output bit must equal the input
+bit of that many edges earlier with the traced polarity. An unknown bit, a
+wrong bit or another length fails the run, and a mismatch is reported with the
+length and polarity at which the output does match. The zeros keep the
+function logic quiet, which cut the slice run from 23 s to 5 s of simulation.
+
+The script takes a Verilog netlist or a placed or routed database, which it
+writes out with OpenROAD ``write_verilog`` first. The final netlists do not
+exist yet, so we ran it on the placed databases (``3_place.odb``) of both
+levels, where the chains are already stitched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains and flops
+     - result
+     - run time
+   * - ``depth_slice``
+     - 0 to 3: 1012, 1013, 1012, 1013 (1 and 3 inverted)
+     - pass, 1077 cycles
+     - 14 s
+   * - ``depth_arbiter``
+     - 0 to 15: the slice chains through ``u_slice0`` to ``u_slice3``. 16 and
+       17: 3050, 18: 3051 (inverted), 19 on ``sensor_clk``: 33 (inverted)
+     - pass, 3115 cycles
+     - 106 s
+
+All 4050 scan flops of the slice and 9184 of the top are on a chain, and every
+slice chain is reached from the top's ports.
+
+Reset in four states
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/reset_x_sim.sh`` runs ``tb/own/reset_x_tb.sv`` on the top's RTL.
+The slice RTL does not elaborate in Icarus 12 or 13, which reject a variable
+index into the outer dimension of a packed array when a further select
+follows: ``order[first][second]`` and ``order[sample][other]`` in
+``slice_issue.sv`` (lines 241 and 258 to 262), ``s0_entry[group][...]`` in the
+same file (lines 417 to 419) and ``order[lane][other]`` in
+``summary_merge.sv`` (lines 37 to 41). The slices are therefore a netlist, and
+with a second netlist argument the top is one too.
+
+Every register starts unknown. Both resets fall before the first edge and are
+held for their minimum lengths. The run idles for 300 cycles, through the
+settings transfer that follows the ``clk`` reset, and then sends a sensor
+settings word (enabled, temperature threshold 250 against the model's code
+300), a depth state (LESS with writes) and 16 beats of four quads on all
+slots, four of them with may-discard quads. A shader model returns every shade
+result in order. After the drain, ``rst_n`` alone and then ``sensor_rst_n``
+alone are pulsed at their minimum lengths in mid-traffic. Besides the checks
+below, the run fails unless every quad before the first of these pulses gets
+its final result, every shade result is returned and ``throttle_over_temp``
+rises.
+
+Every signal below is sampled at each falling edge of ``clk`` and must be 0
+or 1. Data words and ``scan_out`` are not checked. The slice ports are
+included because the slice port contract of the interface specification
+defines them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - checked from
+   * - ``rast_ready``, ``shd_ready``, ``disp_valid``
+     - the first falling edge after ``rst_n`` falls
+   * - ``throttle_over_temp``, ``throttle_droop``
+     - the third rising edge after ``rst_n`` falls
+   * - ``rst_n``, ``in_valid``, ``in_ready``, ``late_valid``, ``late_ready``,
+       ``out_valid`` and ``out_credit`` of each slice, the settings request
+       register (RTL only)
+     - the eighth rising edge
+   * - ``enable`` and ``droop_threshold`` of the sensor, the acknowledge
+       register (RTL only)
+     - the second rising edge of ``sensor_clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - slices
+     - result
+     - run time
+   * - RTL
+     - ``1_2_yosys.v``
+     - fail: ``in_valid`` bit 1 of every slice unknown in 330 samples, from
+       11.8 to 314.0 ns
+     - 20 s
+   * - ``1_2_yosys.v``
+     - ``1_2_yosys.v``
+     - pass, 1355 cycles
+     - 36 s
+   * - netlist of ``3_place.odb``
+     - netlist of ``3_place.odb``
+     - pass, 1355 cycles
+     - 46 s
+
+The failure comes from ``slot_queues.sv``. ``pair`` reads ``bank_pair`` and
+``occupied_q`` at ``head_bank``, which comes from ``order_entry_q``. Those
+registers have no reset, so after reset the index is unknown and the read is
+unknown, although every bit of ``occupied_q`` is 0 and the hardware gives 0.
+The netlists show no unknown there. The value clears once the four order
+entries of each queue have been written. Gating bit 1 with bit 0
+(``assign in_valid[2*queue+1] = in_valid[2*queue] && pair &&
+in_ready[2*queue+1];``) removes it and leaves two-state behaviour as it is. A
+scratch copy of the RTL with that line passes the run (not kept). The RTL is
+not changed here.
+
+Bad inputs
+~~~~~~~~~~
+
+With ``--case`` each script edits a copy of its input and passes only when
+the check then fails with the text on the case's ``expect:`` line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - command
+     - seen
+   * - ``tests/cases/scan_gate_closed.tcl``, test enable of the first clock
+       gate tied low
+     - ``scripts/scan_shift.sh --case tests/cases/scan_gate_closed.tcl slice
+       SLICE_NETLIST``
+     - all four slice chains unknown from their length on
+   * - ``tests/cases/scan_chain_cut.tcl``, scan input of the first scan flop
+       tied low
+     - ``scripts/scan_shift.sh --case tests/cases/scan_chain_cut.tcl slice
+       SLICE_NETLIST``
+     - the walk of chain 2 stops at the constant
+   * - ``tests/cases/reset_x_dispatch_valid_unreset.patch``, the dispatch lane
+       valid registers without reset
+     - ``scripts/reset_x_sim.sh --case
+       tests/cases/reset_x_dispatch_valid_unreset.patch SLICE_NETLIST``
+     - ``disp_valid`` unknown from the end of reset, then ``rast_ready`` and
+       the slice ports, and a time-out at 4000 cycles
+
+Neither run has covered scan capture or the final netlists yet, and neither
+covers timing, since both simulate with zero delay.

@@ -6,28 +6,7 @@ cd "$(dirname "$0")/.."
 cores=${NUM_CORES:-8}
 logs=build/ci
 mkdir -p $logs
-passed=0
-failed=0
-failures=""
-
-record() {
-  if [ "$2" -eq 0 ]; then
-    echo "PASS  $1"
-    passed=$((passed + 1))
-  else
-    echo "FAIL  $1 (see $logs/$1.log)"
-    tail -5 "$logs/$1.log" | sed 's/^/      /'
-    failed=$((failed + 1))
-    failures="$failures $1"
-  fi
-}
-
-run() {
-  local name=$1
-  shift
-  "$@" > "$logs/$name.log" 2>&1
-  record "$name" $?
-}
+source scripts/steps.sh
 
 # A signoff run passes only on its PARTIAL verdict, which --only and --early
 # give when every check that ran has passed.
@@ -44,10 +23,10 @@ signoff_run() {
 
 # FUNCTION
 # The bench and mutant runs of both levels go beside the flow, on 3 cores each.
-( signoff_run slice_function signoff/depth_slice.toml --only lock,design,bench,mutants -j 3 \
+( signoff_run slice_function signoff/depth_slice.toml --only lock,design,bench,coverage,mutants -j 3 \
     --out build/signoff/ci_slice_function ) > $logs/slice_function.result &
 slice_function=$!
-( signoff_run top_function signoff/depth_arbiter.toml --only lock,design,bench,mutants -j 3 \
+( signoff_run top_function signoff/depth_arbiter.toml --only lock,design,bench,coverage,mutants -j 3 \
     --out build/signoff/ci_top_function ) > $logs/top_function.result &
 top_function=$!
 
@@ -61,8 +40,18 @@ run floorplan_bad_input make check-cases NUM_CORES=2
 signoff_run slice_early signoff/depth_slice.toml --early build/depth_slice/results/asap7/depth_slice/base/3_place.odb \
   --out build/signoff/ci_slice_early
 
+# SCAN AND RESET SIMULATIONS
+# On the placed slice, with the bad inputs that each check must fail.
+slice_results=build/depth_slice/results/asap7/depth_slice/base
+run scan_shift scripts/scan_shift.sh slice $slice_results/3_place.odb
+run scan_gate_closed scripts/scan_shift.sh --case tests/cases/scan_gate_closed.tcl slice $slice_results/3_place.odb
+run scan_chain_cut scripts/scan_shift.sh --case tests/cases/scan_chain_cut.tcl slice $slice_results/3_place.odb
+run reset_x scripts/reset_x_sim.sh $slice_results/1_2_yosys.v
+run reset_x_bad_input scripts/reset_x_sim.sh --case tests/cases/reset_x_dispatch_valid_unreset.patch \
+  $slice_results/1_2_yosys.v
+
 # TOP NETLIST
-run top_synthesis make top-synth NUM_CORES=2
+run top_synthesis make top-synth NUM_CORES=2 SLICE_VIEW_STAGE=place
 signoff_run top_early signoff/depth_arbiter.toml --early build/depth_arbiter/results/asap7/depth_arbiter/base/1_2_yosys.v \
   --out build/signoff/ci_top_early
 
@@ -78,7 +67,4 @@ for name in slice_function top_function; do
   fi
 done
 
-echo
-[ -n "$failures" ] && echo "failed:$failures"
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+summary

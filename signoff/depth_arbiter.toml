@@ -1,4 +1,4 @@
-include = "signoff/depth_arbiter.limits.toml"
+include = ["signoff/depth_arbiter.limits.toml", "signoff/depth_arbiter.power.toml"]
 design = "designs/depth_arbiter.json"
 
 [files]

@@ -39,9 +39,11 @@ package bench_pkg;
   event sensor_falling;
   logic rst_level = 1;
   logic sensor_rst_level = 1;
+  logic test_mode_level = 0;
   logic over_temp_seen;
   logic droop_seen;
   logic rast_ready_seen;
+  logic shd_ready_seen;
 
   // RUN STATE
   int unsigned cycle = 0;

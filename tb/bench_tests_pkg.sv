@@ -874,7 +874,9 @@ package bench_tests_pkg;
       // STENCIL OPERATIONS
       // Each slot starts from its own stencil value, and every operation is applied
       // on the fail, depth fail and pass paths to a word pair, which fills all eight
-      // sample lanes of a slice.
+      // sample lanes of a slice. The second round starts from the complements with
+      // the full write mask, so that every stencil bit of every lane goes into each
+      // operation both set and clear.
       phase_name = "stencil operations";
       begin
         bit [7:0] start_values[4];
@@ -883,25 +885,30 @@ package bench_tests_pkg;
         start_values[1] = 8'hFF;
         start_values[2] = 8'(below(256)) | 8'h04;
         start_values[3] = 8'(below(256));
-        for (int slot = 0; slot < 4; slot++)
-          send_one(clear_word(slot, 24'h800000, start_values[slot]));
-        for (int path = 0; path < 3; path++)
-          for (int op = 0; op < 8; op++) begin
-            int position = 8 * path + op;
-            bit [7:0] reference = 8'(below(256));
-            words.delete();
-            words.push_back(depth_word(depth_value(path != 2, (path == 1) ? FUNC_NEVER : FUNC_ALWAYS, 0)));
-            words.push_back(stencil_word(stencil_value(1, (path == 0) ? FUNC_NEVER : FUNC_ALWAYS, reference, 8'hFF,
-                                                       chance(75) ? 8'hFF : 8'(below(256)), 3'(op), 3'(op), 3'(op))));
-            for (int slot = 0; slot < 4; slot++)
-              for (int side = 0; side < 2; side++)
-                words.push_back(quad(slot, 2 * (position % 8) + side, position / 8, flat(24'h400000), 4'hF));
-            send_words(words);
-          end
-        for (int slot = 0; slot < 4; slot++)
-          probe_stencil(slot, 0, 0, 16, 3);
-        $display("stencil operations: 8 operations on 3 paths from stencil %02h %02h %02h %02h", start_values[0],
-                 start_values[1], start_values[2], start_values[3]);
+        for (int round = 0; round < 2; round++) begin
+          for (int slot = 0; slot < 4; slot++)
+            send_one(clear_word(slot, 24'h800000, start_values[slot]));
+          for (int path = 0; path < 3; path++)
+            for (int op = 0; op < 8; op++) begin
+              int position = 8 * path + op;
+              bit [7:0] reference = 8'(below(256));
+              words.delete();
+              words.push_back(depth_word(depth_value(path != 2, (path == 1) ? FUNC_NEVER : FUNC_ALWAYS, 0)));
+              words.push_back(stencil_word(stencil_value(1, (path == 0) ? FUNC_NEVER : FUNC_ALWAYS, reference,
+                                                         8'hFF, (round == 1 || chance(75)) ? 8'hFF : 8'(below(256)),
+                                                         3'(op), 3'(op), 3'(op))));
+              for (int slot = 0; slot < 4; slot++)
+                for (int side = 0; side < 2; side++)
+                  words.push_back(quad(slot, 2 * (position % 8) + side, position / 8, flat(24'h400000), 4'hF));
+              send_words(words);
+            end
+          for (int slot = 0; slot < 4; slot++)
+            probe_stencil(slot, 0, 0, 16, 3);
+          $display("stencil operations: 8 operations on 3 paths from stencil %02h %02h %02h %02h", start_values[0],
+                   start_values[1], start_values[2], start_values[3]);
+          for (int slot = 0; slot < 4; slot++)
+            start_values[slot] = ~start_values[slot];
+        end
       end
     endtask
 
@@ -1147,6 +1154,45 @@ package bench_tests_pkg;
         traffic_stop = 1;
         drain();
       end
+
+      // TEST MODE RESET
+      // Test mode bypasses both synchronizer stages, so shd_ready must rise two
+      // edges sooner after rst_n than in function. Open clock gates load data
+      // registers without their enables, so a reset in function mode follows
+      // before any traffic.
+      phase_name = "test mode reset";
+      begin
+        int edges[2];
+        for (int mode = 1; mode >= 0; mode--) begin
+          @(rising);
+          #(quarter_ns / 2);
+          rst_level = 0;
+          board.reset();
+          test_mode_level = mode;
+          repeat (8) begin
+            @(falling);
+            if (rast_ready_seen !== 0 || shd_ready_seen !== 0)
+              fail($sformatf("rast_ready or shd_ready high under rst_n with test_mode %0d", mode));
+          end
+          @(rising);
+          #(quarter_ns / 2);
+          rst_level = 1;
+          edges[mode] = 0;
+          while (shd_ready_seen !== 1) begin
+            @(falling);
+            edges[mode]++;
+            if (edges[mode] > 16)
+              fail($sformatf("shd_ready still low 16 edges after rst_n rose with test_mode %0d", mode));
+          end
+        end
+        if (edges[0] != edges[1] + 2)
+          fail($sformatf("shd_ready rose %0d edges after rst_n in test mode and %0d in function, not 2 sooner",
+                         edges[1], edges[0]));
+        $display("test mode: shd_ready rose %0d edges after rst_n, %0d in function", edges[1], edges[0]);
+        restart_after_reset();
+        send_mixed(200, 4, 8, 50, 10, 10);
+        drain();
+      end
       probe_depths(below(4), 0, 0, 8, 2);
     endtask
 
@@ -1339,6 +1385,10 @@ package bench_tests_pkg;
           words.push_back(clear_word(below(4), 24'(below(32'h1000000)), 8'(below(256))));
         for (int index = 0; index < 20 + below(60); index++)
           words.push_back(mixed_quad(below(4), 2 + below(14), below(80), below(30)));
+
+        // Indices 4 to 255 carry random values and must change nothing.
+        if (chance(25))
+          words.insert(below(words.size()), config_word(8'(4 + below(252)), {random_word(), random_word()}));
         send_words(words, chance(20) ? below(3) : 0, below(30));
         if (chance(10))
           stray_returns(10);

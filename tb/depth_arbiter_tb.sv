@@ -52,7 +52,7 @@ module depth_arbiter_tb;
     .throttle_over_temp(throttle_over_temp),
     .throttle_droop(throttle_droop),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode_level),
     .scan_in(20'd0),
     .scan_out(scan_out)
   );
@@ -118,6 +118,7 @@ module depth_arbiter_tb;
       over_temp_seen = throttle_over_temp;
       droop_seen = throttle_droop;
       rast_ready_seen = rast_ready;
+      shd_ready_seen = shd_ready;
       -> falling;
       #(period_ns - high_ns - 0.002);
       sample = 1;

@@ -69,3 +69,23 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 export SCAN_CHAINS = clk:16:18 sensor_clk:19:19
+
+# CLOCK TREE
+# The reorder SRAMs hang on the register tree 80 ps ahead of the registers at
+# the slow corner. Each slice clock pin is hung ahead by the slice's own mean
+# register arrival, so that the slice registers line up with the top's.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 40
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(PROJECT_DIR)/constraints/depth_arbiter_func.sdc
+export SRAM_CLOCK_ADVANCE_PS = 80
+export SLICE_CLOCK_LATENCY_PS = $(shell cat $(SLICE_VIEWS)/depth_slice_latency_ss.txt 2>/dev/null)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl

@@ -64,3 +64,23 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 export SCAN_CHAINS = clk:0:3
 
+
+# CLOCK TREE
+# The SRAMs hang on the register tree 80 ps ahead of the registers at the
+# slow corner, which is about 50 ps at the fast one (doc/plan.rst).
+# The stock tree used BUFx24 alone, four levels deep above the clock gates
+# and three below, for 281 ps of insertion. The tree is now built only below
+# the root buffers of cts_pre.tcl, with smaller buffers and larger clusters.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 40
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(PROJECT_DIR)/constraints/depth_slice_func.sdc
+export SRAM_CLOCK_ADVANCE_PS = 80
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export SKIP_REPORT_METRICS = 1

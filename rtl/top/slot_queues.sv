@@ -124,7 +124,7 @@ module slot_queues
     assign pair = bank_pair[head_bank] && occupied_q[head_bank + 2'd1];
 
     assign in_valid[2*queue] = occupied_q != 4'd0;
-    assign in_valid[2*queue+1] = pair && in_ready[2*queue+1];
+    assign in_valid[2*queue+1] = in_valid[2*queue] && pair && in_ready[2*queue+1];
     assign in_data[2*ENTRY_W*queue +: ENTRY_W] = head;
     assign in_data[2*ENTRY_W*queue + ENTRY_W +: ENTRY_W] = second;
 

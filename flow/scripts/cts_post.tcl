@@ -1,0 +1,303 @@
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+set ::cts_dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ARRIVALS
+# Times are taken midway between early and late, in seconds, at the slow and
+# fast corners.
+proc clock_arrival_at { pin_name } {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [dict get $times clk]
+}
+
+proc register_mean { } {
+  lassign [::clock_arrival::measure clk] name pins means
+  return $means
+}
+
+# Buffers of the register tree, with the arrival at their outputs. The walk
+# stops at clock gates, so a macro never hangs behind one.
+proc tree_taps { block } {
+  sta::worst_slack_cmd max
+  set taps {}
+  set nets [list [[$block findBTerm clk] getNet]]
+  while { [llength $nets] } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { ![string match BUF* [[$inst getMaster] getName]] || [string match clkadv_* [$inst getName]] } {
+          continue
+        }
+        set output [$inst findITerm Y]
+        set output_net [$output getNet]
+        if { $output_net == "NULL" } {
+          continue
+        }
+        set times [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise]
+        if { [dict exists $times clk] } {
+          lappend taps [list $output_net [dict get $times clk] [$inst getLocation]]
+        }
+        lappend next $output_net
+      }
+    }
+    set nets $next
+  }
+  return $taps
+}
+
+# DELAY BUFFERS
+# A delay buffer goes ahead of the given input pins, which share a net.
+proc insert_delay { block iterms name } {
+  set upstream [[lindex $iterms 0] getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  $delay setLocation {*}[[[lindex $iterms 0] getInst] getLocation]
+  $delay setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block ${name}_net]
+  $delayed setSigType CLOCK
+  [$delay findITerm A] connect $upstream
+  [$delay findITerm Y] connect $delayed
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  estimate_parasitics -placement
+}
+
+# FREE REGISTERS
+# With -clk_nets the tree builder does not balance the gated branches against
+# the free registers. The free registers' root buffer gets delay buffers ahead
+# of it until their mean arrival at the slow corner is within 10 ps of that
+# of the gated registers.
+proc sinks_below { net } {
+  set sinks {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [string match BUF* [[$inst getMaster] getName]] } {
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          dict set sinks [$inst getName]/[[$iterm getMTerm] getName] 1
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+proc group_means { free } {
+  set sums {free 0 gated 0}
+  set counts {free 0 gated 0}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set group [expr { [dict exists $free [sta::get_full_name $pin]] ? "free" : "gated" }]
+    dict incr counts $group
+    dict set sums $group [expr { [dict get $sums $group] + [dict get $corners slow] }]
+  }
+  return [list [expr { [dict get $sums free] / max(1, [dict get $counts free]) }] \
+    [expr { [dict get $sums gated] / max(1, [dict get $counts gated]) }]]
+}
+
+set free_root [$block findInst clkroot_clk_registers]
+set gates_root [$block findInst clkroot_clk_gates]
+if { $free_root != "NULL" && $gates_root != "NULL" } {
+  set free [sinks_below [[$free_root findITerm Y] getNet]]
+  for { set count 0 } { $count < 8 } { incr count } {
+    lassign [group_means $free] free_mean gated_mean
+    puts [format "Free registers %.1f ps, gated registers %.1f ps" [expr { $free_mean * 1e12 }] [expr { $gated_mean * 1e12 }]]
+    if { $gated_mean - $free_mean < 10e-12 } {
+      break
+    }
+    insert_delay $block [list [$free_root findITerm A]] clkdelay_free_$count
+  }
+}
+
+# MACRO CLOCK PINS
+# Each macro gets one buffer of its own, driven from the tree buffer whose
+# output arrives closest to, and no later than, the macro's target at the
+# slow corner. SRAMs are clocked ahead of the registers by the advance that
+# meets their hold at the fast corner. A slice is clocked ahead by its own
+# insertion delay, so that its registers line up with the top's.
+set advance(fakeregfile) [expr { $::env(SRAM_CLOCK_ADVANCE_PS) * 1e-12 }]
+if { [info exists ::env(SLICE_CLOCK_LATENCY_PS)] && $::env(SLICE_CLOCK_LATENCY_PS) != "" } {
+  set advance(depth_slice) [expr { $::env(SLICE_CLOCK_LATENCY_PS) * 1e-12 }]
+}
+set ::buffer_delay 20e-12
+
+proc earliest_tap { taps } {
+  set best ""
+  set earliest 1
+  foreach tap $taps {
+    if { [dict get [lindex $tap 1] slow] < $earliest } {
+      set earliest [dict get [lindex $tap 1] slow]
+      set best [lindex $tap 0]
+    }
+  }
+  return $best
+}
+
+# The tap whose arrival is at most the target and nearest to it, with 0.5 ps
+# charged for each um from the macro pin; the earliest tap if none is early
+# enough.
+proc choose_tap { taps target x y } {
+  set best ""
+  set best_score 1e9
+  foreach tap $taps {
+    lassign $tap net times location
+    set late [expr { $target - [dict get $times slow] }]
+    if { $late < 0 } {
+      continue
+    }
+    set distance [expr { (abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / double($::cts_dbu) }]
+    set score [expr { $late * 1e12 + 0.5 * $distance }]
+    if { $score < $best_score } {
+      set best_score $score
+      set best $net
+    }
+  }
+  if { $best == "" } {
+    set best [earliest_tap $taps]
+  }
+  return $best
+}
+
+# A macro is first hung on the tap that meets its target with an allowance
+# for its buffer, and moved to an earlier or later tap until its measured
+# lead over the registers is within 30 ps above its advance at the slow
+# corner, or it is on the earliest tap.
+proc hang_macro { block inst_name pin_names advance } {
+  set inst [$block findInst $inst_name]
+  set pin_box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkadv_$inst_name]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block clkadv_${inst_name}_net]
+  $output_net setSigType CLOCK
+  [$buffer findITerm Y] connect $output_net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $output_net
+  }
+
+  set means [register_mean]
+  set taps [tree_taps $block]
+  set earliest [earliest_tap $taps]
+  set target [expr { [dict get $means slow] - $advance - $::buffer_delay }]
+  set tried {}
+  for { set attempt 0 } { $attempt < 6 } { incr attempt } {
+    set tap [choose_tap $taps $target $pin_x $pin_y]
+    if { [dict exists $tried $tap] } {
+      break
+    }
+    [$buffer findITerm A] connect $tap
+    estimate_parasitics -placement
+    set arrival [dict get [clock_arrival_at $inst_name/[lindex $pin_names 0]] slow]
+    set lead [expr { [dict get $means slow] - $arrival }]
+    dict set tried $tap $lead
+    [$buffer findITerm A] disconnect
+    if { $lead >= $advance && $lead <= $advance + 30e-12 } {
+      break
+    }
+    set target [expr { $target + $lead - $advance - 15e-12 }]
+  }
+
+  # The tap with the least lead that still meets the advance, else the one
+  # with the most lead.
+  set best ""
+  dict for {tap lead} $tried {
+    if { $best == "" } {
+      set best $tap
+      set best_lead $lead
+    } elseif { $best_lead < $advance ? $lead > $best_lead : ($lead >= $advance && $lead < $best_lead) } {
+      set best $tap
+      set best_lead $lead
+    }
+  }
+  [$buffer findITerm A] connect $best
+  estimate_parasitics -placement
+  puts [format "%s: on %s, %.1f ps ahead" $inst_name [$best getName] [expr { $best_lead * 1e12 }]]
+}
+
+set macro_pins {}
+foreach pin $::macro_clock_pins {
+  lassign $pin inst_name pin_name net_name
+  dict lappend macro_pins $inst_name $pin_name
+}
+
+# Slices first. Where even the earliest tap leaves a slice's registers later
+# than the top's, the top's two root buffers get delay buffers ahead of them.
+set slices {}
+dict for {inst_name pin_names} $macro_pins {
+  if { [[[$block findInst $inst_name] getMaster] getName] == "depth_slice" } {
+    hang_macro $block $inst_name $pin_names $advance(depth_slice)
+    lappend slices $inst_name/[lindex $pin_names 0]
+  }
+}
+if { [llength $slices] && $free_root != "NULL" && $gates_root != "NULL" } {
+  for { set count 0 } { $count < 12 } { incr count } {
+    set slice_mean 0
+    foreach pin $slices {
+      set slice_mean [expr { $slice_mean + [dict get [clock_arrival_at $pin] slow] / [llength $slices] }]
+    }
+    set slice_mean [expr { $slice_mean + $advance(depth_slice) }]
+    set top_mean [dict get [register_mean] slow]
+    puts [format "Slice registers %.1f ps, top registers %.1f ps" [expr { $slice_mean * 1e12 }] [expr { $top_mean * 1e12 }]]
+    if { $slice_mean - $top_mean < 10e-12 } {
+      break
+    }
+    insert_delay $block [list [$free_root findITerm A] [$gates_root findITerm A]] clkdelay_top_$count
+  }
+}
+
+dict for {inst_name pin_names} $macro_pins {
+  if { [string match fakeregfile* [[[$block findInst $inst_name] getMaster] getName]] } {
+    hang_macro $block $inst_name $pin_names $advance(fakeregfile)
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# The SDC is read again so that port budgets count from the built tree. Scan
+# enable and test mode are left free in the flow, so that hold is repaired on
+# shift paths too; sign-off's modes hold them by case analysis.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# REPORTS
+set means [register_mean]
+puts [format "Register mean arrival: %.1f ps slow, %.1f ps fast" \
+  [expr { [dict get $means slow] * 1e12 }] [expr { [dict get $means fast] * 1e12 }]]
+foreach pin $::macro_clock_pins {
+  lassign $pin inst_name pin_name
+  set times [clock_arrival_at $inst_name/$pin_name]
+  puts [format "Macro clock %s/%s: %.1f ps slow, %.1f ps fast, ahead by %.1f and %.1f ps" \
+    $inst_name $pin_name [expr { [dict get $times slow] * 1e12 }] [expr { [dict get $times fast] * 1e12 }] \
+    [expr { ([dict get $means slow] - [dict get $times slow]) * 1e12 }] \
+    [expr { ([dict get $means fast] - [dict get $times fast]) * 1e12 }]]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns

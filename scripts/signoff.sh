@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Builds both levels to GDS from the checkout, runs sign-off on each, then the
+# project's own checks. Keeps going after a failure and ends with the count.
+set -u
+cd "$(dirname "$0")/.."
+
+cores=${NUM_CORES:-8}
+logs=build/signoff_logs
+mkdir -p $logs
+source scripts/steps.sh
+
+# A whole sign-off run is printed with its verdict. OPEN counts as run, with
+# its open items in signoff/pending.
+signoff_run() {
+  local name=$1
+  shift
+  signoff run "$@" > "$logs/$name.log" 2>&1
+  local status=$?
+  echo "      $(tail -1 "$logs/$name.log")"
+  record "$name" $status
+}
+
+slice_results=build/depth_slice/results/asap7/depth_slice/base
+top_results=build/depth_arbiter/results/asap7/depth_arbiter/base
+
+# LAYOUT
+run slice_layout make slice-final slice-views NUM_CORES=$cores
+run top_layout make top-final NUM_CORES=$cores
+
+# SIGN-OFF
+signoff_run slice_signoff signoff/depth_slice.toml -j $cores
+signoff_run top_signoff signoff/depth_arbiter.toml -j $cores
+
+# OWN CHECKS
+run scan_shift_slice scripts/scan_shift.sh slice $slice_results/6_final.v
+run scan_shift_top scripts/scan_shift.sh top $top_results/6_final.v $slice_results/6_final.v
+run reset_x_rtl scripts/reset_x_sim.sh $slice_results/1_2_yosys.v
+run reset_x_netlist scripts/reset_x_sim.sh $slice_results/6_final.v $top_results/6_final.v
+
+summary
