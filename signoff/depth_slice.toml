@@ -64,3 +64,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis, and the RTL ties scan_out low"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["out_data[29]", "out_data[30]", "out_data[31]", "out_data[61]", "out_data[62]", "out_data[63]"]
+reason = "the slot field of each result word is written by the top, and the slice drives it 0"
+
+[[allow]]
+what = "unread_input"
+names = ["in_data[129]", "in_data[259]"]
+reason = "bit 129 of each slice entry is reserved"
+
+[[allow]]
+what = "unread_input"
+names = ["in_data[130]", "in_data[131]"]
+reason = "the second entry of a pair is always a quad, so the slice never reads its type field"

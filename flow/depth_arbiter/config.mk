@@ -77,7 +77,7 @@ export SCAN_CHAINS = clk:16:18 sensor_clk:19:19
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -sink_clustering_size 30 -sink_clustering_max_diameter 40
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre_top.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT_DIR)/constraints/depth_arbiter_func.sdc
@@ -85,7 +85,15 @@ export SRAM_CLOCK_ADVANCE_PS = 80
 export SLICE_CLOCK_LATENCY_PS = $(shell cat $(SLICE_VIEWS)/depth_slice_latency_ss.txt 2>/dev/null)
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# Setup repair after the tree works on the worst tenth of the failing
+# endpoints, which bounds its run time while the top still misses setup at
+# its clock gate enables.
+export TNS_END_PERCENT = 10
 
 # ROUTING
 export SKIP_REPORT_METRICS = 1
+# The routed slice broke the fast corner's slew limit by up to 33 ps on a
+# few high-fanout nets that repair at placement had left just inside it, so
+# repair at global route keeps 20% clear of the limit.
+export SLEW_MARGIN = 20
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl

@@ -82,6 +82,9 @@ proc sinks_below { net } {
   while { [llength $nets] } {
     set next {}
     foreach net $nets {
+      if { $net == "NULL" } {
+        continue
+      }
       foreach iterm [$net getITerms] {
         if { [$iterm isOutputSignal] } {
           continue
@@ -90,7 +93,7 @@ proc sinks_below { net } {
         if { [string match BUF* [[$inst getMaster] getName]] } {
           lappend next [[$inst findITerm Y] getNet]
         } else {
-          dict set sinks [$inst getName]/[[$iterm getMTerm] getName] 1
+          dict set sinks [string map {\\ ""} [$inst getName]/[[$iterm getMTerm] getName]] 1
         }
       }
     }
@@ -103,7 +106,7 @@ proc group_means { free } {
   set sums {free 0 gated 0}
   set counts {free 0 gated 0}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set group [expr { [dict exists $free [sta::get_full_name $pin]] ? "free" : "gated" }]
+    set group [expr { [dict exists $free [string map {\\ ""} [sta::get_full_name $pin]]] ? "free" : "gated" }]
     dict incr counts $group
     dict set sums $group [expr { [dict get $sums $group] + [dict get $corners slow] }]
   }
@@ -124,6 +127,72 @@ if { $free_root != "NULL" && $gates_root != "NULL" } {
     insert_delay $block [list [$free_root findITerm A]] clkdelay_free_$count
   }
 }
+
+# GATED GROUPS
+# A gate with few registers has a shallower tree than one with hundreds, so
+# its registers come early: 48 of them were 55 ps ahead of the mean in the
+# first routed slice, beyond the port register window of 45 ps. Each gate
+# whose registers' mean arrival is over 15 ps ahead of the mean of all
+# registers at the slow corner gets delay buffers ahead of its clock pin, one
+# for each 20 ps, in two rounds.
+proc group_arrivals { } {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [string map {\\ ""} [sta::get_full_name $pin]] [dict get $corners slow]
+  }
+  return $arrivals
+}
+
+proc delay_gates { block round } {
+  set arrivals [group_arrivals]
+  set total 0.0
+  dict for {pin time} $arrivals {
+    set total [expr { $total + $time }]
+  }
+  set mean [expr { $total / max(1, [dict size $arrivals]) }]
+  set delayed 0
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set sum 0.0
+    set count 0
+    dict for {sink one} [sinks_below [[$inst findITerm GCLK] getNet]] {
+      if { [dict exists $arrivals $sink] } {
+        set sum [expr { $sum + [dict get $arrivals $sink] }]
+        incr count
+      }
+    }
+    if { $count == 0 } {
+      continue
+    }
+    set lead [expr { $mean - $sum / $count }]
+    if { $lead < 15e-12 } {
+      continue
+    }
+    set buffers [expr { max(1, int(round($lead / 20e-12))) }]
+    for { set index 0 } { $index < $buffers } { incr index } {
+      set clock_pin [$inst findITerm CLK]
+      set upstream [$clock_pin getNet]
+      set name clkdelay_[string map {. _ / _ [ _ ] _ \\ _} [$inst getName]]_${round}_$index
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+      $delay setLocation {*}[$inst getLocation]
+      $delay setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$delay findITerm A] connect $upstream
+      [$delay findITerm Y] connect $net
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    incr delayed
+  }
+  estimate_parasitics -placement
+  puts [format "Gated groups delayed in round %d: %d (mean %.1f ps)" $round $delayed [expr { $mean * 1e12 }]]
+}
+
+delay_gates $block 0
+delay_gates $block 1
 
 # MACRO CLOCK PINS
 # Each macro gets one buffer of its own, driven from the tree buffer whose
