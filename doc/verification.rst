@@ -163,11 +163,8 @@ Own checks
 Not run yet
 -----------
 
-Gate-level simulation, the scan shift simulation through every chain, the
-four-state simulation in Icarus and flat timing across the levels need the
-later stages of the flow and are not run. ``make model`` is not in
-CI, because the checker comes from a Debian package and takes about two
-minutes.
+``make model`` is not in CI, because the checker comes from a Debian package
+and takes about two minutes.
 
 Own simulations
 ---------------
@@ -280,11 +277,15 @@ defines them.
      - slices
      - result
      - run time
-   * - RTL
+   * - RTL before the fix below
      - ``1_2_yosys.v``
      - fail: ``in_valid`` bit 1 of every slice unknown in 330 samples, from
        11.8 to 314.0 ns
      - 20 s
+   * - RTL
+     - ``1_2_yosys.v``
+     - pass, 1355 cycles, 37 control signals
+     - 29 s
    * - ``1_2_yosys.v``
      - ``1_2_yosys.v``
      - pass, 1355 cycles
@@ -301,9 +302,9 @@ unknown, although every bit of ``occupied_q`` is 0 and the hardware gives 0.
 The netlists show no unknown there. The value clears once the four order
 entries of each queue have been written. Gating bit 1 with bit 0
 (``assign in_valid[2*queue+1] = in_valid[2*queue] && pair &&
-in_ready[2*queue+1];``) removes it and leaves two-state behaviour as it is. A
-scratch copy of the RTL with that line passes the run (not kept). The RTL is
-not changed here.
+in_ready[2*queue+1];``) removes it and leaves two-state behaviour as it is,
+because a pair needs an occupied head. The RTL now has that line, and the run
+passes on it.
 
 Bad inputs
 ~~~~~~~~~~
@@ -336,3 +337,186 @@ the check then fails with the text on the case's ``expect:`` line.
 
 Neither run has covered scan capture or the final netlists yet, and neither
 covers timing, since both simulate with zero delay.
+
+Own timing and layout checks
+----------------------------
+
+Sign-off times each level on its own, with the slices as Liberty views at the
+top, so paths across the slice edge and the clock tree as a whole are only
+seen flat. The scripts below time the assembled block flat and measure the
+targets that sign-off does not: the insertion delay and its split, the SRAM
+clock advance, the SLVT share, the slice outline and the channels between the
+slices. Each prints ``FAIL:`` lines and exits non-zero when a limit is missed
+or when it cannot read its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - figure
+     - limit
+   * - ``scripts/flat_timing.tcl``
+     - worst setup and hold slack, flat, each mode and corner
+     - 0 ps or more
+   * - ``scripts/flat_insertion.tcl``
+     - late arrival of ``clk`` at every flop and SRAM clock pin, func at the
+       slow corner
+     - 595 ps from the port, 300 ps from the port to each slice clock pin,
+       250 ps from the slice clock pin to its sinks
+   * - ``scripts/sram_clock.tcl``
+     - SRAM clock advance over the mean flop arrival of its level
+     - 50 ps or more at the fast corner, reported at the slow corner
+   * - ``scripts/sram_clock.tcl``
+     - hold at every input of each SRAM, func at the fast corner
+     - 0 ps or more
+   * - ``scripts/check_slvt.tcl``
+     - SLVT cells over all standard cells, each level and the whole block
+     - 25% or less
+   * - ``scripts/check_outline.tcl``
+     - slice die and core against the slice's flow configuration, height over
+       width, and the plain channels between slices at the top
+     - as configured, 1.30 to 1.37, 12 um or less
+
+Flat sessions
+~~~~~~~~~~~~~
+
+``scripts/flat_sta.sh SLICE TOP REPORTS`` takes each level from a sign-off
+output folder (``layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef``) or
+from a flow results folder (``6_final.v``, ``6_final.spef``). It runs OpenSTA
+once for each mode and corner, two sessions at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - scripts
+   * - func
+     - slow
+     - ``flat_timing.tcl``, ``flat_insertion.tcl``, ``sram_clock.tcl``
+   * - func
+     - fast
+     - ``flat_timing.tcl``, ``sram_clock.tcl``
+   * - shift
+     - slow and fast
+     - ``flat_timing.tcl``
+
+Each session (``scripts/flat_design.tcl``) reads the platform's WC or BC
+libraries for LVT, RVT and SLVT, the fakeregfile views and the sensor view of
+its corner, links ``depth_arbiter`` from both netlists, reads the parasitics
+and the top's SDC of its mode, and propagates the clocks. Three points differ
+from a plain session:
+
+- The top's SPEF and the slice SPEF are joined into one file first
+  (``scripts/flat_spef.py``). Read with ``read_spef -path u_sliceN``, a net
+  that crosses the slice edge keeps two networks, and OpenSTA uses only the
+  driver's part. On the placed databases that left 1,575 drivers partly
+  annotated, ``clk`` into every slice among them. In the joined file the
+  slice part hangs on the top net at the slice pin, and none is left.
+- The kit's clock gates have conditional CLK to GCLK arcs that only fall.
+  With ``test_mode`` at 1, OpenSTA takes those arcs and passes no rising
+  edge, so in shift 4,357 endpoints of the routed slice had no constraint.
+  The session reads run-time copies of the SEQ libraries (``REPORTS/liberty``)
+  without those arcs, and the unconditional arc then times every gate.
+- The port budgets of the SDC count from the mean arrival over every ``clk``
+  register of the block, slices included. Sign-off at the top counts the
+  top's own registers.
+
+A session stops and fails when a file is missing, a cell has no timing view,
+a loaded net has no parasitics, a register has no clock or an endpoint has no
+constraint.
+
+The sinks of the insertion check are every register clock pin that ``clk``
+reaches and both clock pins of the 23 SRAMs. Arrivals are late arrivals of
+the rising edge, with the SDC's late derate. A hierarchical pin has no timing
+node, so the arrival at a slice clock pin is taken at the inputs of the first
+cells inside the slice, and the wire from the pin to them counts on the port
+side. For the SRAM clock advance, each arrival is taken midway between its
+early and late arrival, and a level is one slice instance or the top's own
+flops.
+
+``scripts/flat_sta.sh SLICE - REPORTS`` times the slice alone with its own
+SDC in the same sessions. On the routed slice its figures match the slice's
+sign-off run on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup here (ps)
+     - setup, sign-off (ps)
+     - hold here (ps)
+     - hold, sign-off (ps)
+   * - func, slow
+     - 2.7
+     - 2.7
+     - 23.4
+     - 23.4
+   * - func, fast
+     - 135.7
+     - 135.7
+     - 6.4
+     - 6.4
+   * - shift, slow
+     - 4964.1
+     - 4966.2
+     - 23.4
+     - 23.4
+   * - shift, fast
+     - 5076.7
+     - 5076.7
+     - 6.4
+     - 6.4
+
+SLVT share and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tclsh scripts/check_slvt.tcl SLICE_NETLIST TOP_NETLIST`` counts the
+standard cells of each netlist by threshold voltage. Tap, filler and decap
+cells are left out and tie cells count, so a netlist written with or without
+its physical cells gives the same share. The whole block is the top's own
+cells and four times the slice.
+
+``CHECK_ODB=DATABASE openroad -exit scripts/check_outline.tcl`` reads one
+level's database. For the slice it compares the die and core with
+``DIE_AREA`` and ``CORE_AREA`` of ``flow/depth_slice/config.mk`` and reports
+the utilization (standard cells and macros over the core, tap, filler and
+decap cells left out), which has no limit after placement. For the top it
+compares the slice outline in the top's database with the same figures and
+measures the gap between every two slices that face each other. The gap that
+contains the die center is the spine, and every other one is a plain channel.
+
+Clock slew
+~~~~~~~~~~
+
+No SDC in ``constraints/`` limits the slew on clock paths
+(``set_max_transition -clock_path``), so the project has no clock slew check
+of its own. Sign-off holds the clock pin slew at the typical corner.
+
+Bad inputs
+~~~~~~~~~~
+
+With ``--case`` (``CHECK_CASE`` for the outline check), each script applies
+the case to its input and passes only when the check then fails with the text
+on the case's ``expect:`` line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - command
+   * - ``tests/cases/flat_late_slice_clock.tcl``, 400 ps on the wire from the
+       top's tree into ``u_slice0``
+     - ``scripts/flat_sta.sh --case tests/cases/flat_late_slice_clock.tcl
+       SLICE TOP REPORTS``
+   * - ``tests/cases/flat_late_sram_clock.tcl``, 100 ps on the wire to one
+       SRAM read clock
+     - ``scripts/flat_sta.sh --case tests/cases/flat_late_sram_clock.tcl
+       SLICE TOP REPORTS``
+   * - ``tests/cases/slvt_over_share.tcl``, every other LVT and RVT cell of
+       the slice made SLVT
+     - ``tclsh scripts/check_slvt.tcl --case tests/cases/slvt_over_share.tcl
+       SLICE_NETLIST TOP_NETLIST``
+   * - ``tests/cases/outline_wide_channel.tcl``, ``u_slice0`` moved 3 um north
+     - ``CHECK_CASE=tests/cases/outline_wide_channel.tcl CHECK_ODB=TOP_DATABASE
+       openroad -exit scripts/check_outline.tcl``

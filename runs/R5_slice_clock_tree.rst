@@ -102,3 +102,65 @@ The misses:
   inside the slow corner's limit.
 - ``ir``: 1.37% against 0.5%, worst at the summary macro.
 - ``record``: no row yet in ``runs/signoff.csv``.
+
+R6: gated groups balanced
+-------------------------
+
+The slice was taken through the tree again from the same placement, with
+``cts_post.tcl`` delaying each gate whose registers run over 15 ps ahead of
+the mean. Six gates got delay buffers in the first round and one in the
+second:
+
+::
+
+    Gated groups delayed in round 0: 6 (mean 224.9 ps)
+    Gated groups delayed in round 1: 1 (mean 225.2 ps)
+    Inserted 2915 hold buffers.
+    Register mean arrival: 268.5 ps slow, 179.3 ps fast
+
+``signoff run signoff/depth_slice.toml --record``:
+
+::
+
+    SIGNOFF OPEN depth_slice (not signed off): 24 passed; open: ir, electrical
+
+(The run itself printed FAIL, because the pending row for the port skew had
+nothing left to cover; the row is removed.)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R5
+     - R6
+   * - setup slack, func SS / TT / FF
+     - +2.7 / +109.5 / +135.7 ps
+     - +6.0 / +81.6 / +106.8 ps
+   * - hold slack, func SS / TT / FF
+     - +23.4 / +14.1 / +6.4 ps
+     - +20.6 / +15.4 / +5.8 ps
+   * - port register skew at SS (limit 45 ps)
+     - 55.6 ps
+     - 31.6 ps
+   * - mean register arrival at SS, sign-off SDC
+     - 251.4 ps
+     - 255.0 ps
+   * - mean from the clock pin, views (no driving cell)
+     - 241.8 ps
+     - 245.4 ps
+   * - hold buffers
+     - 3,401
+     - 2,915
+   * - placed cells, utilization
+     - 28,678, 64.6%
+     - 28,001, 64.0%
+   * - slew misses at FF
+     - 26 pins, up to 33 ps
+     - 33 pins, up to 53 ps
+   * - static drop
+     - 1.37%
+     - 1.37%
+
+The slew misses are all on the loads of one ``BUFx24`` net with 97 loads.
+The static drop is unchanged, since the grid is. Both stand in
+``signoff/pending``. R6 is the slice that the top of R7 is built on.

@@ -88,6 +88,33 @@ a typical view only. Cells are standard cells without taps.
      - 40,050
      - 57.4% outside the macros
 
+   * - R5
+     - slice
+     - 2456afb
+     - GDS, sign-off
+     - +2.7
+     - 0
+     - +6.4 at FF
+     - 0
+     - 0
+     - 28,678
+     - 64.6% utilization
+   * - R6
+     - slice
+     - 85871d7
+     - GDS, sign-off (OPEN)
+     - +6.0
+     - 0
+     - +5.8 at FF
+     - 0
+     - 0
+     - 28,001
+     - 64.0% utilization
+
+From R5 on, slack is sign-off's, with extracted parasitics and propagated
+clocks, and hold is the worst over the corners. Cells are all placed cells,
+hold buffers included, without taps and fill.
+
 Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
-``R4_top_final_rtl.rst``. Pictures: ``depth_slice_place.png`` (R3) and
+``R4_top_final_rtl.rst``, ``R5_slice_clock_tree.rst`` (R5 and R6). Pictures: ``depth_slice_place.png`` (R3) and
 ``depth_arbiter_place.png`` (R4), drawn by ``scripts/layout_image.py``.

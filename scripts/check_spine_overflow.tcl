@@ -1,15 +1,10 @@
 # Global-route overflow in the spine band past the sensor (DR12). The band is
 # the spine between the west and east slices, over the height of the sensor
-# and its keep-out with 10 um on either side. The router is run again on the
-# database after the clock tree, with the flow's layer settings, and may
-# finish with overflow so that it can be counted.
+# with 14 um on either side. The overflowing cells come from the congestion
+# report that the flow's global route writes.
 read_db $::env(CHECK_ODB)
-if { [info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) != "" } {
-  source $::env(CHECK_CASE)
-}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-source $::env(PLATFORM_DIR)/fastroute.tcl
 
 # BAND
 set west {}
@@ -41,16 +36,17 @@ set band_y1 [expr { [[$sensor getBBox] yMax] + 14 * $dbu }]
 puts [format "Band %.2f %.2f %.2f %.2f um" [expr { $band_x0 / double($dbu) }] [expr { $band_y0 / double($dbu) }] \
   [expr { $band_x1 / double($dbu) }] [expr { $band_y1 / double($dbu) }]]
 
-# ROUTE
 set report $::env(CHECK_REPORT)
-file delete -force $report
-global_route -congestion_report_file $report -allow_congestion -verbose
+if { ![file exists $report] } {
+  puts "FAIL: no congestion report $report"
+  exit 1
+}
 
 # OVERFLOW IN THE BAND
 # The congestion report lists each overflowing cell with its box.
 set in_band 0
 set total 0
-if { [file exists $report] } {
+if { 1 } {
   set stream [open $report]
   while { [gets $stream line] >= 0 } {
     if { [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x0 y0 x1 y1] } {

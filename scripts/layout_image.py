@@ -1,6 +1,7 @@
 # openroad -python -exit scripts/layout_image.py ODB PNG [PIXELS_PER_UM]
-# Draws a placed database as a small picture for runs/: cell density in grey,
-# macros and hardened blocks in colour, keep-out blockages in red.
+# Draws a placed or routed database as a small picture for runs/: cell density
+# in grey (fill and taps left out), macros and hardened blocks in colour,
+# keep-out blockages in red.
 import struct
 import sys
 import zlib
@@ -42,6 +43,8 @@ for inst in block.getInsts():
             for x in range(x0, x1 + 1):
                 edge = x in (x0, x1) or y in (y0, y1)
                 colour[y][x] = (230, 230, 230) if edge else fill
+        continue
+    if master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):
         continue
     x0, x1, y0, y1 = pixel_box(box)
     share = box.getDX() * box.getDY() / pixel_area / ((x1 - x0 + 1) * (y1 - y0 + 1))

@@ -96,4 +96,10 @@ export SKIP_REPORT_METRICS = 1
 # few high-fanout nets that repair at placement had left just inside it, so
 # repair at global route keeps 20% clear of the limit.
 export SLEW_MARGIN = 20
+# The first routed top still overflowed after 18 of the router's 30 extra
+# passes, at about a minute each. It is routed through with the overflow
+# left for detailed routing, and timing repair at global route, which would
+# run on the overflowed estimate, is left out.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl

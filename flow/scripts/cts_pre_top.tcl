@@ -91,3 +91,12 @@ rename repair_timing_helper repair_timing_helper_stock
 proc repair_timing_helper { args } {
   repair_timing_helper_stock {*}$args -max_iterations 300 -max_buffer_percent 30
 }
+
+# LEGALIZATION
+# Hold repair piles its buffers beside the rasterizer and scan ports, and the
+# default search of 27 um left some of them without a site (DPL-0036). The
+# placements after the tree may move a cell up to 100 um.
+rename detailed_placement detailed_placement_stock
+proc detailed_placement { args } {
+  detailed_placement_stock -max_displacement {100 100} {*}$args
+}
