@@ -203,9 +203,24 @@ passes, and the results of those runs are recorded with the runs.
 Status of the covering runs: every bench case above passes in all eleven
 runs (``signoff run --only bench`` on both levels, in CI), the ordering
 models pass, and the CI floorplan check finds nothing in the sensor
-keep-out. Not run yet, because they need the clock tree or routing: the
-crossings and timing check of DR7 on the placed top, the flat hold and
-clock offset reports of DR11, and the global-route overflow of DR12.
+keep-out.
+
+- DR7: the crossings check passes on the routed slice (runs/R5 and R6). The
+  top has not reached a final netlist yet (runs/R7), so its crossings and
+  timing check has not run.
+- DR11: the advance is measured by ``cts_post.tcl`` on each level after the
+  tree, with estimated wires. In the slice of R6 the SRAM clock pins lead the
+  register mean by 89 to 158 ps at SS and 58 to 106 ps at FF, and at the top
+  by 73 to 116 ps at SS and 53 to 82 ps at FF, after repair. The slice's own
+  sign-off finds no hold miss at FF (+5.8 ps worst, every SRAM input
+  included). The flat hold and clock offset report
+  (``scripts/sram_clock.tcl``) needs the routed top and has not run on the
+  whole block.
+- DR12: ``scripts/check_spine_overflow.tcl`` fails on the first global route
+  of the top: after 10 extra passes 77 of the 3,448 overflowing cells lie in
+  the spine band past the sensor. Most of the overflow lies further west, at
+  the ports of the west slices and in the channel between them (runs/R7).
+  The case stays open.
 
 The review also noted that the clock insertion split of 300 ps and 250 ps
 leaves only about 17 ps of the 595 ps cap once the late derate is applied.

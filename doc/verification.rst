@@ -520,3 +520,62 @@ on the case's ``expect:`` line.
    * - ``tests/cases/outline_wide_channel.tcl``, ``u_slice0`` moved 3 um north
      - ``CHECK_CASE=tests/cases/outline_wide_channel.tcl CHECK_ODB=TOP_DATABASE
        openroad -exit scripts/check_outline.tcl``
+
+Runs so far
+~~~~~~~~~~~
+
+The top was not routed while these checks were written. We ran them on the
+routed slice (flow results, ``6_final``) and the top after its clock tree
+(``4_cts.odb``), whose parasitics are the placement estimate of OpenROAD
+(``estimate_parasitics -placement``). The top's figures below are therefore
+estimates, and the SRAM figures rest on the typical-only fakeregfile views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - limit
+   * - insertion, port to the latest sink (func, slow)
+     - 528.3 ps, at 25,407 sinks
+     - 595 ps
+   * - port to the slice clock pins
+     - 156.6, 159.1, 210.6 and 206.0 ps (``u_slice0`` to ``u_slice3``)
+     - 300 ps
+   * - slice clock pin to its latest sink
+     - 302.2 to 303.6 ps, fails (median sink 274 ps in ``u_slice0``)
+     - 250 ps
+   * - least SRAM clock advance (func, fast)
+     - 53.3 ps, ``u_reorder_c`` write clock
+     - 50 ps
+   * - worst hold at an SRAM input (func, fast)
+     - 31.2 ps
+     - 0 ps
+   * - worst setup, flat (func slow, func fast, shift slow, shift fast)
+     - -70.2, 121.1, 646.8 and 776.1 ps
+     - 0 ps
+   * - worst hold, flat (same order)
+     - -56.5, -74.0, -56.5 and -74.0 ps
+     - 0 ps
+   * - SLVT share (routed slice, top after its tree)
+     - slice 14.7%, top 6.8%, whole block 12.4%
+     - 25%
+   * - routed slice outline and utilization
+     - 80.19 x 106.65 um die as configured, 63.9% utilization
+     - as configured
+   * - channels between the slices (top after its tree)
+     - 10.04 um in both columns, spine 48.01 um
+     - 12 um
+
+Each flat run took about 5 minutes on two cores. The slice's own tree gives
+the excess inside the slice, since its sinks come 100 to 300 ps after the
+slice clock pin. The flat setup and hold misses are left to the routed top,
+because the top's wires are still estimated.
+
+Every bad case above failed as its expect line says. With
+``flat_late_slice_clock.tcl`` on the inputs of the table, the port to
+``u_slice0`` read 576.2 ps and the insertion 878.4 ps. With
+``flat_late_sram_clock.tcl`` on an earlier routed slice and the placed top,
+the advance of ``u_slice0/u_depth0.u_macro/rclk`` read -29.8 ps at the fast
+corner, against 66.4 ps without the case. The SLVT case read 58.4% for the
+slice and the outline case a channel of 13.04 um.

@@ -111,10 +111,25 @@ a typical view only. Cells are standard cells without taps.
      - 28,001
      - 64.0% utilization
 
+   * - R7
+     - top
+     - f285fb5
+     - clock tree; global route overflowed, detailed route stopped
+     - -70.2 (tree estimate)
+     - not recorded
+     - -74.0 (tree estimate)
+     - 8,055 edges (3 passes)
+     - 16,113 markers after 2 passes
+     - 47,377
+     - die 214.434 x 230.04 um
+
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
 hold buffers included, without taps and fill.
 
 Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
-``R4_top_final_rtl.rst``, ``R5_slice_clock_tree.rst`` (R5 and R6). Pictures: ``depth_slice_place.png`` (R3) and
-``depth_arbiter_place.png`` (R4), drawn by ``scripts/layout_image.py``.
+``R4_top_final_rtl.rst``, ``R5_slice_clock_tree.rst`` (R5 and R6),
+``R7_top_first_route.rst``.
+Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R4),
+``depth_slice_route.png`` (R6) and ``depth_arbiter_congestion.png`` (R7, the
+overflow of the first global route), drawn by ``scripts/layout_image.py``.

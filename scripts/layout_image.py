@@ -1,7 +1,8 @@
-# openroad -python -exit scripts/layout_image.py ODB PNG [PIXELS_PER_UM]
+# openroad -python -exit scripts/layout_image.py ODB PNG [PIXELS_PER_UM [CONGESTION_REPORT]]
 # Draws a placed or routed database as a small picture for runs/: cell density
 # in grey (fill and taps left out), macros and hardened blocks in colour,
-# keep-out blockages in red.
+# keep-out blockages in red, and the overflowing cells of a global-route
+# congestion report in orange.
 import struct
 import sys
 import zlib
@@ -61,6 +62,22 @@ for blockage in block.getBlockages():
     for y in range(y0, y1 + 1):
         for x in (x0, x1):
             colour[y][x] = (220, 50, 50)
+
+# CONGESTION
+if len(sys.argv) > 4:
+    import re
+    pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+    with open(sys.argv[4]) as report:
+        for line in report:
+            match = pattern.search(line)
+            if not match:
+                continue
+            x0, y0, x1, y1 = (float(value) for value in match.groups())
+            box = odb.Rect(int(x0 * dbu), int(y0 * dbu), int(x1 * dbu), int(y1 * dbu))
+            px0, px1, py0, py1 = pixel_box(box)
+            for y in range(py0, py1 + 1):
+                for x in range(px0, px1 + 1):
+                    colour[y][x] = (255, 140, 0)
 
 # PNG
 rows = []

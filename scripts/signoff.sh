@@ -36,5 +36,12 @@ run scan_shift_slice scripts/scan_shift.sh slice $slice_results/6_final.v
 run scan_shift_top scripts/scan_shift.sh top $top_results/6_final.v $slice_results/6_final.v
 run reset_x_rtl scripts/reset_x_sim.sh $slice_results/1_2_yosys.v
 run reset_x_netlist scripts/reset_x_sim.sh $slice_results/6_final.v $top_results/6_final.v
+run flat_timing scripts/flat_sta.sh build/signoff/depth_slice build/signoff/depth_arbiter build/flat
+run slvt_share tclsh scripts/check_slvt.tcl $slice_results/6_final.v $top_results/6_final.v
+run slice_outline env CHECK_ODB=$slice_results/6_final.odb openroad -no_init -exit scripts/check_outline.tcl
+run top_channels env CHECK_ODB=$top_results/6_final.odb openroad -no_init -exit scripts/check_outline.tcl
+run spine_overflow env CHECK_ODB=$top_results/4_cts.odb \
+  CHECK_REPORT=build/depth_arbiter/reports/asap7/depth_arbiter/base/congestion.rpt \
+  openroad -no_init -exit scripts/check_spine_overflow.tcl
 
 summary

@@ -97,9 +97,16 @@ export SKIP_REPORT_METRICS = 1
 # repair at global route keeps 20% clear of the limit.
 export SLEW_MARGIN = 20
 # The first routed top still overflowed after 18 of the router's 30 extra
-# passes, at about a minute each. It is routed through with the overflow
-# left for detailed routing, and timing repair at global route, which would
-# run on the overflowed estimate, is left out.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# passes, and after 10 it had 4,406 overflowing edges, most of them on M2 and
+# M3 in the channel between the north and south slices (runs/R7). It is
+# routed through with the overflow left for detailed routing, with three
+# extra passes, and timing repair at global route, which would run on the
+# overflowed estimate, is left out. Detailed routing stops after 20 passes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre_top.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 20
+# ASAP7 has no antenna rules, and antenna repair on the overflowed routes
+# left them unusable for the parasitic estimate that follows (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl
