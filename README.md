@@ -36,8 +36,8 @@ RTL.
 | early result latency | at most 11 cycles | 10 | bench run test=workload |
 | coverage | 90% of lines and branches | 100% and 100% on both levels | `make ci` |
 | mutants | 26 of 30, 14 of 20 in control | top 29/30, 19/20; slice 28/30, 18/20 | `make ci` |
-| insertion, flat | at most 595 ps | not measured flat; after the top's tree (estimated wires, mean at SS): slice pins 146 to 196 ps, slice registers 245 ps behind their pin, top registers 415 ps | R6 views, R7 |
-| insertion inside the slice | at most 250 ps (plan) | mean 245.4 ps from the clock pin at SS, without derate; with the 5% late derate about 258 ps, over | R6 views |
+| insertion, flat | at most 595 ps | flat estimate 528.3 ps (routed slice, top after its tree with estimated wires), port to slice pins 157 to 211 ps; after the top's tree (estimated wires, mean at SS): slice pins 146 to 196 ps, slice registers 245 ps behind their pin, top registers 415 ps | R6 views, R7 |
+| insertion inside the slice | at most 250 ps (plan) | mean 245.4 ps from the clock pin at SS, without derate; latest sink 302 to 304 ps with the late derate in a flat estimate, over | R6 views; `scripts/flat_sta.sh` on R6 and the R7 tree (estimated top wires) |
 | SRAM clock advance | at least 50 ps at FF | slice 58 to 106 ps, top 53 to 82 ps (tree estimate) | R6, R7 |
 | port register skew | 45 ps (5% of the period) | slice 31.6 ps | R6 sign-off |
 | static IR drop | 0.5% slice, 1.5% top, every rail | slice 1.37% (open); top not run | R6 sign-off |
