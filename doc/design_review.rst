@@ -147,9 +147,10 @@ passes, and the results of those runs are recorded with the runs.
        40 um spine has, and the corridor left for about 700 nets past the
        sensor is 79% full before the cells' own routing.
      - medium
-     - The reorder macros sit north of the sensor band, the spine is 48 um
-       wide, and the plan gives the track budget of the band (42% of the
-       available tracks at ``SAMPLES_PER_CYCLE`` of 4 and 65% at 8, the
+     - The reorder macros sit north of the sensor band, the spine is 58 um
+       wide (48 um in the first floorplan, which overflowed, runs/R7 and
+       R8), and the plan gives the track budget of the band (32% of the
+       available tracks at ``SAMPLES_PER_CYCLE`` of 4 and 50% at 8, the
        value now set).
      - the CI floorplan check that no macro or cell lies in the keep-out,
        and global route overflow in the band

@@ -574,20 +574,28 @@ between the columns.
    * - slice outline
      - 80.19 x 106.65 um
    * - spine
-     - 48 um wide, full core height
+     - 58.05 um wide, full core height
    * - channel between the north and south slice of a column
      - 10.04 um (at most 12 um)
    * - core margin
      - about 3 um on every side, whole sites and rows
    * - die
-     - 214.434 x 230.04 um
+     - 224.478 x 230.04 um
 
 The die width is two slices, the spine and the margins
-(3.024 + 80.19 + 48 + 80.19 + 3.024 = 214.434 um). The height is two slices,
+(3.024 + 80.19 + 58.05 + 80.19 + 3.024 = 224.478 um). The height is two slices,
 the channel and the margins (3.24 + 106.65 + 10 + 106.65 + 3.24, rounded up
 to the row grid, 230.04 um). The plan's first figures (84 x 112 um slices, a
 222 x 240 um die) assumed a slice at 47% on the estimate. The die area is
-now 49,328 um2, and the die center lies in the middle of the channels.
+now 51,639 um2, and the die center lies in the middle of the channels.
+
+The spine was first 48 um wide. The top then synthesized to about 39,000
+cells, more than twice the 16,000 that the plan counted, which filled the
+free spine to 62% at placement, and the first global route overflowed at the
+mouth of the channel between the west slices (runs/R7). At 58.05 um the
+placed cells take about 54% of the free spine. The channels are kept free of
+logic by soft placement blockages, so that only port and repair buffers
+stand there.
 
 Slices
 ~~~~~~
@@ -621,8 +629,8 @@ From north to south the spine holds:
 
 The reorder row sets the spine's first width. Macros A and B face each other
 across one shared pin channel and C has its own (3 x 8.36 + 2 x 8 = 41.1 um).
-With 2 um halos to the slice edges that is 45.1 um, which leaves about 3 um in
-a 48 um spine. The buses pass the reorder row on M5 and M7 over the macros,
+Centered in the 58.05 um spine, it leaves 8.5 um on each side for the north
+slices' ports that face it, which had 3.5 um in the first floorplan. The buses pass the reorder row on M5 and M7 over the macros,
 which obstruct M1 to M4 only.
 
 The sensor (12 x 16 um) sits on the west side of the spine next to the mouth
@@ -630,13 +638,14 @@ of the channel between the west slices, where the test lanes of those slices
 are closest. With its 4 um placement keep-out it takes 20 x 24 um, and no
 reorder macro shares its band. The west pins (``sensor_clk``,
 ``sensor_rst_n`` and the throttle flags) enter through that channel. The north
-part of the spine (about 74 x 48 um) holds about four fifths of the top's
-logic, about 1,800 um2 at the estimate, and starts near 51%.
+part of the spine (about 74 x 58 um) was planned to hold about four fifths of
+the top's logic, about 1,800 um2 at the estimate. The synthesized top is
+larger (see the floorplan figures above).
 
 Track budget past the sensor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-East of the sensor and its keep-out, the band is 48 - 20 = 28 um wide. Every
+East of the sensor and its keep-out, the band is 58.05 - 20 = 38 um wide. Every
 net that passes the sensor runs north and south, so it can use only the
 vertical layers M3, M5 and M7. M2, M4 and M6 serve the band's own cells and
 the west pin nets. M7 may also pass over the sensor and its keep-out (20 um),
@@ -652,19 +661,19 @@ where M1 to M5 are obstructed.
      - available
    * - M3 in the band
      - 0.036
-     - 777
+     - 1,056
      - half for the band's own cells
-     - 388
+     - 528
    * - M5 in the band
      - 0.048
-     - 583
+     - 792
      - power straps, 7%
-     - 542
+     - 736
    * - M7 in the band
      - 0.064
-     - 437
+     - 594
      - power straps and via landings, 15%
-     - 371
+     - 505
    * - M7 over the sensor and keep-out
      - 0.064
      - 312
@@ -672,9 +681,9 @@ where M1 to M5 are obstructed.
      - 250
    * - total
      -
-     - 2,109
+     - 2,754
      -
-     - 1,551
+     - 2,019
 
 The nets that cross the band are counted from the slice port contract. The
 quad entries to the south slices come from the slot queues north of the band,
@@ -712,11 +721,11 @@ the retire register to all four slices, with a valid and a ready per slice.
      - 655
      - 1,013
 
-At the planned size the nets take 42% of the available tracks and leave about
-900. At ``SAMPLES_PER_CYCLE`` of 8 they take 65% and leave about 540. The
+At the planned size the nets take 32% of the available tracks and leave about
+1,360. At ``SAMPLES_PER_CYCLE`` of 8 they take 50% and leave about 1,000. The
 global router also takes a quarter of each layer's capacity away
 (the platform's layer adjustment of 0.25), so it will report the band at about
-56% and 87% of its capacity. The 8 um of keep-out strips on M3 and M5 (about
+43% and 67% of its capacity. The 8 um of keep-out strips on M3 and M5 (about
 390 tracks) are not counted and are the reserve. A late entry bus per slice
 instead of one shared bus would add 127 nets.
 

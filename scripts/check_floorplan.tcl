@@ -44,7 +44,7 @@ puts [format "Die %.3f x %.3f um, core %.3f x %.3f um" \
 
 # LIMITS
 # Slice: 4:3 outline taller than wide, started at 54% of the core.
-# Top: near square, 2x2 slices around a spine of about 48 um.
+# Top: near square, 2x2 slices around a spine of about 58 um.
 set tolerance 0.1
 set limits [dict create \
   depth_slice {max_layer M6 pin_layers {M4} power_layers {M1 M2 M5 M6} \
@@ -214,7 +214,7 @@ if { $level == "depth_arbiter" } {
   set spine_x0 [lindex $slice(0) 2]
   set spine_x1 [lindex $slice(1) 0]
   set spine_width [expr { $spine_x1 - $spine_x0 }]
-  if { $spine_width < 44 || $spine_width > 52 } {
+  if { $spine_width < 54 || $spine_width > 62 } {
     fail [format "spine is %.2f um wide" $spine_width]
   } else {
     pass [format "spine %.2f um wide" $spine_width]

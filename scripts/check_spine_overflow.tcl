@@ -1,7 +1,8 @@
 # Global-route overflow in the spine band past the sensor (DR12). The band is
 # the spine between the west and east slices, over the height of the sensor
-# with 14 um on either side. The overflowing cells come from the congestion
-# report that the flow's global route writes.
+# with 14 um on either side. The die's overflow comes from the final table in
+# the global route's log. The router writes its congestion report only when
+# that overflow is not zero, and the overflowing cells then come from it.
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -36,6 +37,34 @@ set band_y1 [expr { [[$sensor getBBox] yMax] + 14 * $dbu }]
 puts [format "Band %.2f %.2f %.2f %.2f um" [expr { $band_x0 / double($dbu) }] [expr { $band_y0 / double($dbu) }] \
   [expr { $band_x1 / double($dbu) }] [expr { $band_y1 / double($dbu) }]]
 
+# FINAL TABLE
+set log_file $::env(CHECK_LOG)
+if { ![file exists $log_file] } {
+  puts "FAIL: no global route log $log_file"
+  exit 1
+}
+set stream [open $log_file]
+set final 0
+set die_overflow ""
+while { [gets $stream line] >= 0 } {
+  if { [string match "*GRT-0096*Final congestion report*" $line] } {
+    set final 1
+    set die_overflow ""
+  } elseif { $final && [regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> value] } {
+    set die_overflow $value
+    set final 0
+  }
+}
+close $stream
+if { $die_overflow == "" } {
+  puts "FAIL: no final congestion table in $log_file"
+  exit 1
+}
+puts "Global route overflow in the die: $die_overflow"
+if { $die_overflow == 0 } {
+  puts "PASS: no global-route overflow in the die, so none in the spine band"
+  exit 0
+}
 set report $::env(CHECK_REPORT)
 if { ![file exists $report] } {
   puts "FAIL: no congestion report $report"

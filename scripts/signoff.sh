@@ -41,7 +41,11 @@ run slvt_share tclsh scripts/check_slvt.tcl $slice_results/6_final.v $top_result
 run slice_outline env CHECK_ODB=$slice_results/6_final.odb openroad -no_init -exit scripts/check_outline.tcl
 run top_channels env CHECK_ODB=$top_results/6_final.odb openroad -no_init -exit scripts/check_outline.tcl
 run spine_overflow env CHECK_ODB=$top_results/4_cts.odb \
+  CHECK_LOG=build/depth_arbiter/logs/asap7/depth_arbiter/base/5_1_grt.log \
   CHECK_REPORT=build/depth_arbiter/reports/asap7/depth_arbiter/base/congestion.rpt \
+  openroad -no_init -exit scripts/check_spine_overflow.tcl
+run_fails spine_overflow_bad_input env CHECK_ODB=$top_results/4_cts.odb \
+  CHECK_LOG=tests/cases/spine_band_congestion.log CHECK_REPORT=tests/cases/spine_band_congestion.rpt \
   openroad -no_init -exit scripts/check_spine_overflow.tcl
 
 summary

@@ -23,6 +23,14 @@ run() {
   record "$name" $?
 }
 
+# A check run on a bad input passes here only when the check fails on it.
+run_fails() {
+  local name=$1
+  shift
+  ! "$@" > "$logs/$name.log" 2>&1
+  record "$name" $?
+}
+
 summary() {
   echo
   [ -n "$failures" ] && echo "failed:$failures"

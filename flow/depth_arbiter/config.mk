@@ -41,12 +41,12 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 
 # FLOORPLAN
 # Outline from the placed slice (80.19 x 106.65 um) and the spine:
-#   width    3.024 + 80.19 + 48.0 + 80.19 + 3.024 = 214.43 um, on the site grid 214.434
+#   width    3.024 + 80.19 + 58.05 + 80.19 + 3.024 = 224.478 um, 4157 sites
 #   height   3.24 + 106.65 + 10.0 + 106.65 + 3.24 = 229.78 um, on the row grid 230.04
 # The core margin of about 3 um is a whole number of sites and rows, and the
 # slice origins sit on the M4 track grid.
-export DIE_AREA = 0 0 214.434 230.040
-export CORE_AREA = 3.024 3.240 211.410 226.800
+export DIE_AREA = 0 0 224.478 230.040
+export CORE_AREA = 3.024 3.240 221.454 226.800
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 # Pin regions follow the slice positions, so they are set once the macros stand.
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
@@ -96,17 +96,11 @@ export SKIP_REPORT_METRICS = 1
 # few high-fanout nets that repair at placement had left just inside it, so
 # repair at global route keeps 20% clear of the limit.
 export SLEW_MARGIN = 20
-# The first routed top still overflowed after 18 of the router's 30 extra
-# passes, and after 10 it had 4,406 overflowing edges, most of them on M2 and
-# M3 in the channel between the north and south slices (runs/R7). It is
-# routed through with the overflow left for detailed routing, with three
-# extra passes, and timing repair at global route, which would run on the
-# overflowed estimate, is left out. Detailed routing stops after 20 passes.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 5 -allow_congestion -verbose
+# On the 48 um spine the first global route still overflowed after 18 extra
+# passes (runs/R7). On the 58 um spine with plain channels it left 11
+# overflowing edges after three. A few may stay for detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre_top.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 20
-# ASAP7 has no antenna rules, and antenna repair on the overflowed routes
-# left them unusable for the parasitic estimate that follows (EST-0005).
+# ASAP7 has no antenna rules, and sign-off judges antennas on the GDS.
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl

@@ -60,6 +60,10 @@ export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# The routed slice broke the slew limit by up to 53 ps on a net of 97 loads
+# that repair had left just inside it on estimated wires, so repair keeps
+# 30% clear of the limit.
+export SLEW_MARGIN = 30
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 export SCAN_CHAINS = clk:0:3

@@ -36,6 +36,9 @@ proc tree_taps { block } {
         if { ![string match BUF* [[$inst getMaster] getName]] || [string match clkadv_* [$inst getName]] } {
           continue
         }
+        if { [string match clkroot_clk_slices* [$inst getName]] || [string match clkdelay_slices_* [$inst getName]] } {
+          continue
+        }
         set output [$inst findITerm Y]
         set output_net [$output getNet]
         if { $output_net == "NULL" } {
@@ -307,17 +310,56 @@ foreach pin $::macro_clock_pins {
   dict lappend macro_pins $inst_name $pin_name
 }
 
-# Slices first. Where even the earliest tap leaves a slice's registers later
-# than the top's, the top's two root buffers get delay buffers ahead of them.
-set slices {}
+# SLICES
+# The slice clock pins hang on a root buffer of their own, which the port
+# buffer drives beside the top's two roots. Hung on taps of the register
+# tree, they stretched the trunk to all four slices and made the top's
+# registers about 100 ps later. Whichever side is then later, the slices or
+# the top's registers, the other side's root gets delay buffers ahead of it.
+set slice_pins {}
 dict for {inst_name pin_names} $macro_pins {
   if { [[[$block findInst $inst_name] getMaster] getName] == "depth_slice" } {
-    hang_macro $block $inst_name $pin_names $advance(depth_slice)
-    lappend slices $inst_name/[lindex $pin_names 0]
+    lappend slice_pins [list $inst_name $pin_names]
   }
 }
-if { [llength $slices] && $free_root != "NULL" && $gates_root != "NULL" } {
-  for { set count 0 } { $count < 12 } { incr count } {
+set trunk [$block findNet clkroot_clk_trunk]
+if { [llength $slice_pins] && $trunk != "NULL" && $free_root != "NULL" && $gates_root != "NULL" } {
+  set sum_x 0
+  set sum_y 0
+  foreach slice $slice_pins {
+    lassign $slice inst_name pin_names
+    set box [[[$block findInst $inst_name] findITerm [lindex $pin_names 0]] getBBox]
+    incr sum_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    incr sum_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set slice_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clkroot_clk_slices]
+  $slice_root setLocation [expr { $sum_x / [llength $slice_pins] }] [expr { $sum_y / [llength $slice_pins] }]
+  $slice_root setPlacementStatus PLACED
+  set slice_net [odb::dbNet_create $block clkroot_clk_slices_net]
+  $slice_net setSigType CLOCK
+  [$slice_root findITerm A] connect $trunk
+  [$slice_root findITerm Y] connect $slice_net
+
+  set slices {}
+  foreach slice $slice_pins {
+    lassign $slice inst_name pin_names
+    set inst [$block findInst $inst_name]
+    set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkadv_$inst_name]
+    $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clkadv_${inst_name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $slice_net
+    [$buffer findITerm Y] connect $net
+    foreach pin_name $pin_names {
+      [$inst findITerm $pin_name] connect $net
+    }
+    lappend slices $inst_name/[lindex $pin_names 0]
+  }
+  estimate_parasitics -placement
+
+  for { set count 0 } { $count < 16 } { incr count } {
     set slice_mean 0
     foreach pin $slices {
       set slice_mean [expr { $slice_mean + [dict get [clock_arrival_at $pin] slow] / [llength $slices] }]
@@ -325,10 +367,14 @@ if { [llength $slices] && $free_root != "NULL" && $gates_root != "NULL" } {
     set slice_mean [expr { $slice_mean + $advance(depth_slice) }]
     set top_mean [dict get [register_mean] slow]
     puts [format "Slice registers %.1f ps, top registers %.1f ps" [expr { $slice_mean * 1e12 }] [expr { $top_mean * 1e12 }]]
-    if { $slice_mean - $top_mean < 10e-12 } {
+    if { $slice_mean - $top_mean > 10e-12 } {
+      insert_delay $block [list [$free_root findITerm A]] clkdelay_top_free_$count
+      insert_delay $block [list [$gates_root findITerm A]] clkdelay_top_gates_$count
+    } elseif { $top_mean - $slice_mean > 10e-12 } {
+      insert_delay $block [list [$slice_root findITerm A]] clkdelay_slices_$count
+    } else {
       break
     }
-    insert_delay $block [list [$free_root findITerm A] [$gates_root findITerm A]] clkdelay_top_$count
   }
 }
 

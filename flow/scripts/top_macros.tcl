@@ -9,7 +9,11 @@ set core [$block getCoreArea]
 set core_x0 [expr { [$core xMin] / double($dbu) }]
 set core_y0 [expr { [$core yMin] / double($dbu) }]
 set die_center_y [expr { [[$block getDieArea] yMax] / 2.0 / $dbu }]
-set spine_width 48.0
+# The spine was 48 um in the first floorplan. Its 39,000 cells (more than
+# twice the plan's 16,000) filled it to 62% at placement, and global routing
+# overflowed where the west slices' ports meet the channel (runs/R7). At
+# 58 um the placed cells take about 54% of the free spine.
+set spine_width 58.05
 set slice_channel 10.0
 set site_pitch 0.054
 set track_pitch 0.048
@@ -58,6 +62,17 @@ place_fixed [find_inst {^u_slice3$} depth_slice] $east_x $south_y R0
 set spine_x0 [expr { $west_x + $slice_width }]
 set spine_x1 $east_x
 set south_top [expr { $south_y + $slice_height }]
+
+# CHANNELS
+# The placer spread 4,100 top cells into the channels between the slices,
+# whose nets then crowded the channel mouths. Soft blockages keep global
+# placement out, while port and repair buffers may still stand there.
+foreach {x0 x1} [list [$core xMin] [expr { round($spine_x0 * $dbu) }] \
+    [expr { round($spine_x1 * $dbu) }] [$core xMax]] {
+  set channel [odb::dbBlockage_create $block $x0 [expr { round($south_top * $dbu) }] \
+    $x1 [expr { round($north_y * $dbu) }]]
+  $channel setSoft
+}
 
 # REORDER ROW
 # Just north of the die center. A (MY) and B (R0) face each other across one

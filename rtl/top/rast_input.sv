@@ -31,6 +31,7 @@ module rast_input
   logic beat_free;
   logic beat_load;
   logic skid_load;
+  logic skid_capture;
   logic skid_valid_next;
   logic beat_clk;
   logic skid_clk;
@@ -44,8 +45,14 @@ module rast_input
   assign accept = rast_ready & (|rast_valid);
 
   assign beat_free = !beat_valid_q || beat_release;
-  assign beat_load = beat_free && (skid_valid_q || accept);
   assign skid_load = accept && !beat_free;
+
+  // The register enables leave out rast_valid, which arrives late in the
+  // cycle and would have to reach every clone of the two clock gates. With
+  // the port ready and no valid lane, the registers take the idle port,
+  // which beat_valid_q and skid_valid_q mark as empty.
+  assign beat_load = beat_free && (skid_valid_q || rast_ready);
+  assign skid_capture = rast_ready && !beat_free;
   assign skid_valid_next = skid_valid_q ? !beat_free : skid_load;
 
   always_ff @(posedge clk) begin
@@ -97,7 +104,7 @@ module rast_input
   // SKID BUFFER
   clock_gate u_skid_gate (
     .clk        (clk),
-    .enable     (skid_load),
+    .enable     (skid_capture),
     .test_enable(test_mode),
     .gated_clk  (skid_clk)
   );
