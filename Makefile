@@ -192,7 +192,8 @@ top-route: top-cts
 top-final: top-route
 	$(call stage,$(TOP_DIR)/stamps/final,$(TOP_RESULTS)/6_final.gds, \
 	  cat $(TOP_DIR)/stamps/route; sha256sum flow/depth_arbiter/config.mk flow/scripts/final_rc.tcl, \
-	  $(TOP_ORFS) do-finish do-gds)
+	  $(TOP_ORFS) do-finish do-gds ADDITIONAL_GDS=$(SLICE_VIEWS)/depth_slice.gds \
+	    GDS_ALLOW_EMPTY='fake.*|thermal_droop_sensor')
 
 # The top's power sources, the M9 points under each bump pad, go into the
 # sign-off configuration. They follow the floorplan's grid alone.

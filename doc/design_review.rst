@@ -206,22 +206,18 @@ runs (``signoff run --only bench`` on both levels, in CI), the ordering
 models pass, and the CI floorplan check finds nothing in the sensor
 keep-out.
 
-- DR7: the crossings check passes on the routed slice (runs/R5 and R6). The
-  top has not reached a final netlist yet (runs/R7), so its crossings and
-  timing check has not run.
-- DR11: the advance is measured by ``cts_post.tcl`` on each level after the
-  tree, with estimated wires. In the slice of R6 the SRAM clock pins lead the
-  register mean by 89 to 158 ps at SS and 58 to 106 ps at FF, and at the top
-  by 73 to 116 ps at SS and 53 to 82 ps at FF, after repair. The slice's own
-  sign-off finds no hold miss at FF (+5.8 ps worst, every SRAM input
-  included). The flat hold and clock offset report
-  (``scripts/sram_clock.tcl``) needs the routed top and has not run on the
-  whole block.
-- DR12: ``scripts/check_spine_overflow.tcl`` fails on the first global route
-  of the top: after 10 extra passes 77 of the 3,448 overflowing cells lie in
-  the spine band past the sensor. Most of the overflow lies further west, at
-  the ports of the west slices and in the channel between them (runs/R7).
-  The case stays open.
+- DR7: the crossings check passes on the routed slice (R8). On the routed
+  top (R8, ``signoff run --only``) it found every clock domain crossing
+  covered but failed the shift-mode entry for the two resets, which the func
+  entry takes first. The top's timing check fails (setup -126.5 ps, hold
+  -67.1 ps); both stand in ``signoff/pending``.
+- DR11: on the routed top and slices, flat timing (``scripts/flat_sta.sh``
+  with the flow's SPEF) finds no hold miss at the SRAM inputs (worst
+  29.1 ps). The top's SRAM clock pins lead the register mean by 91 to 99 ps
+  at SS and 61 to 68 ps at FF after the tree.
+- DR12: on the 58 um spine the top's global route ends with no overflow
+  anywhere, and ``scripts/check_spine_overflow.tcl`` passes (R8). On the
+  48 um spine it failed (R7).
 
 The review also noted that the clock insertion split of 300 ps and 250 ps
 leaves only about 17 ps of the 595 ps cap once the late derate is applied.

@@ -123,13 +123,38 @@ a typical view only. Cells are standard cells without taps.
      - 47,377
      - die 214.434 x 230.04 um
 
+   * - R8
+     - slice
+     - b756c9b
+     - GDS, sign-off (OPEN)
+     - +0.7
+     - 0
+     - +4.2 at FF
+     - 0
+     - 0
+     - not recorded
+     - 3,975 um2 cells
+   * - R8
+     - top
+     - b756c9b, GDS merge of the next commit
+     - GDS; sign-off checks without DRC
+     - -54.1 (tree estimate)
+     - -3,480 (tree estimate)
+     - -61.6 (tree estimate)
+     - 0 (7 passes)
+     - 0 after 7 passes
+     - not recorded
+     - die 224.478 x 230.04 um
+
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
 hold buffers included, without taps and fill.
 
 Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 ``R4_top_final_rtl.rst``, ``R5_slice_clock_tree.rst`` (R5 and R6),
-``R7_top_first_route.rst``.
-Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R4),
-``depth_slice_route.png`` (R6) and ``depth_arbiter_congestion.png`` (R7, the
-overflow of the first global route), drawn by ``scripts/layout_image.py``.
+``R7_top_first_route.rst``, ``R8_spine_and_slice_grid.rst``.
+Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
+after global route), ``depth_slice_route.png`` (R8),
+``depth_arbiter_congestion.png`` (R7, the overflow of the first global
+route) and ``depth_arbiter_route.png`` (R8, routed top), drawn by
+``scripts/layout_image.py``.

@@ -101,6 +101,10 @@ export SLEW_MARGIN = 20
 # overflowing edges after three. A few may stay for detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre_top.tcl
+# Repair at global route was stopped after 33 minutes, still in repair_design:
+# every repeater it placed sent the net back through the router's 3D maze
+# route. The top goes to detailed routing with the slack of the tree step.
+export SKIP_INCREMENTAL_REPAIR = 1
 # ASAP7 has no antenna rules, and sign-off judges antennas on the GDS.
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl

@@ -13,47 +13,56 @@ hardened partition with five SRAMs placed four times, and `depth_arbiter`,
 the top, which holds the classifier, the late counters, the slot queues, the
 128-entry reorder buffer, the result lanes and the sensor.
 
-![routed slice](runs/depth_slice_route.png)
+![routed top](runs/depth_arbiter_route.png)
 
-**Status: not signed off.** The slice is routed to GDS and its `signoff run` is OPEN: 24
-checks pass, and static IR drop and slew stand in `signoff/pending`. The top
-is placed and has its clock tree, but its first global route overflowed,
-detailed routing was stopped with 16,113 markers after two passes, and it has
-no GDS or sign-off run yet. Flat timing across the levels is not run,
-since it needs the routed top. RTL freeze is not declared (below). The slice
-figures come from run R6 on commit 85871d7 (`runs/`), the top's from run R7
-on commit f285fb5, bench, coverage and mutants from `make ci` on the same
-RTL.
+**Status: not signed off.** Both levels are routed to GDS. The slice's
+`signoff run` is OPEN: 26 checks pass and static IR drop stands in
+`signoff/pending`. The top was routed in run R8 on a widened spine (58 um)
+with no global-route overflow and no detailed-route violation, and has a
+GDS. Its `signoff run` has not completed a full pass: the checks listed
+below were run with `--only`, and DRC, gate-level simulation, RTL
+equivalence and mutants were not run on the top. RTL freeze is declared
+(below). Slice figures come from run R8 (commit b756c9b), the top's from
+run R8 (commit b756c9b with the top's GDS merge settings of the next commit
+and its stop of repair at global route), bench, coverage and mutants from
+`make ci` on b756c9b.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice: setup +6.0 ps (SS), hold +5.8 ps (FF), both modes clean; top after the tree, estimated wires: setup -70 ps, hold -74 ps | R6 sign-off, R7 |
-| scan shift | 100 MHz | slice setup +4,958 ps; shift simulation passes through all 20 chains (4 x 4 slice chains and 4 top chains) | R6, `scripts/scan_shift.sh` on the placed levels |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice: setup +0.7 ps, hold +4.2 ps, both modes, every corner; top: see top: setup -126.5 ps (SS, 1,748 endpoints), hold -67.1 ps (SS) and -58.2 ps (FF) at scan inputs (open); flat across both levels with the flow's SPEF: setup -203.8 ps at SS, hold -67.1 ps | R8 sign-off |
+| scan shift | 100 MHz | slice setup clean in shift; shift simulation passes through all 20 chains on the placed levels | R8 sign-off, `scripts/scan_shift.sh` (CI) |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
 | early result latency | at most 11 cycles | 10 | bench run test=workload |
 | coverage | 90% of lines and branches | 100% and 100% on both levels | `make ci` |
-| mutants | 26 of 30, 14 of 20 in control | top 29/30, 19/20; slice 28/30, 18/20 | `make ci` |
-| insertion, flat | at most 595 ps | flat estimate 528.3 ps (routed slice, top after its tree with estimated wires), port to slice pins 157 to 211 ps; after the top's tree (estimated wires, mean at SS): slice pins 146 to 196 ps, slice registers 245 ps behind their pin, top registers 415 ps | R6 views, R7 |
-| insertion inside the slice | at most 250 ps (plan) | mean 245.4 ps from the clock pin at SS, without derate; latest sink 302 to 304 ps with the late derate in a flat estimate, over | R6 views; `scripts/flat_sta.sh` on R6 and the R7 tree (estimated top wires) |
-| SRAM clock advance | at least 50 ps at FF | slice 58 to 106 ps, top 53 to 82 ps (tree estimate) | R6, R7 |
-| port register skew | 45 ps (5% of the period) | slice 31.6 ps | R6 sign-off |
-| static IR drop | 0.5% slice, 1.5% top, every rail | slice 1.37% (open); top not run | R6 sign-off |
-| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT, 39.6 mW of it in the macros | R6 sign-off |
-| routing, DRC, LVS | as `signoff` judges | slice clean; top: global route overflowed (8,055 edges after 3 passes), detailed route stopped at 16,113 markers | R6, R7 |
-| size, slice | 22,000 placed cells (estimate) | 28,001 placed (2,915 hold buffers), 24,645 at synthesis | R6 |
-| size, top | 16,000 own placed cells (estimate) | 47,377 after the tree (6,599 hold buffers), 39,183 at synthesis | R7 |
-| size, whole block | about 104,000 cells, 23 SRAMs | 159,381 cells, 23 SRAMs | R6, R7, `scripts/check_slvt.tcl` |
-| SLVT share | at most 25% | slice 14.7%, top 6.8%, block 12.4% | `scripts/check_slvt.tcl` |
-| slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2), height over width 1.33, 63.3% routed | `scripts/check_outline.tcl` on R6 |
-| die | near square | 214.434 x 230.04 um (49,328 um2) | R7 |
-| channels between slices | at most 12 um | 10.04 um (spine 48.01 um) | `scripts/check_outline.tcl` on R7 |
-| spine band overflow (DR12) | none | 77 overflowing cells in the band after 10 passes (open) | `scripts/check_spine_overflow.tcl` on R7 |
+| mutants | 26 of 30, 14 of 20 in control | pass on both levels | `make ci` |
+| insertion, flat | at most 595 ps | 565.2 ps at 25,407 sinks; clk port to the slice clock pins 241 to 243 ps | `scripts/flat_sta.sh` on the R8 flow results |
+| insertion inside the slice | at most 250 ps (plan) | mean 246.8 ps from the clock pin at SS without derate; latest sink 304 ps with the late derate in flat timing, over | R8 views, `scripts/flat_sta.sh` |
+| SRAM hold, flat (DR11) | no miss at FF | worst 29.1 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R8 |
+| SRAM clock advance | at least 50 ps at FF | top 60.6 to 68.0 ps at FF (tree estimate); slice hold passes at FF in its own sign-off | R8 tree step |
+| static IR drop | 0.5% slice, 1.5% top, every rail | slice 1.13% (open); top not measured (the power run stops on a limit that names a macro inside the slice) | R8 sign-off |
+| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.9 mW at TT; top not measured (as IR) | R8 sign-off |
+| routing, DRC, LVS | as `signoff` judges | slice clean; top routed with 0 violations in the router (7 passes), LVS passes (metal traced to pins), DRC not run | R8 |
+| global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R8 |
+| die | near square | 224.478 x 230.04 um (51,639 um2) | R8 |
+| slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2) | R8 |
+| channels between slices | at most 12 um | 10.04 um, plain (soft placement blockages); spine 58.05 um | R8 floorplan |
+| size, top | 16,000 own placed cells (estimate) | about 39,000 at synthesis, far over the plan | R8 |
 
 Timing and power that rest on the fakeregfile macros are estimates, since
 they have a typical view only.
+
+## RTL freeze
+
+RTL freeze is declared at commit b756c9b. The last changes were the pair
+valid of the slot queues (from the four-state reset run) and the enables of
+the rasterizer beat and skid clock gates, which no longer take `rast_valid`
+(from the top's setup miss in R7). The outlines are fixed from the slice's
+54% starting utilization: slice 80.19 x 106.65 um (8,552 um2), die
+224.478 x 230.04 um (51,639 um2). Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Closed and open
 
@@ -66,41 +75,39 @@ Closed:
   coverage at 100% of lines and branches on both levels, mutant bars.
 - Clock trees of both levels built below root buffers that the flow places,
   with balanced gated groups, the SRAM clock advance and, at the top, the
-  slices hung ahead by their own insertion (`doc/plan.rst`, Clock tree
-  structure).
-- The slice through routing, GDS and sign-off: placement, grid, macros,
-  structure, equivalence, LVS, DRC, routing, crossings, slack in both modes
-  at every corner, port skew, power, gate-level simulation, coverage and
-  mutants pass.
+  slices on a root buffer of their own, hung ahead by their own insertion.
+- The slice through routing, GDS and sign-off (OPEN, 26 checks pass).
+- The top through routing and GDS on the 58 um spine: no global-route
+  overflow, no detailed-route violation (DR12 closed).
 - Own checks with their failing inputs: scan shift through every chain, the
-  four-state reset run (which found an unknown pair valid from unreset order
-  registers, now fixed in `slot_queues.sv`), SLVT share, outline and
-  channels, spine band overflow. Flat timing, flat insertion and the flat
-  SRAM clock report are written and have run on the slice alone.
+  four-state reset run, SLVT share, outline and channels, spine band
+  overflow, flat timing, flat insertion and the flat SRAM clock report.
 
 Open:
 
-- The top has no routed database, GDS or sign-off run. Its first global
-  route overflowed where the west slices' ports meet the channel between
-  them, beside the sensor's keep-out, and 77 overflowing cells lie in the
-  spine band (DR12). The next floorplan moves the sensor or those pins. The
-  overflow, the top's setup miss of 70 ps at the enable of the rasterizer
-  beat gate and its 74 ps hold miss at a scan input are described in
-  `runs/R7_top_first_route.rst`.
-- Flat timing, flat insertion and the flat SRAM hold and offset report
-  (DR11) need the routed top. DR7's crossings and timing check on the top
-  waits for it too.
-- Slice static IR drop (1.37% against 0.5%) and slew on one high-fanout net
-  stand in `signoff/pending`.
-- The plan's 250 ps for the slice's insertion is missed by about 8 ps with
-  the late derate.
-- The block is 159,381 cells against about 104,000, mostly from the top's
-  own size and the hold buffers.
-- RTL freeze is not declared. The top's setup miss at the rasterizer beat
-  gate enable calls for an RTL change: the gate's enable should come from
-  registered state rather than from `rast_valid`. The outlines stand as
-  measured above (slice 80.19 x 106.65 um, die 214.434 x 230.04 um, 49,328
-  um2) and are not yet in the limits.
+- Top sign-off, run with `--only` on every check but DRC, gate-level
+  simulation, RTL equivalence, mutants, coverage and bench (the last three
+  ran in CI on the same RTL). Passed: lock, placement, size, grid, design,
+  equivalence, macros, parasitics, corners, LVS. Failed or open, each with
+  its figure in `signoff/pending`: setup -126.5 ps and hold -67.1 ps, slew
+  at the top's scan enable pins, four constant dispatch outputs and 24
+  unread rasterizer bits without `[[allow]]` entries, the shift-mode reset
+  crossing entry, and power and static drop, which stop on the locked
+  limits' power entry for `fakeregfile_64x64` (a macro only inside the
+  slice). DRC on the top has not run.
+- Flat timing (`scripts/flat_sta.sh`, flow SPEF of both levels) fails:
+  setup -203.8 ps at SS in func, hold -67.1 ps. The timing misses need an ECO
+  repair stage on the routed top; repair at global route was stopped after
+  33 minutes in `repair_design`.
+- Slice static IR drop (1.13% against 0.5%): the SRAM macro grid's 1 um
+  halo removes the core M5 strap beside each macro. A halo of 0 keeps it and
+  needs another slice run and a top run after it.
+- The top's own size (about 39,000 cells at synthesis against 16,000 in the
+  plan) and the hold buffers keep the block well over about 104,000 cells.
+- The plan's 250 ps for the slice's insertion is missed by a few ps with the
+  late derate.
+- `make signoff` as a whole was not run in one pass in this state; its
+  pieces were run one at a time as listed in `runs/`.
 
 ## Layout of the repository
 
