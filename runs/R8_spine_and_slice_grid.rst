@@ -153,7 +153,9 @@ gate-level simulation, RTL equivalence, mutants, coverage and bench:
     FAIL  electrical  slew/func/SS: 9656 pins over, worst at record_state_q[0] SE, 791.2 ns
     FAIL  structure   4 constant outputs (disp_data[31], [63], [95], [127]), 24 unread inputs
     FAIL  crossings   other/rst_n: matches no crossing that an earlier entry has not taken
+    FAIL  clocks      slew/func/TT: 163.07 ps (at most 60), beat_block_row[41] CLK; 1231 of 9198 pins over
     ERROR power, ir   power.macro_mw: fakeregfile_64x64 must be a macro of the layout
+    PASS  routing, constrained, exceptions, sdc
 
 Flat timing across both levels (``scripts/flat_sta.sh``, the flow's SPEF of
 each level) gives setup -203.8 ps at SS in func and hold -67.1 ps, insertion
@@ -161,6 +163,8 @@ each level) gives setup -203.8 ps at SS in func and hold -67.1 ps, insertion
 the port to the slice clock pins, 304 ps inside each slice (the plan's
 250 ps is missed), and no hold miss at the SRAM inputs (29.1 ps).
 
+On the final netlists and database, the scan shift run passes through all
+20 chains (25,384 flops), the SLVT share is 12.1% of the block's 161,760
+cells, and the outline script finds 10.04 um channels and a 58.05 um spine.
 What was not run on the top: DRC, gate-level simulation, RTL equivalence and
-mutants in sign-off, the scan shift and four-state runs on its final
-netlist, and the SLVT and outline scripts on the final database.
+mutants in sign-off, and the four-state run on its final netlist.

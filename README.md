@@ -49,7 +49,10 @@ and its stop of repair at global route), bench, coverage and mutants from
 | die | near square | 224.478 x 230.04 um (51,639 um2) | R8 |
 | slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2) | R8 |
 | channels between slices | at most 12 um | 10.04 um, plain (soft placement blockages); spine 58.05 um | R8 floorplan |
-| size, top | 16,000 own placed cells (estimate) | about 39,000 at synthesis, far over the plan | R8 |
+| size, top | 16,000 own placed cells (estimate) | 39,533 at synthesis, 48,316 placed, far over the plan | R8 sign-off, `scripts/check_slvt.tcl` |
+| size, whole block | about 104,000 cells, 23 SRAMs | 161,760 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R8 |
+| SLVT share | at most 25% | slice 14.6%, top 6.2%, block 12.1% | `scripts/check_slvt.tcl` on R8 |
+| scan shift, top | every chain | 20 chains pass on the final netlists (25,384 flops) | `scripts/scan_shift.sh` on R8 |
 
 Timing and power that rest on the fakeregfile macros are estimates, since
 they have a typical view only.
@@ -88,9 +91,11 @@ Open:
 - Top sign-off, run with `--only` on every check but DRC, gate-level
   simulation, RTL equivalence, mutants, coverage and bench (the last three
   ran in CI on the same RTL). Passed: lock, placement, size, grid, design,
-  equivalence, macros, parasitics, corners, LVS. Failed or open, each with
-  its figure in `signoff/pending`: setup -126.5 ps and hold -67.1 ps, slew
-  at the top's scan enable pins, four constant dispatch outputs and 24
+  equivalence, macros, parasitics, corners, LVS, routing, constrained,
+  exceptions, SDC. Failed or open, each with its figure in
+  `signoff/pending`: setup -126.5 ps and hold -67.1 ps, slew at the top's
+  scan enable pins, clock slew up to 163 ps (60 ps limit) on the nets that
+  the clock gate clones drive, four constant dispatch outputs and 24
   unread rasterizer bits without `[[allow]]` entries, the shift-mode reset
   crossing entry, and power and static drop, which stop on the locked
   limits' power entry for `fakeregfile_64x64` (a macro only inside the
