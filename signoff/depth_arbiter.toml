@@ -57,12 +57,6 @@ modes = ["func"]
 reason = "both resets are asynchronous inputs, released through a two-stage synchronizer in their own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "sensor_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so the tester drives the reset tree and the synchronizer clears directly"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_sensor_control.request_q"]
 reason = "settings request into sensor_clk"
@@ -87,6 +81,28 @@ reason = "over-temperature and droop flags, registered in the sensor domain, int
 scheme = "qualified"
 from = ["u_sensor_control.held_enable_q", "u_sensor_control.held_droop_q", "u_sensor_control.held_temp_q"]
 reason = "held settings, captured in the sensor domain only on the synchronized request and stable until the acknowledge returns"
+
+# RESERVED BITS
+# The interface fixes bits 126 to 122 of a quad word and bits 111 to 108 of
+# the shader return word as reserved, so they are read nowhere, and bit 31 of
+# a result word as reserved and 0.
+[[allow]]
+what = "unread_input"
+names = ["rast_data[122]", "rast_data[123]", "rast_data[124]", "rast_data[125]", "rast_data[126]",
+  "rast_data[250]", "rast_data[251]", "rast_data[252]", "rast_data[253]", "rast_data[254]",
+  "rast_data[378]", "rast_data[379]", "rast_data[380]", "rast_data[381]", "rast_data[382]",
+  "rast_data[506]", "rast_data[507]", "rast_data[508]", "rast_data[509]", "rast_data[510]"]
+reason = "bits 126 to 122 of each lane's quad word are reserved (doc/interface.rst, Quad word)"
+
+[[allow]]
+what = "unread_input"
+names = ["shd_data[108]", "shd_data[109]", "shd_data[110]", "shd_data[111]"]
+reason = "bits 111 to 108 of the shader return word are reserved (doc/interface.rst, Shader return word)"
+
+[[allow]]
+what = "constant_output"
+names = ["disp_data[31]", "disp_data[63]", "disp_data[95]", "disp_data[127]"]
+reason = "bit 31 of each lane's result word is reserved and 0 (doc/interface.rst, Result word)"
 
 # SCAN
 [[inserted]]

@@ -74,15 +74,27 @@ export SCAN_CHAINS = clk:16:18 sensor_clk:19:19
 # The reorder SRAMs hang on the register tree 80 ps ahead of the registers at
 # the slow corner. Each slice clock pin is hung ahead by the slice's own mean
 # register arrival, so that the slice registers line up with the top's.
+# Leaf clusters of 30 sinks within 40 um reached 108 ps of clock slew at the
+# typical corner on the gates' tree in runs/R8, against 60: they are now 20
+# sinks within 30 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 40
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre_top.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT_DIR)/constraints/depth_arbiter_func.sdc
 export SRAM_CLOCK_ADVANCE_PS = 80
 export SLICE_CLOCK_LATENCY_PS = $(shell cat $(SLICE_VIEWS)/depth_slice_latency_ss.txt 2>/dev/null)
+# In runs/R8 the free registers and the gated ones had equal mean arrivals
+# at the tree step, but after routing a free register that launches the
+# worst paths came 55 ps later and a gated register 13 ps earlier, for
+# 1,158 setup misses into the slot queues. The free registers are given a
+# lead of 60 ps at the tree step.
+export FREE_TREE_LEAD_PS = 60
+# Scan enable and test mode are buffered after the tree, once the SDC's case
+# analysis is lifted: in runs/R8 scan enable drove 9,188 pins unbuffered.
+export REPAIR_DESIGN_AFTER_TREE = 1
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 # Setup repair after the tree works on the worst tenth of the failing
@@ -101,10 +113,7 @@ export SLEW_MARGIN = 20
 # overflowing edges after three. A few may stay for detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre_top.tcl
-# Repair at global route was stopped after 33 minutes, still in repair_design:
-# every repeater it placed sent the net back through the router's 3D maze
-# route. The top goes to detailed routing with the slack of the tree step.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global route runs with the limits of grt_pre_top.tcl.
 # ASAP7 has no antenna rules, and sign-off judges antennas on the GDS.
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl

@@ -78,7 +78,9 @@ proc insert_delay { block iterms name } {
 # With -clk_nets the tree builder does not balance the gated branches against
 # the free registers. The free registers' root buffer gets delay buffers ahead
 # of it until their mean arrival at the slow corner is within 10 ps of that
-# of the gated registers.
+# of the gated registers, less FREE_TREE_LEAD_PS: the lead that the free
+# registers are given over the gated ones at this step, because routing
+# slows their wider tree more than the estimate does (runs/R9).
 proc sinks_below { net } {
   set sinks {}
   set nets [list $net]
@@ -119,12 +121,16 @@ proc group_means { free } {
 
 set free_root [$block findInst clkroot_clk_registers]
 set gates_root [$block findInst clkroot_clk_gates]
+set free_lead 0.0
+if { [info exists ::env(FREE_TREE_LEAD_PS)] && $::env(FREE_TREE_LEAD_PS) != "" } {
+  set free_lead [expr { $::env(FREE_TREE_LEAD_PS) * 1e-12 }]
+}
 if { $free_root != "NULL" && $gates_root != "NULL" } {
   set free [sinks_below [[$free_root findITerm Y] getNet]]
   for { set count 0 } { $count < 8 } { incr count } {
     lassign [group_means $free] free_mean gated_mean
     puts [format "Free registers %.1f ps, gated registers %.1f ps" [expr { $free_mean * 1e12 }] [expr { $gated_mean * 1e12 }]]
-    if { $gated_mean - $free_mean < 10e-12 } {
+    if { $gated_mean - $free_mean - $free_lead < 10e-12 } {
       break
     }
     insert_delay $block [list [$free_root findITerm A]] clkdelay_free_$count
@@ -264,6 +270,11 @@ proc hang_macro { block inst_name pin_names advance } {
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $output_net
   }
+  # The buffer is legalized before its taps are tried: placed at the pin, it
+  # was later moved to a free site, and in runs/R9 two SRAMs of the top then
+  # lost 35 ps of their advance.
+  detailed_placement
+  estimate_parasitics -placement
 
   set means [register_mean]
   set taps [tree_taps $block]
@@ -396,6 +407,15 @@ read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
+# Repair before the tree holds scan enable and test mode constant, and so
+# leaves their nets unbuffered. With REPAIR_DESIGN_AFTER_TREE the nets are
+# buffered here, once they are free. Without it they wait for repair at
+# global route.
+if { [info exists ::env(REPAIR_DESIGN_AFTER_TREE)] && $::env(REPAIR_DESIGN_AFTER_TREE) } {
+  repair_design_helper
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_timing_helper
 detailed_placement
 global_connect

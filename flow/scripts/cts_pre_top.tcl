@@ -3,14 +3,60 @@
 # tree below each gate clocked the large groups up to 130 ps after the mean.
 # A first run then found 6,097 hold misses (-124 ps, from the rasterizer
 # inputs into the skid registers) and ran out of hold buffers (RSZ-0060).
-# Each gate with more than gate_fanout registers is cloned, one clone for each
-# group of nearby registers, so that every gate drives its registers directly
-# and the tree is built above the gates instead.
+# So every gate drives its registers directly, and the tree is built above
+# the gates instead. A gate's registers are split in halves across their
+# longer side until each group has at most gate_fanout registers within
+# gate_span um (half perimeter); the gate keeps the first group, each other
+# group gets a clone, and each gate stands at its group's centre. In runs/R8
+# the groups were cut as bands and runs, up to 92 um long, and the gates
+# that kept their first group stayed where placement had put them: those
+# nets reached 163 ps of clock slew at the typical corner, against 60.
 set block [ord::get_db_block]
-set gate_fanout 24
+set gate_fanout 20
+set gate_span 30.0
 
-proc clone_gate { block gate fanout } {
+proc split_sinks { sinks fanout span } {
+  set x0 1e12
+  set x1 -1e12
+  set y0 1e12
+  set y1 -1e12
+  foreach sink $sinks {
+    lassign $sink x y
+    set x0 [expr { min($x0, $x) }]
+    set x1 [expr { max($x1, $x) }]
+    set y0 [expr { min($y0, $y) }]
+    set y1 [expr { max($y1, $y) }]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr { $x1 - $x0 }]
+  set height [expr { $y1 - $y0 }]
+  if { [llength $sinks] < 2 || ([llength $sinks] <= $fanout && ($width + $height) <= $span * $dbu) } {
+    return [list $sinks]
+  }
+  set axis [expr { $width >= $height ? 0 : 1 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_sinks [lrange $sorted 0 [expr { $half - 1 }]] $fanout $span] \
+    [split_sinks [lrange $sorted $half end] $fanout $span]]
+}
+
+proc move_to_centre { inst chunk } {
+  set x 0
+  set y 0
+  foreach sink $chunk {
+    lassign $sink sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  $inst setLocation [expr { $x / [llength $chunk] }] [expr { $y / [llength $chunk] }]
+  $inst setPlacementStatus PLACED
+}
+
+proc clone_gate { block gate fanout span } {
   set gated [[$gate findITerm GCLK] getNet]
+  if { $gated == "NULL" } {
+    return 0
+  }
   set sinks {}
   foreach iterm [$gated getITerms] {
     if { ![$iterm isOutputSignal] } {
@@ -18,23 +64,11 @@ proc clone_gate { block gate fanout } {
       lappend sinks [list $x $y $iterm]
     }
   }
-  set count [llength $sinks]
-  if { $count <= $fanout } {
+  if { ![llength $sinks] } {
     return 0
   }
-
-  # Bands across y, each cut into runs along x.
-  set groups [expr { ($count + $fanout - 1) / $fanout }]
-  set bands [expr { max(1, int(round(sqrt($groups)))) }]
-  set per_band [expr { ($count + $bands - 1) / $bands }]
-  set sorted [lsort -integer -index 1 $sinks]
-  set chunks {}
-  for { set band 0 } { $band < $bands } { incr band } {
-    set row [lsort -integer -index 0 [lrange $sorted [expr { $band * $per_band }] [expr { ($band + 1) * $per_band - 1 }]]]
-    for { set start 0 } { $start < [llength $row] } { incr start $fanout } {
-      lappend chunks [lrange $row $start [expr { $start + $fanout - 1 }]]
-    }
-  }
+  set chunks [split_sinks $sinks $fanout $span]
+  move_to_centre $gate [lindex $chunks 0]
 
   set clones 0
   foreach chunk [lrange $chunks 1 end] {
@@ -45,27 +79,26 @@ proc clone_gate { block gate fanout } {
     }
     set net [odb::dbNet_create $block ${name}_gclk]
     [$clone findITerm GCLK] connect $net
-    set x 0
-    set y 0
     foreach sink $chunk {
-      lassign $sink sink_x sink_y iterm
+      set iterm [lindex $sink 2]
       $iterm disconnect
       $iterm connect $net
-      incr x $sink_x
-      incr y $sink_y
     }
-    $clone setLocation [expr { $x / [llength $chunk] }] [expr { $y / [llength $chunk] }]
-    $clone setPlacementStatus PLACED
+    move_to_centre $clone $chunk
     incr clones
   }
   return $clones
 }
 
 set cloned 0
+set gates {}
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
-    incr cloned [clone_gate $block $inst $gate_fanout]
+    lappend gates $inst
   }
+}
+foreach inst $gates {
+  incr cloned [clone_gate $block $inst $gate_fanout $gate_span]
 }
 puts "Clock gate clones: $cloned"
 
@@ -85,11 +118,26 @@ puts "Tree nets: $tree_nets"
 
 # REPAIR LIMITS
 # Setup repair after the tree took 25 minutes at the top for the last 40 ps,
-# so each repair after the tree stops after 300 iterations, and hold repair
-# may add buffers up to 30% of the instances.
+# so setup repair after the tree stops after 300 iterations. In runs/R8 one
+# call repaired setup and hold under that limit, and hold stopped with 7,307
+# buffers and misses of -67 ps left at scan inputs. Hold is now repaired in
+# a call of its own, up to 2,000 iterations, with buffers up to 30% of the
+# instances.
+# The clock cells are held as they are during repair (top_clock_cells.tcl).
+source [file join [file dirname [info script]] top_clock_cells.tcl]
 rename repair_timing_helper repair_timing_helper_stock
 proc repair_timing_helper { args } {
-  repair_timing_helper_stock {*}$args -max_iterations 300 -max_buffer_percent 30
+  set block [ord::get_db_block]
+  set_clock_cells_dont_touch $block 1
+  if { [lsearch -exact $args -setup] < 0 && [lsearch -exact $args -hold] < 0 } {
+    repair_timing_helper_stock {*}$args -setup -max_iterations 300
+    repair_timing_helper_stock {*}$args -hold -max_iterations 2000 -max_buffer_percent 30
+  } elseif { [lsearch -exact $args -hold] >= 0 } {
+    repair_timing_helper_stock {*}$args -max_iterations 2000 -max_buffer_percent 30
+  } else {
+    repair_timing_helper_stock {*}$args -max_iterations 300
+  }
+  set_clock_cells_dont_touch $block 0
 }
 
 # LEGALIZATION

@@ -16,3 +16,23 @@ proc global_route { args } {
   }
   global_route_stock {*}$args
 }
+
+# REPAIR AT GLOBAL ROUTE
+# In runs/R8 repair at global route was stopped after 33 minutes, still in
+# repair_design, with scan enable unbuffered (9,188 pins). Scan enable and
+# test mode are now buffered after the tree (cts_post.tcl), and the top is
+# repaired here against the global routes, which see the long clock and data
+# wires that the placement estimate missed. As after the tree, the clock cells
+# are held (top_clock_cells.tcl), setup repair stops after 300 iterations and
+# hold repair runs on its own.
+source [file join [file dirname [info script]] top_clock_cells.tcl]
+if { [info commands repair_timing_helper_stock] == "" } {
+  rename repair_timing_helper repair_timing_helper_stock
+}
+proc repair_timing_helper { args } {
+  set block [ord::get_db_block]
+  set_clock_cells_dont_touch $block 1
+  repair_timing_helper_stock {*}$args -setup -max_iterations 300
+  repair_timing_helper_stock {*}$args -hold -max_iterations 2000 -max_buffer_percent 30
+  set_clock_cells_dont_touch $block 0
+}
