@@ -23,9 +23,11 @@ proc global_route { args } {
 # test mode are now buffered after the tree (cts_post.tcl), and the top is
 # repaired here against the global routes, which see the long clock and data
 # wires that the placement estimate missed. As after the tree, the clock cells
-# are held (top_clock_cells.tcl), setup repair stops after 300 iterations and
-# hold repair runs on its own.
+# are held (top_clock_cells.tcl), setup repair stops after 300 iterations,
+# hold repair runs on its own, and the hold endpoints that it leaves get delay
+# cells of their own (hold_fix_top.tcl).
 source [file join [file dirname [info script]] top_clock_cells.tcl]
+source [file join [file dirname [info script]] hold_fix_top.tcl]
 if { [info commands repair_timing_helper_stock] == "" } {
   rename repair_timing_helper repair_timing_helper_stock
 }
@@ -34,5 +36,6 @@ proc repair_timing_helper { args } {
   set_clock_cells_dont_touch $block 1
   repair_timing_helper_stock {*}$args -setup -max_iterations 300
   repair_timing_helper_stock {*}$args -hold -max_iterations 2000 -max_buffer_percent 30
+  fix_hold_endpoints 6
   set_clock_cells_dont_touch $block 0
 }
