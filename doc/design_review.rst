@@ -206,18 +206,20 @@ runs (``signoff run --only bench`` on both levels, in CI), the ordering
 models pass, and the CI floorplan check finds nothing in the sensor
 keep-out.
 
-- DR7: the crossings check passes on the routed slice (R8). On the routed
-  top (R8, ``signoff run --only``) it found every clock domain crossing
-  covered but failed the shift-mode entry for the two resets, which the func
-  entry takes first. The top's timing check fails (setup -126.5 ps, hold
-  -67.1 ps); both stand in ``signoff/pending``.
-- DR11: on the routed top and slices, flat timing (``scripts/flat_sta.sh``
-  with the flow's SPEF) finds no hold miss at the SRAM inputs (worst
-  29.1 ps). The top's SRAM clock pins lead the register mean by 91 to 99 ps
-  at SS and 61 to 68 ps at FF after the tree.
+- DR7: the crossings check passes on the routed slice (R9) and on the
+  routed top (R9, every check run): every clock domain crossing is covered.
+  The shift-mode entry for the two resets is gone, since sign-off searches
+  no crossings in shift mode. The top's timing check is open (setup
+  -199.6 ps at the rasterizer ports, hold -5.8 ps at FF), with its figures in
+  ``signoff/pending``.
+- DR11: on the routed top and slices (R9), flat timing
+  (``scripts/flat_sta.sh`` with sign-off's SPEF of each level) finds no hold
+  miss at the SRAM inputs (worst 18.6 ps) and an SRAM clock advance of at
+  least 52.5 ps at FF. The top's reorder SRAMs lead the register mean by
+  82 to 86 ps at SS and 57 to 60 ps at FF after the tree.
 - DR12: on the 58 um spine the top's global route ends with no overflow
-  anywhere, and ``scripts/check_spine_overflow.tcl`` passes (R8). On the
-  48 um spine it failed (R7).
+  anywhere, and ``scripts/check_spine_overflow.tcl`` passes (R8 and R9). On
+  the 48 um spine it failed (R7).
 
 The review also noted that the clock insertion split of 300 ps and 250 ps
 leaves only about 17 ps of the 595 ps cap once the late derate is applied.

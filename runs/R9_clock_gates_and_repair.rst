@@ -155,3 +155,115 @@ grid change; nothing else on the path changed.
    * - mean register arrival from the clock pin, views (SS, TT, FF)
      - 246.8, 194.3, 164.8 ps
      - 247.9, 195.8, 166.5 ps
+
+Top
+---
+
+Tree step (``4_1_cts.log``), estimated with placement parasitics:
+
+::
+
+    Clock gate clones: 427
+    clk: 648 gates on clkroot_clk_gates
+    Free registers 267.7 ps, gated registers 312.0 ps
+    Slice registers 465.3 ps, top registers 321.6 ps
+    ...
+    Slice registers 456.7 ps, top registers 462.0 ps
+    Register mean arrival: 466.7 ps slow, 303.3 ps fast
+    Macro clock u_reorder_buffer.u_reorder_a.u_macro/rclk: ... ahead by 82.5 and 56.8 ps
+    Macro clock u_reorder_buffer.u_reorder_c.u_macro/rclk: ... ahead by 85.9 and 60.2 ps
+    Macro clock u_slice0/clk: 208.6 ps slow, 156.5 ps fast, ahead by 258.1 and 146.8 ps
+    worst slack max -1.43
+    worst slack min -83.46
+
+Repair after the tree buffered 48 nets with 594 buffers (scan enable, test
+mode and others), took setup to -1.4 ps (802 endpoints at first) and added
+821 hold buffers before it stopped on one scan input (RSZ-0064). The free
+registers' 44 ps lead over the gated ones was inside the 60 ps allowed, so
+they got no delay buffer. The SRAMs kept their advance (R8 trial: 44 ps).
+
+Global route: no overflow after 7 extra passes. Repair there found setup at
+-72.6 ps (404 endpoints) against the global routes and took it to -3.7 ps;
+hold repair (1,285 endpoints) added 117 buffers and stopped at -33.9 ps,
+and the new hold step then added 14 delay cells in two rounds, for +10.0 ps
+(both estimated). Detailed route: 21,226 violations after the first pass,
+0 after 11, in 69 minutes.
+
+``signoff run signoff/depth_arbiter.toml`` with every check, on the routed
+R9 top: 23 checks pass, among them DRC (first run on the top, 26 minutes),
+LVS, routing, gate-level simulation, RTL equivalence and mutants.
+
+::
+
+    OPEN  slack       fail setup/func/SS: -0.1996 ns, rast_data[192] to u_rast_input.beat_data[192]$_DFF_P_/D;
+                      263 of 20773 endpoints miss, by 3.608 ns in all
+                      fail hold/func/FF: -0.005793 ns, u_reorder_buffer.alloc_count_q[0]$_SDFF_PN0_/QN to
+                      u_slot_queues.g_queue[3].g_lane[2].stored_q[120]$_DFF_P_/D; 2 of 20766 endpoints miss
+    FAIL  clocks      fail port_skew/func/SS/clk: 0.066066 ns (at most 0.04545), u_rast_input.beat_data[105]$_DFF_P_/CLK
+                      at 0.517, mean 0.451; 82 of 1477 port registers over
+                      fail slew/func/TT: 80.223 ps (at most 60), u_reorder_buffer.survive_q[2][2]$_DFFE_PP_/CLK;
+                      11 of 9198 pins over
+    OPEN  electrical  fail slew/func/SS: 4 pins over; worst _47471_/Y 0.3418 ns (at most 0.32)
+    OPEN  power, ir   error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout
+    ERROR record      runs/signoff.csv has no row for depth_arbiter
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - R8
+     - R9
+   * - setup at SS, func
+     - -126.5 ps, 1,748 endpoints
+     - -199.6 ps, 263 endpoints, 3.61 ns in all
+   * - hold
+     - -67.1 ps (SS), -58.2 ps (FF)
+     - -5.8 ps at FF, 2 endpoints
+   * - data slew over 320 ps
+     - 9,656 pins (unbuffered scan enable)
+     - 4 pins, worst 341.8 ps
+   * - clock slew at TT over 60 ps
+     - 1,231 pins, worst 163.1 ps
+     - 11 pins, worst 80.2 ps
+   * - rasterizer port register skew
+     - within 45.45 ps
+     - 66.1 ps (SS), 82 of 1,477 registers over
+   * - cell area
+     - 7,133 um2
+     - 7,522 um2
+   * - wire length
+     - not recorded
+     - 502,940 um
+   * - DRC
+     - not run
+     - pass
+
+The top's row in ``runs/signoff.csv`` was then written by a run with
+``--record`` of every check but DRC, mutants and gate-level simulation
+(``SIGNOFF FAIL``, 20 passed, the same figures).
+
+The worst setup paths now start at the rasterizer data ports. Their port
+registers are clocked up to 66 ps after the register mean, so hold repair
+padded the input paths with up to eight buffers and setup then missed by up
+to 200 ps. The free registers, which hold those port registers, came out
+later than the gated ones after routing even with their 60 ps lead at the
+tree step. The next run needs the port registers on their own tap, at the
+mean, before any hold repair at the ports.
+
+Own checks on the R9 finals (``scripts/signoff.sh`` lines, run one by one):
+scan shift through every chain passes on both levels (top: 20 chains, 3,115
+cycles); the four-state reset run passes on the RTL and fails on the final
+netlists (``u_slice2.in_valid`` unknown in 330 samples between 11.8 and
+314 ns, while the bench's 64 quads all gave their results; its cone holds
+the slot queue pair registers, which have no reset, and the occupancy and
+order registers; R8's netlists passed, and the cause has not been traced);
+SLVT share 12.2% of 164,868 cells (slice 14.5%, top 7.1%); outline, channels
+and the spine band (no overflow) pass.
+
+Flat timing across both levels (``scripts/flat_sta.sh``, sign-off's SPEF of
+each level): setup -189.2 ps at SS in func (664 endpoints), hold -6.7 ps at
+FF (9 endpoints), shift passes at SS; clock insertion 561.8 ps at 25,407
+sinks (at most 595); clk port to the slice clock pins 187.4 to 211.0 ps;
+inside each slice 299.5 to 300.1 ps with the late derate (plan: 250);
+SRAM clock advance at least 52.5 ps at FF and SRAM input hold at least
+18.6 ps (DR11).

@@ -146,15 +146,39 @@ a typical view only. Cells are standard cells without taps.
      - not recorded
      - die 224.478 x 230.04 um
 
+   * - R9
+     - slice
+     - 2617fbf
+     - GDS, sign-off (OPEN)
+     - -30.0
+     - -759.4
+     - +6.1 at FF
+     - 0
+     - 0
+     - not recorded
+     - 3,990 um2 cells
+   * - R9
+     - top
+     - aa29a68
+     - GDS, sign-off (every check)
+     - -199.6
+     - -3,608
+     - -5.8 at FF
+     - 0 (7 passes)
+     - 0 after 11 passes; DRC passes
+     - not recorded
+     - 7,522 um2 cells
+
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
 hold buffers included, without taps and fill.
 
 Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 ``R4_top_final_rtl.rst``, ``R5_slice_clock_tree.rst`` (R5 and R6),
-``R7_top_first_route.rst``, ``R8_spine_and_slice_grid.rst``.
+``R7_top_first_route.rst``, ``R8_spine_and_slice_grid.rst``,
+``R9_clock_gates_and_repair.rst``.
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
-after global route), ``depth_slice_route.png`` (R8),
+after global route), ``depth_slice_route.png`` (R9),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global
-route) and ``depth_arbiter_route.png`` (R8, routed top), drawn by
+route) and ``depth_arbiter_route.png`` (R9, routed top), drawn by
 ``scripts/layout_image.py``.

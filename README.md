@@ -15,44 +15,46 @@ the top, which holds the classifier, the late counters, the slot queues, the
 
 ![routed top](runs/depth_arbiter_route.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The slice's
-`signoff run` is OPEN: 26 checks pass and static IR drop stands in
-`signoff/pending`. The top was routed in run R8 on a widened spine (58 um)
-with no global-route overflow and no detailed-route violation, and has a
-GDS. Its `signoff run` has not completed a full pass: the checks listed
-below were run with `--only`, and DRC, gate-level simulation, RTL
-equivalence and mutants were not run on the top. RTL freeze is declared
-(below). Slice figures come from run R8 (commit b756c9b), the top's from
-run R8 (commit b756c9b with the top's GDS merge settings of the next commit
-and its stop of repair at global route), bench, coverage and mutants from
-`make ci` on b756c9b.
+**Status: not signed off.** Both levels are routed to GDS (run R9) and
+`signoff run` was run with every check on each. The slice is OPEN: 25
+checks pass, and setup (-30.0 ps from `rst_n` to clock gate enables),
+static IR drop (1.01%) and the record of its slack stand in
+`signoff/pending`. The top FAILS: 23 checks pass, DRC, LVS, routing,
+gate-level simulation, RTL equivalence and mutants among them; clocks fail
+(rasterizer port register skew, clock slew at 11 pins), the record had no
+row (a later `--record` run without DRC, mutants and gate-level simulation
+wrote it to `runs/signoff.csv`), and setup, hold, data slew, power, IR and levels are open in
+`signoff/pending`. RTL freeze is declared (below). Figures come from run
+R9: the slice built at commit 2617fbf, the top at aa29a68 (the same flow
+files plus the top's hold step), sign-off and own checks on those builds;
+bench, coverage and mutants also pass in `make ci` on aa29a68.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice: setup +0.7 ps, hold +4.2 ps, both modes, every corner; top: see top: setup -126.5 ps (SS, 1,748 endpoints), hold -67.1 ps (SS) and -58.2 ps (FF) at scan inputs (open); flat across both levels with the flow's SPEF: setup -203.8 ps at SS, hold -67.1 ps | R8 sign-off |
-| scan shift | 100 MHz | slice setup clean in shift; shift simulation passes through all 20 chains on the placed levels | R8 sign-off, `scripts/scan_shift.sh` (CI) |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice: setup -30.0 ps (49 endpoints, `rst_n` to clock gate enables), hold +6.1 ps; top: setup -199.6 ps at SS (263 endpoints, from the rasterizer data ports), hold -5.8 ps at FF (2 endpoints); flat across both levels: setup -189.2 ps at SS, hold -6.7 ps at FF | R9 sign-off, `scripts/flat_sta.sh` |
+| scan shift | 100 MHz | shift timing clean on both levels; shift simulation passes through every chain on both final netlists (top: 20 chains, 3,115 cycles) | R9 sign-off, `scripts/scan_shift.sh` |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
 | early result latency | at most 11 cycles | 10 | bench run test=workload |
-| coverage | 90% of lines and branches | 100% and 100% on both levels | `make ci` |
-| mutants | 26 of 30, 14 of 20 in control | pass on both levels | `make ci` |
-| insertion, flat | at most 595 ps | 565.2 ps at 25,407 sinks; clk port to the slice clock pins 241 to 243 ps | `scripts/flat_sta.sh` on the R8 flow results |
-| insertion inside the slice | at most 250 ps (plan) | mean 246.8 ps from the clock pin at SS without derate; latest sink 304 ps with the late derate in flat timing, over | R8 views, `scripts/flat_sta.sh` |
-| SRAM hold, flat (DR11) | no miss at FF | worst 29.1 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R8 |
-| SRAM clock advance | at least 50 ps at FF | top 60.6 to 68.0 ps at FF (tree estimate); slice hold passes at FF in its own sign-off | R8 tree step |
-| static IR drop | 0.5% slice, 1.5% top, every rail | slice 1.13% (open); top not measured (the power run stops on a limit that names a macro inside the slice) | R8 sign-off |
-| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.9 mW at TT; top not measured (as IR) | R8 sign-off |
-| routing, DRC, LVS | as `signoff` judges | slice clean; top routed with 0 violations in the router (7 passes), LVS passes (metal traced to pins), DRC not run | R8 |
-| global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R8 |
-| die | near square | 224.478 x 230.04 um (51,639 um2) | R8 |
-| slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2) | R8 |
-| channels between slices | at most 12 um | 10.04 um, plain (soft placement blockages); spine 58.05 um | R8 floorplan |
-| size, top | 16,000 own placed cells (estimate) | 39,533 at synthesis, 48,316 placed, far over the plan | R8 sign-off, `scripts/check_slvt.tcl` |
-| size, whole block | about 104,000 cells, 23 SRAMs | 161,760 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R8 |
-| SLVT share | at most 25% | slice 14.6%, top 6.2%, block 12.1% | `scripts/check_slvt.tcl` on R8 |
-| scan shift, top | every chain | 20 chains pass on the final netlists (25,384 flops) | `scripts/scan_shift.sh` on R8 |
+| coverage | 90% of lines and branches | 100% and 100% on both levels | `make ci`, R9 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | pass on both levels | R9 sign-off |
+| insertion, flat | at most 595 ps | 561.8 ps at 25,407 sinks; clk port to the slice clock pins 187.4 to 211.0 ps | `scripts/flat_sta.sh` on R9 |
+| insertion inside the slice | at most 250 ps (plan) | mean 247.9 ps from the clock pin at SS without derate; latest sink 300.1 ps with the late derate in flat timing, over | R9 views, `scripts/flat_sta.sh` |
+| SRAM hold, flat (DR11) | no miss at FF | worst 18.6 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R9 |
+| SRAM clock advance | at least 50 ps at FF | at least 52.5 ps at FF, flat; top 56.7 to 60.2 ps at FF after the tree | R9 |
+| static IR drop | 0.5% slice, 1.5% top, every rail | slice 1.01% (open); top not measured (the power run stops on a limit that names a macro inside the slice) | R9 sign-off |
+| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.9 mW at TT; top not measured (as IR) | R9 sign-off |
+| routing, DRC, LVS | as `signoff` judges | pass on both levels | R9 sign-off |
+| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice clean; top 80.2 ps at 11 of 9,198 pins (R8: 163 ps at 1,231) | R9 sign-off |
+| global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R9 |
+| die | near square | 224.478 x 230.04 um (51,639 um2) | R9 |
+| slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2) | R9 |
+| channels between slices | at most 12 um | 10.04 um, plain (soft placement blockages); spine 58.05 um | R9 floorplan |
+| size, top | 16,000 own placed cells (estimate) | 39,533 at synthesis, 50,712 in the final netlist, far over the plan | R9 sign-off, `scripts/check_slvt.tcl` |
+| size, whole block | about 104,000 cells, 23 SRAMs | 164,868 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R9 |
+| SLVT share | at most 25% | slice 14.5%, top 7.1%, block 12.2% | `scripts/check_slvt.tcl` on R9 |
 
 Timing and power that rest on the fakeregfile macros are estimates, since
 they have a typical view only.
@@ -77,42 +79,43 @@ Closed:
 - RTL of both levels, testbench with eleven runs and the reference model,
   coverage at 100% of lines and branches on both levels, mutant bars.
 - Clock trees of both levels built below root buffers that the flow places,
-  with balanced gated groups, the SRAM clock advance and, at the top, the
-  slices on a root buffer of their own, hung ahead by their own insertion.
-- The slice through routing, GDS and sign-off (OPEN, 26 checks pass).
-- The top through routing and GDS on the 58 um spine: no global-route
-  overflow, no detailed-route violation (DR12 closed).
+  with balanced gated groups and the SRAM clock advance; at the top, compact
+  clock gate groups (at most 20 registers within 30 um, gate at the centre)
+  and the slices on a root buffer of their own.
+- Both levels routed to GDS with no router violation, and DRC, LVS,
+  routing, gate-level simulation, RTL equivalence, structure, crossings and
+  mutants passing in sign-off on both (R9).
 - Own checks with their failing inputs: scan shift through every chain, the
-  four-state reset run, SLVT share, outline and channels, spine band
-  overflow, flat timing, flat insertion and the flat SRAM clock report.
+  four-state reset run on the RTL, SLVT share, outline and channels, spine
+  band overflow, flat timing, flat insertion and the flat SRAM clock report.
 
-Open:
+Open (figures in `signoff/pending` and `runs/R9_clock_gates_and_repair.rst`):
 
-- Top sign-off, run with `--only` on every check but DRC, gate-level
-  simulation, RTL equivalence, mutants, coverage and bench (the last three
-  ran in CI on the same RTL). Passed: lock, placement, size, grid, design,
-  equivalence, macros, parasitics, corners, LVS, routing, constrained,
-  exceptions, SDC. Failed or open, each with its figure in
-  `signoff/pending`: setup -126.5 ps and hold -67.1 ps, slew at the top's
-  scan enable pins, clock slew up to 163 ps (60 ps limit) on the nets that
-  the clock gate clones drive, four constant dispatch outputs and 24
-  unread rasterizer bits without `[[allow]]` entries, the shift-mode reset
-  crossing entry, and power and static drop, which stop on the locked
-  limits' power entry for `fakeregfile_64x64` (a macro only inside the
-  slice). DRC on the top has not run.
-- Flat timing (`scripts/flat_sta.sh`, flow SPEF of both levels) fails:
-  setup -203.8 ps at SS in func, hold -67.1 ps. The timing misses need an ECO
-  repair stage on the routed top; repair at global route was stopped after
-  33 minutes in `repair_design`.
-- Slice static IR drop (1.13% against 0.5%): the SRAM macro grid's 1 um
-  halo removes the core M5 strap beside each macro. A halo of 0 keeps it and
-  needs another slice run and a top run after it.
-- The top's own size (about 39,000 cells at synthesis against 16,000 in the
+- Top timing: setup -199.6 ps at SS from the rasterizer data ports, where
+  hold repair padded the input paths because the port registers are clocked
+  up to 66 ps after the register mean (sign-off's port skew fails); hold
+  -5.8 ps at FF at two endpoints; clock slew 80.2 ps at 11 pins; data slew
+  at 4 pins. Flat timing fails likewise (setup -189.2 ps, hold -6.7 ps).
+- Slice: setup -30.0 ps on `rst_n` to the write stage's clock gate enables
+  (placement built a deeper reset tree in R9), and static IR drop 1.01%
+  against 0.5% at the SRAM clock buffers; the slice's record fails on the
+  slack.
+- Top power and static drop are unmeasured: the locked limits give a
+  `macro_mw` for `fakeregfile_64x64`, which is not a macro of the top's
+  layout, and sign-off's power run stops on it. The limit seems to misstate
+  the top.
+- The four-state reset run fails on the R9 final netlists
+  (`u_slice2.in_valid` unknown in 330 samples after reset, results
+  complete); it passed on the RTL and on R8's netlists. Not yet traced.
+- A timing ECO on the routed top was tried on a copy of R8 and is not in
+  the flow: its detailed route of 6,482 changed nets reported over 700,000
+  violations in its first pass and was stopped.
+- The top's own size (about 39,500 cells at synthesis against 16,000 in the
   plan) and the hold buffers keep the block well over about 104,000 cells.
-- The plan's 250 ps for the slice's insertion is missed by a few ps with the
-  late derate.
-- `make signoff` as a whole was not run in one pass in this state; its
-  pieces were run one at a time as listed in `runs/`.
+- The plan's 250 ps for the slice's insertion is missed with the late
+  derate (300 ps flat).
+- `make signoff` as a whole was not run in one pass; R9's builds, sign-off
+  runs and own checks were run one at a time, as `runs/` lists.
 
 ## Layout of the repository
 
