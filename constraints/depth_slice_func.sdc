@@ -28,9 +28,18 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 # goes to one. The top's share of each path is counted from the slice's own
 # mean clock arrival, to which the top's registers are balanced.
 set core [at_mean_arrival clk]
-set from_top [get_ports {rst_n in_valid* in_data* late_valid late_data* out_credit*}]
+set from_top [get_ports {in_valid* in_data* late_valid late_data* out_credit*}]
 set_input_delay {*}$core -max 350 $from_top
 set_input_delay {*}$core -min 0 $from_top
+
+# The reset comes from one top register (the reset control's core_rst_n)
+# through an inverter and a buffer: in runs/R9 it reached the slice pins 202
+# ps after the top's register mean at the slow corner. It takes 250 ps, and
+# the slice keeps the rest for its reset tree, which reaches every register
+# and clock gate enable of the slice. The top times the whole path against
+# the slice's Liberty view.
+set_input_delay {*}$core -max 250 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 set_output_delay {*}$core -max 400 [get_ports {out_valid* out_data*}]
 set_output_delay {*}$core -min 0 [get_ports {out_valid* out_data*}]

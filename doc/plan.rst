@@ -746,12 +746,18 @@ and logic figures are estimates for the spine lengths of the floorplan, and
      - total
      - budget
      - left in the slice of 882 ps
-   * - ``rst_n``, ``in_*``, ``late_valid``, ``late_data``, ``out_credit``,
+   * - ``in_*``, ``late_valid``, ``late_data``, ``out_credit``,
        ``scan_in`` (inputs)
      - clock to output 65, route up to 180 um 160, derate 11, skew 30
      - 266 ps
      - 350 ps
      - 532 ps
+   * - ``rst_n`` (input)
+     - measured in run R9: register 22 ps before the mean, clock to output
+       78, inverter and buffer to the four slices 145, derate included
+     - 202 ps
+     - 250 ps
+     - 632 ps
    * - ``out_valid``, ``out_data``, ``scan_out`` (outputs)
      - route up to 220 um 200, buffer write select 50, setup 20, derate 14,
        skew 30
@@ -768,6 +774,12 @@ and logic figures are estimates for the spine lengths of the floorplan, and
      - 4,500 ps
      - 4,500 ps
      - 5,473 ps of 9,973
+
+The reset first had the data inputs' 350 ps. The slice's reset tree reaches
+every register and clock gate enable, and in run R9 it missed setup by 30 ps
+with that budget, while the top delivered the reset 202 ps after its
+register mean. It now has 250 ps. The top times the whole path against the
+slice's Liberty view, so the split is checked at the top as well.
 
 The budgets stand in the slice's SDC and sign-off configuration.
 

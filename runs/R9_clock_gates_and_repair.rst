@@ -256,7 +256,10 @@ cycles); the four-state reset run passes on the RTL and fails on the final
 netlists (``u_slice2.in_valid`` unknown in 330 samples between 11.8 and
 314 ns, while the bench's 64 quads all gave their results; its cone holds
 the slot queue pair registers, which have no reset, and the occupancy and
-order registers; R8's netlists passed, and the cause has not been traced);
+order registers; the cause was traced after this run, see
+``runs/R10_leaf_split_and_slice_reset.rst``. This record first said that
+R8's netlists passed, but the run had not been made on R8's finals, and
+made later it fails there alike);
 SLVT share 12.2% of 164,868 cells (slice 14.5%, top 7.1%); outline, channels
 and the spine band (no overflow) pass.
 

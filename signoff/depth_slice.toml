@@ -19,9 +19,15 @@ sdc = ["constraints/depth_slice_shift.sdc"]
 # Derived from the top's budgets in the plan: inputs come from top registers
 # and outputs go to top registers through the spine.
 [[timing.port]]
-name = ["rst_n", "in_valid*", "in_data*", "late_valid", "late_data*", "out_credit*", "scan_in*"]
+name = ["in_valid*", "in_data*", "late_valid", "late_data*", "out_credit*", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.350]
+
+# The reset comes from one top register through an inverter and a buffer.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = ["out_valid*", "out_data*", "scan_out*"]

@@ -89,9 +89,13 @@ export SLICE_CLOCK_LATENCY_PS = $(shell cat $(SLICE_VIEWS)/depth_slice_latency_s
 # In runs/R8 the free registers and the gated ones had equal mean arrivals
 # at the tree step, but after routing a free register that launches the
 # worst paths came 55 ps later and a gated register 13 ps earlier, for
-# 1,158 setup misses into the slot queues. The free registers are given a
-# lead of 60 ps at the tree step.
-export FREE_TREE_LEAD_PS = 60
+# 1,158 setup misses into the slot queues. runs/R9 gave the free registers
+# a lead of 60 ps at the tree step; they then kept it after routing (42 ps
+# before the register mean at both steps), and the late registers were the
+# gated ones behind long leaf nets, which top_cts_split.tcl now splits. The
+# free registers get no lead.
+export FREE_TREE_LEAD_PS = 0
+export CTS_TREE_TCL = $(FLOW_SCRIPTS)/top_cts_split.tcl
 # Scan enable and test mode are buffered after the tree, once the SDC's case
 # analysis is lifted: in runs/R8 scan enable drove 9,188 pins unbuffered.
 export REPAIR_DESIGN_AFTER_TREE = 1

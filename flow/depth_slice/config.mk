@@ -83,7 +83,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT_DIR)/constraints/depth_slice_func.sdc
 export SRAM_CLOCK_ADVANCE_PS = 80
-export SETUP_SLACK_MARGIN = 10
+# In runs/R9 a margin of 10 ps at the tree step left -8.8 ps inside the
+# slice after routing (u_issue.clear_depth_value into s1_group_zmin), so the
+# slice repairs to 25 ps.
+export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING

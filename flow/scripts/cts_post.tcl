@@ -119,6 +119,13 @@ proc group_means { free } {
     [expr { [dict get $sums gated] / max(1, [dict get $counts gated]) }]]
 }
 
+# LEVEL STEP
+# A level's own step on the built tree, ahead of the balancing below
+# (CTS_TREE_TCL; the top splits long leaf nets there).
+if { [info exists ::env(CTS_TREE_TCL)] && $::env(CTS_TREE_TCL) != "" } {
+  source $::env(CTS_TREE_TCL)
+}
+
 set free_root [$block findInst clkroot_clk_registers]
 set gates_root [$block findInst clkroot_clk_gates]
 set free_lead 0.0
@@ -256,13 +263,59 @@ proc choose_tap { taps target x y } {
 # for its buffer, and moved to an earlier or later tap until its measured
 # lead over the registers is within 30 ps above its advance at the slow
 # corner, or it is on the earliest tap.
+# The buffer stands where the core grid's VDD strap meets the rails next to
+# the macro's clock pin: at the nearest via from M2 up to M5 in the pin's
+# rows, clear of the macro and its 1 um row halo. In runs/R9 each slice
+# SRAM's BUFx16f stood at the end of a row stub against its macro, about
+# 4.6 um of M1 and M2 rail from the nearest such via (the strap beside the
+# macro runs in the halo, over no rail), and drew 37 uW: 7.05 mV of static
+# drop (1.01%) there, against at most 1.6 mV elsewhere. It drives one clock
+# pin, so a BUFx6f serves.
+proc strap_beside { block macro x y width } {
+  set box [$macro getBBox]
+  set halo [expr { [$block getDbUnitsPerMicron] }]
+  set best ""
+  set best_distance 1e12
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach sbox [$swire getWires] {
+      if { ![$sbox isVia] } {
+        continue
+      }
+      set via [$sbox getTechVia]
+      if { $via == "NULL" } {
+        set via [$sbox getBlockVia]
+      }
+      if { $via == "NULL" || [[$via getBottomLayer] getName] != "M2" } {
+        continue
+      }
+      if { abs(([$sbox yMin] + [$sbox yMax]) / 2 - $y) > $halo } {
+        continue
+      }
+      set left [expr { ([$sbox xMin] + [$sbox xMax]) / 2 - $width / 2 }]
+      if { $left < [$box xMax] + $halo && $left + $width > [$box xMin] - $halo } {
+        continue
+      }
+      if { abs($left + $width / 2 - $x) < $best_distance } {
+        set best_distance [expr { abs($left + $width / 2 - $x) }]
+        set best $left
+      }
+    }
+  }
+  return $best
+}
+
 proc hang_macro { block inst_name pin_names advance } {
   set inst [$block findInst $inst_name]
   set pin_box [[$inst findITerm [lindex $pin_names 0]] getBBox]
   set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
   set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkadv_$inst_name]
-  $buffer setLocation $pin_x $pin_y
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master clkadv_$inst_name]
+  set buffer_x [strap_beside $block $inst $pin_x $pin_y [$master getWidth]]
+  if { $buffer_x == "" } {
+    set buffer_x $pin_x
+  }
+  $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
   set output_net [odb::dbNet_create $block clkadv_${inst_name}_net]
   $output_net setSigType CLOCK

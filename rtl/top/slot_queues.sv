@@ -166,10 +166,17 @@ module slot_queues
     for (genvar index = 0; index < 4; index++) begin : g_order
       logic [1:0] order_entry_q;
 
+      // The reset keeps the head bank known while the queue is empty: in the
+      // gate netlist an unknown head bank made in_valid of the second lane
+      // unknown, though every value of it gave 0.
       always_ff @(posedge clk) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          if (lane_write[lane] && order_write_q + offset[lane] == 2'(index)) begin
-            order_entry_q <= 2'(lane);
+        if (!rst_n) begin
+          order_entry_q <= 2'(index);
+        end else begin
+          for (int lane = 0; lane < 4; lane++) begin
+            if (lane_write[lane] && order_write_q + offset[lane] == 2'(index)) begin
+              order_entry_q <= 2'(lane);
+            end
           end
         end
       end
