@@ -206,19 +206,19 @@ runs (``signoff run --only bench`` on both levels, in CI), the ordering
 models pass, and the CI floorplan check finds nothing in the sensor
 keep-out.
 
-- DR7: the crossings check passes on the routed slice (R9) and on the
-  routed top (R9, every check run): every clock domain crossing is covered.
-  The shift-mode entry for the two resets is gone, since sign-off searches
-  no crossings in shift mode. The top's timing check is open (setup
-  -199.6 ps at the rasterizer ports, hold -5.8 ps at FF), with its figures in
-  ``signoff/pending``.
-- DR11: on the routed top and slices (R9), flat timing
+- DR7: the crossings check passes on the routed slice and on the routed
+  top (R10, every check run): every clock domain crossing is covered. The
+  shift-mode entry for the two resets is gone, since sign-off searches no
+  crossings in shift mode. The top's timing check is open (setup -33.6 ps
+  from the rasterizer beat registers to clock gate enables, hold -6.1 ps at
+  FF), with its figures in ``signoff/pending``.
+- DR11: on the routed top and slices (R10), flat timing
   (``scripts/flat_sta.sh`` with sign-off's SPEF of each level) finds no hold
-  miss at the SRAM inputs (worst 18.6 ps) and an SRAM clock advance of at
-  least 52.5 ps at FF. The top's reorder SRAMs lead the register mean by
-  82 to 86 ps at SS and 57 to 60 ps at FF after the tree.
+  miss at the SRAM inputs (worst 35.7 ps) and an SRAM clock advance of at
+  least 76.6 ps at FF. The top's reorder SRAMs lead the register mean by
+  90 to 101 ps at SS and 69 to 78 ps at FF after the tree.
 - DR12: on the 58 um spine the top's global route ends with no overflow
-  anywhere, and ``scripts/check_spine_overflow.tcl`` passes (R8 and R9). On
+  anywhere, and ``scripts/check_spine_overflow.tcl`` passes (R8 to R10). On
   the 48 um spine it failed (R7).
 
 The review also noted that the clock insertion split of 300 ps and 250 ps

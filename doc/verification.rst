@@ -294,6 +294,10 @@ defines them.
      - netlist of ``3_place.odb``
      - pass, 1355 cycles
      - 46 s
+   * - ``6_final.v`` of run R10
+     - ``6_final.v`` of run R10
+     - pass, 1355 cycles
+     - 49 s
 
 The failure comes from ``slot_queues.sv``. ``pair`` reads ``bank_pair`` and
 ``occupied_q`` at ``head_bank``, which comes from ``order_entry_q``. Those
@@ -305,6 +309,18 @@ entries of each queue have been written. Gating bit 1 with bit 0
 in_ready[2*queue+1];``) removes it and leaves two-state behaviour as it is,
 because a pair needs an occupied head. The RTL now has that line, and the run
 passes on it.
+
+The routed netlists of runs R8 and R9 still failed (``u_slice2.in_valid``
+unknown in 330 samples, from 11.8 to 314 ns). Synthesis drops the gating
+term as redundant, and in queue 2 the gates merge the unknown head bank
+last: an OR2 receives the unknown select and its complement, so its model
+gives X where the hardware gives 1. Evaluating that queue's 30-cell cone over
+all 2,048 values of its unreset bits, with ``occupied_q`` at 0, gave 0 for
+every value of ``order_read_q``, so the failure is pessimism of the gate
+models and not an unknown in silicon. Queues 0, 1 and 3 map differently and
+resolve to 0. The order entries now take their index at reset, so the head
+bank is known while a queue is empty and the netlist run no longer depends on
+how synthesis orders the gates.
 
 Bad inputs
 ~~~~~~~~~~

@@ -168,6 +168,28 @@ a typical view only. Cells are standard cells without taps.
      - 0 after 11 passes; DRC passes
      - not recorded
      - 7,522 um2 cells
+   * - R10
+     - slice
+     - 1b11452
+     - GDS, sign-off (PASS)
+     - +7.6
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0
+     - not recorded
+     - 3,982 um2 cells
+   * - R10
+     - top
+     - 1b11452
+     - GDS, sign-off (OPEN, every check)
+     - -33.6
+     - -1,199
+     - -6.1 at FF
+     - 0 (3 passes)
+     - 0 after 5 passes; DRC passes
+     - 50,525
+     - 7,546 um2 cells
 
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
@@ -176,9 +198,9 @@ hold buffers included, without taps and fill.
 Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 ``R4_top_final_rtl.rst``, ``R5_slice_clock_tree.rst`` (R5 and R6),
 ``R7_top_first_route.rst``, ``R8_spine_and_slice_grid.rst``,
-``R9_clock_gates_and_repair.rst``.
+``R9_clock_gates_and_repair.rst``, ``R10_leaf_split_and_slice_reset.rst``.
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
-after global route), ``depth_slice_route.png`` (R9),
+after global route), ``depth_slice_route.png`` (R10),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global
-route) and ``depth_arbiter_route.png`` (R9, routed top), drawn by
+route) and ``depth_arbiter_route.png`` (R10, routed top), drawn by
 ``scripts/layout_image.py``.

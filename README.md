@@ -15,46 +15,45 @@ the top, which holds the classifier, the late counters, the slot queues, the
 
 ![routed top](runs/depth_arbiter_route.png)
 
-**Status: not signed off.** Both levels are routed to GDS (run R9) and
-`signoff run` was run with every check on each. The slice is OPEN: 25
-checks pass, and setup (-30.0 ps from `rst_n` to clock gate enables),
-static IR drop (1.01%) and the record of its slack stand in
-`signoff/pending`. The top FAILS: 23 checks pass, DRC, LVS, routing,
-gate-level simulation, RTL equivalence and mutants among them; clocks fail
-(rasterizer port register skew, clock slew at 11 pins), the record had no
-row (a later `--record` run without DRC, mutants and gate-level simulation
-wrote it to `runs/signoff.csv`), and setup, hold, data slew, power, IR and levels are open in
-`signoff/pending`. RTL freeze is declared (below). Figures come from run
-R9: the slice built at commit 2617fbf, the top at aa29a68 (the same flow
-files plus the top's hold step), sign-off and own checks on those builds;
-bench, coverage and mutants also pass in `make ci` on aa29a68.
+**Status: the slice signs off; the top does not.** Both levels are routed
+to GDS (run R10, built at commit 1b11452) and `make signoff` ran in one pass
+on those builds: sign-off with every check on each level, then the
+project's own checks. `depth_slice` gives SIGNOFF PASS (28 checks). The top
+gives SIGNOFF OPEN: 26 checks pass, DRC, LVS, clocks, gate-level
+simulation, mutants and the record among them, while setup (-33.6 ps at
+SS, 88 endpoints), hold (-6.1 ps at FF, 5 endpoints), data slew (8 pins),
+power and IR stand open in `signoff/pending`. Every own check passes except
+flat timing across both levels, which fails on setup (-89.5 ps) and hold
+(-3.9 ps). Figures come from R10 unless a row says otherwise.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice: setup -30.0 ps (49 endpoints, `rst_n` to clock gate enables), hold +6.1 ps; top: setup -199.6 ps at SS (263 endpoints, from the rasterizer data ports), hold -5.8 ps at FF (2 endpoints); flat across both levels: setup -189.2 ps at SS, hold -6.7 ps at FF | R9 sign-off, `scripts/flat_sta.sh` |
-| scan shift | 100 MHz | shift timing clean on both levels; shift simulation passes through every chain on both final netlists (top: 20 chains, 3,115 cycles) | R9 sign-off, `scripts/scan_shift.sh` |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice: setup +7.6 ps, hold +5.0 ps; top: setup -33.6 ps at SS (88 endpoints, rasterizer beat registers to clock gate enables), hold -6.1 ps at FF (5 endpoints); flat across both levels: setup -89.5 ps at SS (780 endpoints), hold -3.9 ps at SS and -3.6 ps at FF | R10 sign-off, `scripts/flat_sta.sh` |
+| port register skew | within 5% of the period (45.45 ps) of the mean | slice 26.2 ps, top 36.6 ps (R9: 66.1 ps) | R10 sign-off |
+| scan shift | 100 MHz | shift timing clean on both levels; shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains, 3,115 cycles) | R10 sign-off, `scripts/scan_shift.sh` |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
 | early result latency | at most 11 cycles | 10 | bench run test=workload |
-| coverage | 90% of lines and branches | 100% and 100% on both levels | `make ci`, R9 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | pass on both levels | R9 sign-off |
-| insertion, flat | at most 595 ps | 561.8 ps at 25,407 sinks; clk port to the slice clock pins 187.4 to 211.0 ps | `scripts/flat_sta.sh` on R9 |
-| insertion inside the slice | at most 250 ps (plan) | mean 247.9 ps from the clock pin at SS without derate; latest sink 300.1 ps with the late derate in flat timing, over | R9 views, `scripts/flat_sta.sh` |
-| SRAM hold, flat (DR11) | no miss at FF | worst 18.6 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R9 |
-| SRAM clock advance | at least 50 ps at FF | at least 52.5 ps at FF, flat; top 56.7 to 60.2 ps at FF after the tree | R9 |
-| static IR drop | 0.5% slice, 1.5% top, every rail | slice 1.01% (open); top not measured (the power run stops on a limit that names a macro inside the slice) | R9 sign-off |
-| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.9 mW at TT; top not measured (as IR) | R9 sign-off |
-| routing, DRC, LVS | as `signoff` judges | pass on both levels | R9 sign-off |
-| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice clean; top 80.2 ps at 11 of 9,198 pins (R8: 163 ps at 1,231) | R9 sign-off |
-| global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R9 |
-| die | near square | 224.478 x 230.04 um (51,639 um2) | R9 |
-| slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2) | R9 |
-| channels between slices | at most 12 um | 10.04 um, plain (soft placement blockages); spine 58.05 um | R9 floorplan |
-| size, top | 16,000 own placed cells (estimate) | 39,533 at synthesis, 50,712 in the final netlist, far over the plan | R9 sign-off, `scripts/check_slvt.tcl` |
-| size, whole block | about 104,000 cells, 23 SRAMs | 164,868 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R9 |
-| SLVT share | at most 25% | slice 14.5%, top 7.1%, block 12.2% | `scripts/check_slvt.tcl` on R9 |
+| coverage | 90% of lines and branches | 100% and 100% on both levels | R10 sign-off, `make ci` |
+| mutants | 26 of 30, 14 of 20 in control | pass on both levels | R10 sign-off |
+| reset in four states | no control output unknown after reset | passes on the RTL and on the R10 final netlists | `scripts/reset_x_sim.sh` |
+| insertion, flat | at most 595 ps | 560.9 ps at 25,407 sinks; clk port to the slice clock pins 204.4 to 216.3 ps | `scripts/flat_sta.sh` on R10 |
+| insertion inside the slice | at most 250 ps (plan) | mean 261.7 ps from the clock pin at SS without derate, over; latest sink 310.7 ps with the late derate in flat timing, over | R10 views, `scripts/flat_sta.sh` |
+| SRAM hold, flat (DR11) | no miss at FF | worst 35.7 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R10 |
+| SRAM clock advance | at least 50 ps at FF | at least 76.6 ps at FF, flat; after the tree: slice 75 to 99 ps, top 69 to 78 ps at FF | R10 |
+| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.49%; top not measured (the power run stops on a limit that names a macro inside the slice) | R10 sign-off |
+| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.9 mW at TT; top not measured (as IR) | R10 sign-off |
+| routing, DRC, LVS | as `signoff` judges | pass on both levels | R10 sign-off |
+| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 44.1 ps, top 47.3 ps (R9: 80.2 ps at 11 pins) | R10 sign-off |
+| global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R10 |
+| die | near square | 224.478 x 230.04 um (51,639 um2) | R10 |
+| slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2) | R10 |
+| channels between slices | at most 12 um | 10.04 um, plain (soft placement blockages); spine 58.05 um | R10 floorplan |
+| size, top | 16,000 own placed cells (estimate) | 39,284 at synthesis, 50,525 in the final netlist, far over the plan | R10 sign-off, `scripts/check_slvt.tcl` |
+| size, whole block | about 104,000 cells, 23 SRAMs | 164,321 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R10 |
+| SLVT share | at most 25% | slice 14.4%, top 7.0%, block 12.1% | `scripts/check_slvt.tcl` on R10 |
 
 Timing and power that rest on the fakeregfile macros are estimates, since
 they have a typical view only.
@@ -69,6 +68,12 @@ the rasterizer beat and skid clock gates, which no longer take `rast_valid`
 224.478 x 230.04 um (51,639 um2). Later RTL changes need a reason from a
 report, a review or a failing test.
 
+One change has been made since, at commit 1b11452: the order entries of the
+slot queues take their index at reset. The four-state reset run failed on
+the routed netlists of R8 and R9, because the gate models could not resolve
+an unknown head bank in queue 2's `in_valid` (every value gave 0, see
+`doc/verification.rst`).
+
 ## Closed and open
 
 Closed:
@@ -78,44 +83,51 @@ Closed:
   (`doc/design_review.rst`), Murphi models (`make model`).
 - RTL of both levels, testbench with eleven runs and the reference model,
   coverage at 100% of lines and branches on both levels, mutant bars.
+- `depth_slice` signs off: SIGNOFF PASS with every check, static IR drop
+  0.49%, written to `runs/signoff.csv` (R10).
 - Clock trees of both levels built below root buffers that the flow places,
   with balanced gated groups and the SRAM clock advance; at the top, compact
-  clock gate groups (at most 20 registers within 30 um, gate at the centre)
-  and the slices on a root buffer of their own.
-- Both levels routed to GDS with no router violation, and DRC, LVS,
-  routing, gate-level simulation, RTL equivalence, structure, crossings and
-  mutants passing in sign-off on both (R9).
+  clock gate groups, long leaf nets split, and the slices on a root buffer
+  of their own. Port register skew and clock slew pass on both levels.
+- Both levels routed to GDS with no router violation, and LVS, routing,
+  gate-level simulation, RTL equivalence, structure, crossings, levels and
+  mutants passing in sign-off on both (R10).
 - Own checks with their failing inputs: scan shift through every chain, the
-  four-state reset run on the RTL, SLVT share, outline and channels, spine
-  band overflow, flat timing, flat insertion and the flat SRAM clock report.
+  four-state reset run on the RTL and the final netlists, SLVT share,
+  outline and channels, spine band overflow, flat insertion and the flat
+  SRAM clock report. `make signoff` ran in one pass on the R10 builds (13
+  of its 14 steps pass; flat timing fails, see below).
 
-Open (figures in `signoff/pending` and `runs/R9_clock_gates_and_repair.rst`):
+Open (figures in `signoff/pending` and
+`runs/R10_leaf_split_and_slice_reset.rst`):
 
-- Top timing: setup -199.6 ps at SS from the rasterizer data ports, where
-  hold repair padded the input paths because the port registers are clocked
-  up to 66 ps after the register mean (sign-off's port skew fails); hold
-  -5.8 ps at FF at two endpoints; clock slew 80.2 ps at 11 pins; data slew
-  at 4 pins. Flat timing fails likewise (setup -189.2 ps, hold -6.7 ps).
-- Slice: setup -30.0 ps on `rst_n` to the write stage's clock gate enables
-  (placement built a deeper reset tree in R9), and static IR drop 1.01%
-  against 0.5% at the SRAM clock buffers; the slice's record fails on the
-  slack.
+- Top timing: setup -33.6 ps at SS at 88 endpoints, from the rasterizer beat
+  registers to the enables of clock gate clones, which are clocked one gate
+  delay ahead of their registers; hold -6.1 ps at FF at 5 endpoints; data
+  slew at 8 pins (worst 377 ps against 320). Flat timing across both
+  levels fails: setup -89.5 ps at SS at 780 endpoints, the worst from the
+  slot queues' read pointers through the spine to slice 3's input queue,
+  where a weak top driver gives 317 ps of slew at the slice pin and the
+  slice's hold buffers then slow it further; hold -3.9 ps. The top's
+  sign-off, which reads the slice's Liberty view there, gives -21.5 ps at
+  the worst slice 3 pin.
 - Top power and static drop are unmeasured: the locked limits give a
   `macro_mw` for `fakeregfile_64x64`, which is not a macro of the top's
   layout, and sign-off's power run stops on it. The limit seems to misstate
   the top.
-- The four-state reset run fails on the R9 final netlists
-  (`u_slice2.in_valid` unknown in 330 samples after reset, results
-  complete); it passed on the RTL and on R8's netlists. Not yet traced.
 - A timing ECO on the routed top was tried on a copy of R8 and is not in
   the flow: its detailed route of 6,482 changed nets reported over 700,000
   violations in its first pass and was stopped.
-- The top's own size (about 39,500 cells at synthesis against 16,000 in the
+- The top's own size (about 39,300 cells at synthesis against 16,000 in the
   plan) and the hold buffers keep the block well over about 104,000 cells.
-- The plan's 250 ps for the slice's insertion is missed with the late
-  derate (300 ps flat).
-- `make signoff` as a whole was not run in one pass; R9's builds, sign-off
-  runs and own checks were run one at a time, as `runs/` lists.
+- The plan's 250 ps for the slice's insertion is missed (261.7 ps mean at
+  SS in the views).
+- The slice's SRAMs are clocked 99 to 137 ps ahead of the register mean at
+  SS, more than the 80 ps asked: with the smaller clock buffer of R10 they
+  all hang on the trunk, the earliest tap. Hold and setup at them pass.
+- The four-state reset run cannot tell pessimism of the gate models from a
+  real unknown, and an RTL pass says little about the netlist. Its R8 and
+  R9 failures needed a trace of the cone (`doc/verification.rst`).
 
 ## Layout of the repository
 
