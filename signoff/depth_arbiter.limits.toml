@@ -11,7 +11,6 @@ top_supply_layer = "M9"
 
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
-macro_mw.fakeregfile_64x64 = 1.2
 macro_mw.thermal_droop_sensor = 0.28
 
 [timing]
@@ -78,3 +77,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 51640.0
