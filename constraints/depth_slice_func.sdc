@@ -11,7 +11,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Every input but the clock is driven from the top across the spine. Its
+# transition at the slice pin is budgeted at 100 ps at the slow corner, and
+# the slice's Liberty views carry it as the pins' max_transition, so that the
+# top sizes its drivers to it (doc/plan.rst).
+set_input_transition 100 [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 # DERATES
@@ -30,7 +34,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 set core [at_mean_arrival clk]
 set from_top [get_ports {in_valid* in_data* late_valid late_data* out_credit*}]
 set_input_delay {*}$core -max 350 $from_top
-set_input_delay {*}$core -min 0 $from_top
+
+# The minimum delays are the top's fastest paths to the slice pins at the
+# fast corner in runs/R10 (flat timing), rounded down to 5 ps and never below
+# 0. The top holds them by its own hold repair against the slice views.
+set_input_delay {*}$core -min 5 [get_ports in_data*]
+set_input_delay {*}$core -min 10 [get_ports in_valid*]
+set_input_delay {*}$core -min 0 [get_ports {late_data* out_credit*}]
+set_input_delay {*}$core -min 30 [get_ports late_valid]
 
 # The reset comes from one top register (the reset control's core_rst_n)
 # through an inverter and a buffer: in runs/R9 it reached the slice pins 202
@@ -39,7 +50,7 @@ set_input_delay {*}$core -min 0 $from_top
 # and clock gate enable of the slice. The top times the whole path against
 # the slice's Liberty view.
 set_input_delay {*}$core -max 250 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core -min 45 [get_ports rst_n]
 
 set_output_delay {*}$core -max 400 [get_ports {out_valid* out_data*}]
 set_output_delay {*}$core -min 0 [get_ports {out_valid* out_data*}]
