@@ -3,8 +3,10 @@ NUM_CORES ?= 4
 BUILD_DIR := $(CURDIR)/build
 
 # The platform config sets DONT_USE_CELLS itself, so it is passed here.
-# DFFHQx4 has no scan twin, so synthesis must map to DFFHQN.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# DFFHQx4 has no scan twin, so synthesis must map to DFFHQN. The scan flops
+# SDFH stay usable, so that repair can size those that launch critical paths
+# (in runs/R10 an SDFHx1 beat register took 125 ps to drive 13 fF).
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
 SLICE_DIR := $(BUILD_DIR)/depth_slice
 TOP_DIR := $(BUILD_DIR)/depth_arbiter

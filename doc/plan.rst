@@ -783,6 +783,68 @@ slice's Liberty view, so the split is checked at the top as well.
 
 The budgets stand in the slice's SDC and sign-off configuration.
 
+Minimum delays and input slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's Liberty views are scalar in the input slew: their setup and hold
+values hold only for the slew that the views were written with. Until run R10
+the slice SDC gave every input a ``BUFx4`` driver, which is about 20 ps of
+slew, while the top drove the slice pins from whatever cells repair had left
+there. In flat timing of R10 the top's slews at the first cell behind the
+slice pins reached 380 ps at SS (95% of the ``in_data`` pins under 268 ps),
+and the slice's first hold buffers slowed by up to 106 ps on them, which
+neither level's own sign-off saw.
+
+- Every slice input except the clock has a slew budget of 100 ps at SS. The
+  SDC sets it as the input transition, and the views carry it as each input
+  pin's ``max_transition``, so the top's repair sizes its drivers to it and
+  its sign-off checks it. The fast view is written at 55 ps and the typical
+  view at 75 ps, since the same drivers gave 0.55 times their SS slew at FF
+  in R10 (the typical figure is taken midway and was not measured).
+- The minimum input delays are the top's fastest arrivals at the slice pins at
+  FF in R10, counted from the slice's mean register arrival as the maximum
+  budgets are, rounded down to 5 ps and never below 0. The top holds them by
+  its own hold repair against the slice views, which carry them as hold
+  constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice inputs
+     - fastest arrival at FF in R10
+     - minimum delay
+     - slew at SS
+   * - ``in_data``
+     - 6.2 ps
+     - 5 ps
+     - 100 ps
+   * - ``in_valid``
+     - 14.2 ps
+     - 10 ps
+     - 100 ps
+   * - ``late_valid``
+     - 35.1 ps
+     - 30 ps
+     - 100 ps
+   * - ``late_data``
+     - -5.9 ps
+     - 0 ps
+     - 100 ps
+   * - ``out_credit``
+     - 3.9 ps
+     - 0 ps
+     - 100 ps
+   * - ``rst_n``
+     - 49.6 ps
+     - 45 ps
+     - 100 ps
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - -12.4 ps (``scan_in``)
+     - 0 ps
+     - 100 ps
+
+Outputs keep a minimum delay of 0 and the 10 fF load.
+
 Clocking
 --------
 
@@ -900,9 +962,9 @@ rails.
 Bump pitch
 ~~~~~~~~~~
 
-M8 and M9 carry power only. Their straps are 2.0 um wide (the M8 maximum),
-with ``VDD`` and ``VSS`` alternating at a pitch of 8 um, so each rail covers a
-quarter of each layer (f = 0.25). A strap that is fed at bump sites a pitch P
+M8 and M9 carry power only. Their straps are 2.0 um wide (the M8 maximum).
+The first grid had ``VDD`` and ``VSS`` alternating at a pitch of 8 um, so each
+rail covered a quarter of each layer (f = 0.25). A strap that is fed at bump sites a pitch P
 apart and loaded evenly drops J R P\ :sup:`2` / (8 f) at its middle. We
 double that for the straps that pass no site and are fed through the other
 layer. With J = 2.3 uA/um2 and R = 0.4 ohm per square, the mesh drops about
@@ -933,6 +995,19 @@ about 16 sites of each rail on the die and about 8 mA per site. The model
 leaves out the spreading resistance around each site, which the first static
 IR run will show.
 
+The first static IR run (R10) gave 2.0% on ``VDD`` and 1.9% on ``VSS``. The
+worst points were the slices, whose 68 mA each enter the top's grid through
+their M6 pins, and the reorder macros, which reached the core M5 straps
+through few vias. We then changed three things, and a trial on the routed
+R10 top with the new grid gave 1.18% and 1.13%:
+
+- The M8 and M9 straps stand at their 1 um long-edge spacing, a pitch of
+  6 um (f = 1/3), which takes the mesh's share down by a quarter.
+- Over each slice, M7 straps at half the core pitch (2.72 um) join its M6
+  pins and M8.
+- Over each reorder macro, M5 straps at a 1.08 um pitch join its M4 pins,
+  as in the slice, with no halo.
+
 ``VDD_SENSOR`` has two dedicated sites within about 40 um of the sensor and
 its own M9 to M7 straps, and never touches the ``VDD`` grid. Its 0.4 mA drops
 under 2 mV on straps of the mesh width.
@@ -944,7 +1019,7 @@ Grid
   pins on M6.
 - M7 straps over the whole top. M8 and M6 both run east and west, so M7 is
   needed wherever the mesh feeds M6, over the slices' M6 pins and over the
-  spine's M6 straps alike.
+  spine's M6 straps alike. Over the slices they stand at twice the density.
 - The M8 and M9 mesh, fed at the bump sites as power sources.
 
 Routing layers
@@ -982,7 +1057,13 @@ Scan
 ----
 
 Mux-D scan flops are swapped in by script, and the chains are stitched in
-placement order. Synchronizers and reset synchronizers, whose flops have an
+placement order, one clock net at a time: the flops behind one clock gate,
+or those on the free clock, are taken together in a serpentine, and the
+groups follow each other in a serpentine of their centres. A walk over the
+whole clock at once put 1,717 hold cells in the slice and 5,449 at the top
+on scan hops between registers of different gates in run R10, because their
+clock paths part 90 to 110 ps ahead of the capture pins and take the
+derate there. Synchronizers and reset synchronizers, whose flops have an
 asynchronous reset, are on no chain. The chains are numbered as in the
 interface specification, and shift runs at 100 MHz in ``shift`` mode.
 

@@ -85,6 +85,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT_DIR)/constraints/depth_arbiter_func.sdc
 export SRAM_CLOCK_ADVANCE_PS = 80
+# The beat and skid gates' enables come from registers behind those gates
+# (runs/R10, -33.6 ps), so each such path pays the gate's delay and its
+# enable setup. The top's gates are SLVT: ICGx4 then takes 36 ps of setup
+# instead of 44 and 43 ps instead of 52 to drive 23 fF at the slow corner.
+export CLOCK_GATE_VT = SL
 export SLICE_CLOCK_LATENCY_PS = $(shell cat $(SLICE_VIEWS)/depth_slice_latency_ss.txt 2>/dev/null)
 # In runs/R8 the free registers and the gated ones had equal mean arrivals
 # at the tree step, but after routing a free register that launches the

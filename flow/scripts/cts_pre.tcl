@@ -26,8 +26,12 @@ puts "Macro clock pins taken off the tree: [llength $::macro_clock_pins]"
 # CLOCK GATES
 # The RTL's clock gate wrapper holds ICGx1, which took 60 ps to drive the
 # root of its own tree. The gates are swapped for ICGx4, as the tree's
-# buffers are chosen.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# buffers are chosen, in the Vt that CLOCK_GATE_VT names.
+set gate_vt L
+if { [info exists ::env(CLOCK_GATE_VT)] } {
+  set gate_vt $::env(CLOCK_GATE_VT)
+}
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_$gate_vt]
 set swapped 0
 foreach inst [$block getInsts] {
   if { [string match ICGx1_* [[$inst getMaster] getName]] } {
@@ -35,7 +39,7 @@ foreach inst [$block getInsts] {
     incr swapped
   }
 }
-puts "Clock gates swapped to ICGx4: $swapped"
+puts "Clock gates swapped to [$gate_master getName]: $swapped"
 
 # ROOT BUFFERS
 # The stock tree put the clock gates on an H-tree of three levels and padded

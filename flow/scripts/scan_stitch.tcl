@@ -1,7 +1,7 @@
 # SCAN CHAIN STITCHING
-# Chains are cut from a serpentine walk over the placed scan flops of one
-# clock. SCAN_CHAINS lists each clock port with its first and last chain
-# number, for example "clk:16:18 sensor_clk:19:19".
+# Chains are cut from a walk over the placed scan flops of one clock.
+# SCAN_CHAINS lists each clock port with its first and last chain number, for
+# example "clk:16:18 sensor_clk:19:19".
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stripe_height [expr { 5.0 * $dbu }]
@@ -50,6 +50,38 @@ proc serpentine_order { insts stripe_height } {
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# The walk takes the flops of one clock net (a clock gate's output, or the
+# free clock) together, serpentine within the group, and the groups in a
+# serpentine of their centres. In runs/R10 a walk over the whole clock put
+# 1,717 hold cells in the slice and 5,449 at the top on scan hops between
+# registers of different gates, whose clock paths part 90 to 110 ps ahead of
+# the capture pin and so take the derate.
+proc group_order { insts stripe_height } {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set count [llength $members]
+    set stripe [expr { int($y / $count / $stripe_height) }]
+    set centre [expr { $x / $count }]
+    lappend keyed [list $stripe [expr { $stripe % 2 ? -$centre : $centre }] $name]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[serpentine_order [dict get $groups [lindex $item 2]] $stripe_height]
   }
   return $ordered
 }
@@ -104,7 +136,7 @@ foreach spec $::env(SCAN_CHAINS) {
   if { ![dict exists $domain_flops $clock] } {
     utl::error FLW 921 "no scan flops clocked by $clock"
   }
-  set flops [serpentine_order [dict get $domain_flops $clock] $stripe_height]
+  set flops [group_order [dict get $domain_flops $clock] $stripe_height]
   dict unset domain_flops $clock
   set chains [expr { $last - $first + 1 }]
   set total [llength $flops]

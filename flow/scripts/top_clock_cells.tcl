@@ -35,7 +35,7 @@ proc clock_cells { block } {
             continue
           }
           set output [$inst findITerm GCLK]
-        } elseif { [string match BUF* $master] || [string match INV* $master] } {
+        } elseif { [regexp {^(BUF|INV|CKINV)} $master] } {
           set output [$inst findITerm Y]
         } else {
           continue
