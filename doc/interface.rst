@@ -493,6 +493,10 @@ temperature threshold, and the droop flag follows the sampled droop output,
 which the sensor raises when the supply falls below the droop threshold. Each
 flag crosses to ``clk`` through a two-stage synchronizer and a register, and
 the throttle outputs are 0 while the held enable in the ``clk`` domain is 0.
+A throttle output therefore follows its flag within 4 rising edges of ``clk``
+after the ``sensor_clk`` edge at which the flag changes, and never before
+that edge. The flag changes at the ``sensor_clk`` edge after the one that
+samples the crossing code or the droop output.
 
 Settings cross to the sensor domain by a four-phase handshake. The ``clk``
 side holds the settings and raises a request, the sensor domain captures the

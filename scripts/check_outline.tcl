@@ -1,51 +1,14 @@
-set failures 0
-set messages {}
-proc fail { message } {
-  incr ::failures
-  lappend ::messages $message
-  puts "FAIL: $message"
-}
-proc pass { message } {
-  puts "ok:   $message"
-}
-
-# With CHECK_CASE the case edits the database in the session, and the check
-# must then fail with the text on the case's expect line.
-proc finish {} {
-  puts "$::failures failures"
-  if { [info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) != "" } {
-    set file [open $::env(CHECK_CASE)]
-    set expect ""
-    regexp -line {^# expect: (.*)$} [read $file] -> expect
-    close $file
-    set name [file tail $::env(CHECK_CASE)]
-    foreach message $::messages {
-      if { $expect != "" && [string first $expect $message] == 0 } {
-        puts "$name: the outline check failed as expected"
-        exit 0
-      }
-    }
-    puts "$name: the outline check did not fail with '$expect'"
-    exit 1
-  }
-  exit [expr { $::failures > 0 }]
-}
+set check_label "outline check"
+source [file join [file dirname [info script]] check_case.tcl]
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-if { ![info exists ::env(CHECK_ODB)] || ![file readable $::env(CHECK_ODB)] } {
-  fail "CHECK_ODB is not set or not readable"
-  finish
-}
-read_db $::env(CHECK_ODB)
+read_check_database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set level [$block getName]
 set tolerance 0.001
 puts "Checking the outline of $level from $::env(CHECK_ODB)"
-if { [info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) != "" } {
-  puts "Applying $::env(CHECK_CASE)"
-  source $::env(CHECK_CASE)
-}
+apply_check_case
 
 proc um { value } {
   return [expr { $value / double($::dbu) }]

@@ -1,21 +1,8 @@
 #!/usr/bin/env bash
 set -u
 
-# Netlist and case paths may be given from any folder.
-arguments=()
-for argument in "$@"; do
-  if [ -e "$argument" ]; then
-    argument=$(readlink -f "$argument")
-  fi
-  arguments+=("$argument")
-done
-set -- "${arguments[@]}"
-self=$(readlink -f "$0")
-cd "$(dirname "$self")/.."
-
-platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+source "$(dirname "$(readlink -f "$0")")/own_sim.sh"
 sim_dir=${SIM_DIR:-build/own_sim}
-time_limit=${SIM_TIME_LIMIT:-600}
 
 fail() {
   echo "SCAN SHIFT FAIL: $1"
