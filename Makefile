@@ -51,7 +51,7 @@ define stage
 	fi
 endef
 
-.PHONY: all ci ci-flow model clean-flow check-cases signoff
+.PHONY: all ci ci-flow model clean-flow check-cases signoff handoff
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-check
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check bump-sources
 
@@ -213,6 +213,14 @@ top-check: top-place
 	  done && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	    CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/depth_arbiter/config.mk)
+
+# HAND-OFF
+# Views for chip integration from the final layouts of both levels. RUN names
+# the run in the manifest, for example make handoff RUN=R11.
+RUN ?= local
+handoff: slice-final slice-views top-final
+	DONT_USE='$(DONT_USE)' NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+	  bash scripts/handoff.sh --run $(RUN) $(BUILD_DIR) $(BUILD_DIR)/handoff
 
 clean-flow:
 	rm -rf $(SLICE_DIR) $(TOP_DIR)

@@ -36,8 +36,14 @@ run scan_shift_slice scripts/scan_shift.sh slice $slice_results/6_final.v
 run scan_shift_top scripts/scan_shift.sh top $top_results/6_final.v $slice_results/6_final.v
 run reset_x_rtl scripts/reset_x_sim.sh $slice_results/1_2_yosys.v
 run reset_x_netlist scripts/reset_x_sim.sh $slice_results/6_final.v $top_results/6_final.v
+run threshold_rtl scripts/threshold_crossing.sh $slice_results/1_2_yosys.v
+run threshold_netlist scripts/threshold_crossing.sh $slice_results/6_final.v $top_results/6_final.v
 run flat_timing scripts/flat_sta.sh build/signoff/depth_slice build/signoff/depth_arbiter build/flat
 run slvt_share tclsh scripts/check_slvt.tcl $slice_results/6_final.v $top_results/6_final.v
+run cell_classes_slice env CHECK_ODB=$slice_results/6_final.odb openroad -no_init -exit scripts/cell_classes.tcl
+run cell_classes_top env CHECK_ODB=$top_results/6_final.odb openroad -no_init -exit scripts/cell_classes.tcl
+run cell_classes_bad_input env CHECK_ODB=$slice_results/1_synth.odb \
+  CHECK_CASE=tests/cases/cell_classes_unknown_name.tcl openroad -no_init -exit scripts/cell_classes.tcl
 run slice_outline env CHECK_ODB=$slice_results/6_final.odb openroad -no_init -exit scripts/check_outline.tcl
 run top_channels env CHECK_ODB=$top_results/6_final.odb openroad -no_init -exit scripts/check_outline.tcl
 run spine_overflow env CHECK_ODB=$top_results/4_cts.odb \
@@ -47,5 +53,10 @@ run spine_overflow env CHECK_ODB=$top_results/4_cts.odb \
 run_fails spine_overflow_bad_input env CHECK_ODB=$top_results/4_cts.odb \
   CHECK_LOG=tests/cases/spine_band_congestion.log CHECK_REPORT=tests/cases/spine_band_congestion.rpt \
   openroad -no_init -exit scripts/check_spine_overflow.tcl
+
+# HAND-OFF
+# The views for integration, with the flat timing reports beside them.
+run handoff make handoff NUM_CORES=$cores RUN=${RUN:-local}
+run handoff_flat_reports bash -c "rm -rf build/handoff/flat_timing && cp -r build/flat build/handoff/flat_timing"
 
 summary
