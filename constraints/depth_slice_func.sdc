@@ -11,11 +11,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
-# Every input but the clock is driven from the top across the spine. Its
-# transition at the slice pin is budgeted at 100 ps at the slow corner, and
-# the slice's Liberty views carry it as the pins' max_transition, so that the
-# top sizes its drivers to it (doc/plan.rst).
-set_input_transition 100 [all_inputs -no_clocks]
+# Every input but the clock is driven from the top across the spine, with a
+# slew budget of 100 ps at the slow corner at the slice pin. The views are
+# written at that slew without the driver and carry it as the pins'
+# max_transition, so that the top sizes its drivers to it (doc/plan.rst).
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # DERATES

@@ -796,10 +796,13 @@ and the slice's first hold buffers slowed by up to 106 ps on them, which
 neither level's own sign-off saw.
 
 - Every slice input except the clock has a slew budget of 100 ps at SS. The
-  SDC sets it as the input transition, and the views carry it as each input
-  pin's ``max_transition``, so the top's repair sizes its drivers to it and
-  its sign-off checks it. The fast view is written at 55 ps and the typical
-  view at 75 ps, since the same drivers gave 0.55 times their SS slew at FF
+  views are written at that slew, without the SDC's ``BUFx4`` driver, and
+  carry it as each input pin's ``max_transition``, so the top's repair sizes
+  its drivers to it and its sign-off checks it. The SDC keeps the driver,
+  which sign-off asks of every input: a first run with the budget as the
+  SDC's input transition and no driver (R11a) left the slice's scan enable
+  unbuffered, 137 pins over the slew limit. The fast view is written at
+  55 ps and the typical view at 75 ps, since the same drivers gave 0.55 times their SS slew at FF
   in R10 (the typical figure is taken midway and was not measured).
 - The minimum input delays are the top's fastest arrivals at the slice pins at
   FF in R10, counted from the slice's mean register arrival as the maximum

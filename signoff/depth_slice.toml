@@ -18,8 +18,25 @@ sdc = ["constraints/depth_slice_shift.sdc"]
 # PORT BUDGETS
 # Derived from the top's budgets in the plan: inputs come from top registers
 # and outputs go to top registers through the spine.
+# The minimum delays are the top's fastest arrivals at FF in runs/R10,
+# rounded down to 5 ps (doc/plan.rst).
 [[timing.port]]
-name = ["in_valid*", "in_data*", "late_valid", "late_data*", "out_credit*", "scan_in*"]
+name = ["in_data*"]
+modes = ["func"]
+input_ns = [0.005, 0.350]
+
+[[timing.port]]
+name = ["in_valid*"]
+modes = ["func"]
+input_ns = [0.010, 0.350]
+
+[[timing.port]]
+name = ["late_valid"]
+modes = ["func"]
+input_ns = [0.030, 0.350]
+
+[[timing.port]]
+name = ["late_data*", "out_credit*", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.350]
 
@@ -27,7 +44,7 @@ input_ns = [0.0, 0.350]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.250]
+input_ns = [0.045, 0.250]
 
 [[timing.port]]
 name = ["out_valid*", "out_data*", "scan_out*"]

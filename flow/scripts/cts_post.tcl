@@ -271,12 +271,10 @@ proc choose_tap { taps target x y } {
 # macro runs in the halo, over no rail), and drew 37 uW: 7.05 mV of static
 # drop (1.01%) there, against at most 1.6 mV elsewhere. It drives one clock
 # pin, so a BUFx6f serves.
-proc strap_beside { block macro x y width } {
-  set box [$macro getBBox]
-  set halo [expr { [$block getDbUnitsPerMicron] }]
-  set best ""
-  set best_distance 1e12
-  foreach swire [[$block findNet VDD] getSWires] {
+proc supply_vias { block net_name y } {
+  set halo [$block getDbUnitsPerMicron]
+  set centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
       if { ![$sbox isVia] } {
         continue
@@ -291,14 +289,37 @@ proc strap_beside { block macro x y width } {
       if { abs(([$sbox yMin] + [$sbox yMax]) / 2 - $y) > $halo } {
         continue
       }
-      set left [expr { ([$sbox xMin] + [$sbox xMax]) / 2 - $width / 2 }]
-      if { $left < [$box xMax] + $halo && $left + $width > [$box xMin] - $halo } {
-        continue
+      lappend centres [expr { ([$sbox xMin] + [$sbox xMax]) / 2 }]
+    }
+  }
+  return $centres
+}
+
+# In runs/R11 a buffer stood at a VDD via whose VSS rail reached no via
+# nearby (0.54% of drop on VSS), so a VSS via must stand within 1 um too.
+proc strap_beside { block macro x y width } {
+  set box [$macro getBBox]
+  set halo [expr { [$block getDbUnitsPerMicron] }]
+  set ground [supply_vias $block VSS $y]
+  set best ""
+  set best_distance 1e12
+  foreach centre [supply_vias $block VDD $y] {
+    set left [expr { $centre - $width / 2 }]
+    if { $left < [$box xMax] + $halo && $left + $width > [$box xMin] - $halo } {
+      continue
+    }
+    set paired 0
+    foreach other $ground {
+      if { abs($other - $centre) <= $halo } {
+        set paired 1
       }
-      if { abs($left + $width / 2 - $x) < $best_distance } {
-        set best_distance [expr { abs($left + $width / 2 - $x) }]
-        set best $left
-      }
+    }
+    if { !$paired } {
+      continue
+    }
+    if { abs($left + $width / 2 - $x) < $best_distance } {
+      set best_distance [expr { abs($left + $width / 2 - $x) }]
+      set best $left
     }
   }
   return $best

@@ -7,8 +7,16 @@ foreach lib_file [concat $::env($lib_list) $::env(ADDITIONAL_LIBS)] {
 }
 read_db $::env(VIEW_ODB)
 
+# write_timing_model counts the port driving cell into every arc, which makes
+# hold at the top look better than flat timing. The SDC is read with
+# set_driving_cell turned into a no-op, and the inputs take the slew budget
+# instead.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell { args } { }
 set ::clock_tree_built [expr { $::env(VIEW_SPEF) != "" }]
 read_sdc $::env(SDC_FILE)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 
 # INPUT SLEW BUDGET
 # The SDC budgets 100 ps at the slow corner. The same top drivers gave 0.55
