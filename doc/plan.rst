@@ -914,6 +914,28 @@ mean insertion at SS. The structure is now as follows.
 
 ``sensor_clk`` gets the same port buffer and root buffers.
 
+Clock gate enables
+~~~~~~~~~~~~~~~~~~
+
+A gate is clocked one gate delay and one gated net ahead of its registers,
+so a path from a register behind a gate to that gate's enable loses both.
+In R10 the beat release (every lane of the beat done) ran from the beat
+registers through the classifier into the enables of the beat and skid
+gates, and missed setup by 33.6 ps at 61 of 88 failing endpoints. The launch
+register was clocked at 558 ps and the gate clone at 421 ps. The rasterizer
+input therefore keeps the release off both enables.
+
+- The beat gate opens whenever the port can load (the skid holds a beat or
+  the port is ready), and the release selects the beat registers' data. Its
+  path then ends at registers behind the same gate as its source.
+- The skid gate opens on every cycle that the port is ready. The skid is
+  empty in every such cycle, and it is marked full only in a cycle that it
+  captured.
+
+Both gates open more often than before: the beat registers (676 flops)
+whenever the port is ready, and the skid registers (516 flops) on every
+ready cycle.
+
 Power
 -----
 

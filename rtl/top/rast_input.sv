@@ -29,9 +29,8 @@ module rast_input
 
   logic accept;
   logic beat_free;
-  logic beat_load;
+  logic beat_open;
   logic skid_load;
-  logic skid_capture;
   logic skid_valid_next;
   logic beat_clk;
   logic skid_clk;
@@ -47,12 +46,14 @@ module rast_input
   assign beat_free = !beat_valid_q || beat_release;
   assign skid_load = accept && !beat_free;
 
-  // The register enables leave out rast_valid, which arrives late in the
-  // cycle and would have to reach every clone of the two clock gates. With
-  // the port ready and no valid lane, the registers take the idle port,
-  // which beat_valid_q and skid_valid_q mark as empty.
-  assign beat_load = beat_free && (skid_valid_q || rast_ready);
-  assign skid_capture = rast_ready && !beat_free;
+  // The gate enables leave out rast_valid and the beat release, which come
+  // late in the cycle. The release comes from the beat registers through
+  // the classifier, so at a gate enable it would also pay the gate's own
+  // insertion delay (-33.6 ps in runs/R10). It selects the beat registers'
+  // data instead, behind the same gate as its source. With the port ready
+  // and no valid lane, the registers take the idle port, which beat_valid_q
+  // and skid_valid_q mark as empty.
+  assign beat_open = skid_valid_q || rast_ready;
   assign skid_valid_next = skid_valid_q ? !beat_free : skid_load;
 
   always_ff @(posedge clk) begin
@@ -72,7 +73,7 @@ module rast_input
   // BEAT REGISTER
   clock_gate u_beat_gate (
     .clk        (clk),
-    .enable     (beat_load),
+    .enable     (beat_open),
     .test_enable(test_mode),
     .gated_clk  (beat_clk)
   );
@@ -95,16 +96,21 @@ module rast_input
   end
 
   always_ff @(posedge beat_clk) begin
-    beat_lanes_q <= load_lanes;
-    beat_data_q <= load_data;
-    beat_row_q <= load_row;
-    beat_column_q <= load_column;
+    if (beat_free) begin
+      beat_lanes_q <= load_lanes;
+      beat_data_q <= load_data;
+      beat_row_q <= load_row;
+      beat_column_q <= load_column;
+    end
   end
 
   // SKID BUFFER
+  // The skid takes the port on every ready cycle. It is empty whenever the
+  // port is ready (ready_q is the inverse of skid_valid_q), and skid_load
+  // marks it full only in a cycle that it captured.
   clock_gate u_skid_gate (
     .clk        (clk),
-    .enable     (skid_capture),
+    .enable     (rast_ready),
     .test_enable(test_mode),
     .gated_clk  (skid_clk)
   );
