@@ -52,8 +52,8 @@ define stage
 endef
 
 .PHONY: all ci ci-flow model clean-flow check-cases signoff handoff
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-check
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check bump-sources
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-views slice-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-check bump-sources
 
 all: slice-check slice-views top-check
 
@@ -109,9 +109,17 @@ slice-route: slice-cts
 	  cat $(SLICE_DIR)/stamps/cts; sha256sum flow/depth_slice/config.mk, \
 	  $(SLICE_ORFS) do-route)
 
-slice-final: slice-route
+# The post-route ECO repairs the last hold endpoints and slew drivers on the
+# routed database, and leaves it as it is when nothing fails. Its record is
+# reports/.../eco.rpt.
+slice-eco: slice-route
+	$(call stage,$(SLICE_DIR)/stamps/eco,$(SLICE_RESULTS)/5_route.odb, \
+	  cat $(SLICE_DIR)/stamps/route; sha256sum flow/scripts/eco.tcl, \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+
+slice-final: slice-eco
 	$(call stage,$(SLICE_DIR)/stamps/final,$(SLICE_RESULTS)/6_final.gds, \
-	  cat $(SLICE_DIR)/stamps/route; sha256sum flow/depth_slice/config.mk, \
+	  cat $(SLICE_DIR)/stamps/eco; sha256sum flow/depth_slice/config.mk, \
 	  $(SLICE_ORFS) do-finish do-gds)
 
 # The floorplan check must fail on each bad case, and for the reason that the
@@ -192,9 +200,14 @@ top-route: top-cts
 	    flow/scripts/top_clock_cells.tcl flow/scripts/hold_fix_top.tcl, \
 	  $(TOP_ORFS) do-route)
 
-top-final: top-route
+top-eco: top-route
+	$(call stage,$(TOP_DIR)/stamps/eco,$(TOP_RESULTS)/5_route.odb, \
+	  cat $(TOP_DIR)/stamps/route; sha256sum flow/scripts/eco.tcl, \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+
+top-final: top-eco
 	$(call stage,$(TOP_DIR)/stamps/final,$(TOP_RESULTS)/6_final.gds, \
-	  cat $(TOP_DIR)/stamps/route; sha256sum flow/depth_arbiter/config.mk flow/scripts/final_rc.tcl, \
+	  cat $(TOP_DIR)/stamps/eco; sha256sum flow/depth_arbiter/config.mk flow/scripts/final_rc.tcl, \
 	  $(TOP_ORFS) do-finish do-gds ADDITIONAL_GDS=$(SLICE_VIEWS)/depth_slice.gds \
 	    GDS_ALLOW_EMPTY='fake.*|thermal_droop_sensor')
 

@@ -1,0 +1,538 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# INPUT
+# The route step's database is kept beside the result as 5_route_pre_eco.odb,
+# and every run of this step starts from it. The hash of a database that this
+# step wrote is kept in 5_route_eco.sha256, so that a rerun of this step alone
+# does not start from its own result.
+set routed $::env(RESULTS_DIR)/5_route.odb
+set kept $::env(RESULTS_DIR)/5_route_pre_eco.odb
+set written_hash $::env(RESULTS_DIR)/5_route_eco.sha256
+set report_file $::env(REPORTS_DIR)/eco.rpt
+
+proc file_hash { path } {
+  return [lindex [exec sha256sum $path] 0]
+}
+
+set own_result 0
+if { [file exists $written_hash] && [file exists $routed] } {
+  set channel [open $written_hash]
+  set own_result [expr { [string trim [read $channel]] == [file_hash $routed] }]
+  close $channel
+}
+if { !$own_result } {
+  file copy -force $routed $kept
+}
+if { ![file exists $kept] } {
+  error "ECO: 5_route.odb is this step's own result, and its input $kept is missing"
+}
+read_db $kept
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(LAYER_PARASITICS_FILE)
+source_env_var_if_exists PRE_FINAL_REPORT_TCL
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS AND CONSTRAINTS
+# Extracted as the final report does, and read for each corner: the flow's
+# final report reads its SPEF once, which left hold at the fast corner 6 ps
+# away from sign-off's. The SDC of the flow is read once the parasitics are
+# in, because its port budgets count from the mean register arrival, and
+# 5_route.sdc keeps the reference pin chosen at the tree step.
+define_process_corner -ext_model_index 0 X
+
+proc extract_corners { spef } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+extract_corners $::env(OBJECTS_DIR)/eco_before.spef
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# FIGURES
+# Limit checks are read from the timer's report. A line that names a
+# violation but cannot be read stops the step.
+proc limit_checks { check corner violators { net "" } } {
+  set options [list -$check -scenes $corner -no_line_splits -digits 2]
+  if { $violators } {
+    lappend options -violators
+  }
+  if { $net != "" } {
+    lappend options -net $net
+  }
+  sta::redirect_string_begin
+  report_check_types {*}$options
+  set text [sta::redirect_string_end]
+  set rows {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line \
+      -> pin limit value slack] } {
+      lappend rows [list $pin $limit $value $slack]
+    } elseif { [regexp {VIOLATED|MET} $line] } {
+      error "ECO: unread line in the $check report: $line"
+    }
+  }
+  return $rows
+}
+
+proc endpoint_slacks { side corner slack_max } {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $slack_max] {
+    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  return $ends
+}
+
+proc pin_slack { pin side corner } {
+  set path [lindex [find_timing_paths -to $pin -path_delay $side -scenes $corner] 0]
+  if { $path == "" } {
+    return 1e30
+  }
+  return [get_property $path slack]
+}
+
+proc design_figures { } {
+  set figures {}
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      dict set figures $corner ${check}_wns \
+        [format %.1f [expr { min(0.0, [sta::worst_slack_scene $scene $side]) * 1e12 }]]
+      dict set figures $corner ${check}_tns \
+        [format %.1f [expr { [sta::total_negative_slack_scene_cmd $scene $side] * 1e12 }]]
+      dict set figures $corner ${check}_endpoints [llength [endpoint_slacks $side $corner 0]]
+    }
+    foreach {check name} {max_slew slew max_capacitance cap} {
+      set worst [lindex [limit_checks $check $corner 0] 0]
+      dict set figures $corner ${name}_worst [expr { $worst == "" ? "-" : [lindex $worst 2] }]
+      dict set figures $corner ${name}_pins [llength [limit_checks $check $corner 1]]
+    }
+  }
+  return $figures
+}
+
+set before [design_figures]
+
+# FAILING ENDPOINTS AND NETS
+# Hold is repaired where it fails at the fast corner, and slew and
+# capacitance where they fail at the slow one. More than a few dozen of
+# either is no case for an ECO on the routed database: the step then stops.
+set eco_limit 50
+set hold_ends [endpoint_slacks min fast 0]
+set limit_pins {}
+foreach check {max_slew max_capacitance} {
+  foreach row [limit_checks $check slow 1] {
+    lappend limit_pins [lindex $row 0]
+  }
+}
+set drivers {}
+set left {}
+foreach pin_name $limit_pins {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  set inst [expr { $driver == "" ? "" : [get_cells -of_objects $driver] }]
+  if { $inst == "" || [[[sta::sta_to_db_inst $inst] getMaster] isBlock] } {
+    lappend left [list slew $pin_name "not driven by a standard cell"]
+    continue
+  }
+  dict set drivers [get_full_name $inst] [get_full_name $net]
+}
+set setup_ends [endpoint_slacks max slow 0]
+puts "ECO: [llength $hold_ends] hold endpoints at the fast corner,\
+  [dict size $drivers] drivers over the slew or capacitance limit at the slow corner,\
+  [llength $setup_ends] setup endpoints at the slow corner"
+
+proc write_report { path lines } {
+  set channel [open $path w]
+  puts $channel [join $lines "\n"]
+  close $channel
+}
+
+proc figure_lines { before after } {
+  set lines {}
+  dict for {corner values} $before {
+    dict for {name value} $values {
+      lappend lines [join [list figure $corner $name $value [dict get $after $corner $name]] "\t"]
+    }
+  }
+  return $lines
+}
+
+set header [list "# ECO on the routed database, flow/scripts/eco.tcl (times in ps, capacitance in fF)" \
+  [join {item corner name before after} "\t"] \
+  [join [list input - [file tail $kept] - -] "\t"]]
+
+# The routed database stays as the route step left it when nothing fails,
+# and when more fails than an ECO should mend: the record says which, and
+# sign-off then shows the misses.
+proc leave_unchanged { result message } {
+  global own_result kept routed written_hash report_file header before
+  if { $own_result } {
+    file copy -force $kept $routed
+  }
+  file delete $written_hash
+  write_report $report_file [concat $header [figure_lines $before $before] \
+    [list [join [list result - $result - -] "\t"]]]
+  puts "ECO: $message; 5_route.odb is the route step's database, unchanged"
+  exit
+}
+
+if { ![llength $hold_ends] && ![dict size $drivers] && ![llength $setup_ends] } {
+  leave_unchanged unchanged "nothing fails"
+}
+if { [llength $hold_ends] > $eco_limit || [dict size $drivers] > $eco_limit
+  || [llength $setup_ends] > 4 * $eco_limit } {
+  leave_unchanged "not_applied_over_limit" "more than $eco_limit failing hold endpoints or drivers,\
+    or more than [expr { 4 * $eco_limit }] setup endpoints: not an ECO's size"
+}
+
+remove_fillers
+global_route -start_incremental
+set changed {}
+
+# DRIVER SIZES
+# Each driver takes the smallest stronger cell of its family and threshold
+# voltage that brings every pin of its net within the slew margin of the
+# flow (SLEW_MARGIN) and the capacitance limit. The net keeps its extracted
+# parasitics while sizes are tried.
+set slew_margin [expr { [env_var_exists_and_non_empty SLEW_MARGIN] ? $::env(SLEW_MARGIN) : 0 }]
+set resized {}
+dict for {inst_name net_name} $drivers {
+  set inst [get_cells $inst_name]
+  set original [get_property $inst ref_name]
+  if { ![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?f?)_ASAP7_75t_([A-Z]+)$} $original -> family drive vt] } {
+    lappend left [list slew $inst_name "no drive strengths for $original"]
+    continue
+  }
+  set area [get_property [lindex [get_lib_cells */$original] 0] area]
+  set candidates {}
+  foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if { [regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?f?)_} $name -> other] && $other == $family
+      && ![get_property $cell dont_use] && [get_property $cell area] > $area } {
+      dict set candidates $name [get_property $cell area]
+    }
+  }
+  set best ""
+  foreach {name cell_area} [lsort -stride 2 -index 1 -real $candidates] {
+    replace_cell $inst_name $name
+    set best $name
+    lassign [lindex [limit_checks max_slew slow 0 $net_name] 0] pin limit worst
+    if { $worst <= $limit * (1.0 - $slew_margin / 100.0)
+      && ![llength [limit_checks max_capacitance slow 1 $net_name]] } {
+      break
+    }
+  }
+  if { $best == "" } {
+    lappend left [list slew $inst_name "no stronger $family cell"]
+    continue
+  }
+  dict set resized $inst_name [list $original $best [format %.1f $worst]]
+  dict set changed [[sta::sta_to_db_inst $inst] getName] 1
+  puts "ECO: $inst_name $original -> $best, worst slew on $net_name [format %.1f $worst] ps"
+}
+
+# HOLD DELAY CELLS
+# Each failing endpoint gets a delay cell before its pin alone, the smallest
+# that brings it to the flow's hold margin (HOLD_SLACK_MARGIN) while its setup
+# slack at the slow corner stays at 20 ps or more. The HB cells are kept from
+# repair by the platform's don't-use list, but here each drives a single pin.
+# A new net has no extracted parasitics, so each cell is judged by the change
+# in slack that it makes under placement estimates, added to the extracted
+# slack.
+set hold_target [expr { [env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0 }]
+set setup_floor 20.0
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set inserted {}
+set extracted {}
+foreach end $hold_ends {
+  lassign $end pin hold
+  dict set extracted [get_full_name $pin] [list $hold [pin_slack $pin max slow]]
+}
+if { [llength $hold_ends] } {
+  estimate_parasitics -placement
+}
+set index 0
+foreach end $hold_ends {
+  set pin [lindex $end 0]
+  set pin_name [get_full_name $pin]
+  lassign [dict get $extracted $pin_name] hold setup
+  if { [get_property $pin is_port] } {
+    lappend left [list hold $pin_name "a port"]
+    continue
+  }
+  if { $setup < $setup_floor + 40.0 } {
+    lappend left [list hold $pin_name "setup slack [format %.1f $setup] ps"]
+    continue
+  }
+  set estimated_hold [pin_slack $pin min fast]
+  set estimated_setup [pin_slack $pin max slow]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  set name eco_hold_$index
+  set chosen ""
+  foreach cell $delay_cells {
+    if { $chosen == "" } {
+      # insert_buffer appends a number to both names, so they are set again.
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] \
+        -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
+        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]]]
+      $buffer rename $name
+      [[$buffer findITerm Y] getNet] rename ${name}_net
+    } else {
+      replace_cell $name $cell
+    }
+    estimate_parasitics -placement
+    set predicted_hold [expr { $hold + [pin_slack $pin min fast] - $estimated_hold }]
+    set predicted_setup [expr { $setup + [pin_slack $pin max slow] - $estimated_setup }]
+    if { $predicted_setup < $setup_floor } {
+      if { $chosen != "" } {
+        replace_cell $name $chosen
+      }
+      break
+    }
+    set chosen $cell
+    set chosen_hold $predicted_hold
+    set chosen_setup $predicted_setup
+    if { $predicted_hold >= $hold_target } {
+      break
+    }
+  }
+  if { $chosen == "" } {
+    remove_buffers [get_cells $name]
+    lappend left [list hold $pin_name "a delay cell costs too much setup"]
+    continue
+  }
+  dict set inserted $name [list $chosen $pin [format %.1f $hold]]
+  dict set changed $name 1
+  incr index
+  puts [format "ECO: %s %s before %s, hold %.1f ps, predicted %.1f ps, setup %.1f ps" \
+    $name $chosen $pin_name $hold $chosen_hold $chosen_setup]
+}
+
+# SETUP SIZES
+# Setup misses at the slow corner are repaired by sizing and threshold
+# voltage swaps only: no buffer is added, cloned or removed, so the netlist
+# keeps its nets. Every cell whose master changed is moved and rerouted like
+# the others.
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set sized {}
+if { [llength $setup_ends] } {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
+    -max_iterations 200 -setup_margin 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $masters_before $name] && [dict exists $resized $name] == 0
+      && [dict get $masters_before $name] != [[$inst getMaster] getName] } {
+      dict set sized $name [list [dict get $masters_before $name] [[$inst getMaster] getName]]
+      dict set changed $name 1
+    }
+  }
+  puts "ECO: [dict size $sized] cells sized for setup"
+}
+
+# PLACEMENT
+# Only the new and resized cells move: every other placed cell is LOCKED
+# while they are legalized, and PLACED again after.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $changed [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# WIRES
+# Every net on a new, resized or moved cell loses its wires, and is routed
+# again by the incremental global route and the detailed router.
+proc destroy_wires { nets } {
+  foreach net $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+set rerouted {}
+foreach inst_name [dict keys $changed] {
+  foreach iterm [[$block findInst $inst_name] getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+destroy_wires [dict values $rerouted]
+global_route -end_incremental -allow_congestion
+
+# GUIDES
+# The detailed router routes every net that has guides, over the wires that
+# it already has: on this top that gave 935,000 violations in the first pass.
+# The guides of every net that keeps its wires are therefore set aside while
+# the router runs, and put back after it.
+proc set_guides_aside { nets } {
+  foreach net $nets {
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set ::guides_aside [$net getName] $guides
+    $net clearGuides
+  }
+}
+
+proc restore_guides { nets } {
+  foreach net $nets {
+    if { ![dict exists $::guides_aside [$net getName]] } {
+      continue
+    }
+    # A new guide goes to the head of the net's list, so they go back in reverse.
+    foreach guide [lreverse [dict get $::guides_aside [$net getName]]] {
+      lassign $guide layer via_layer box congested to_term jumper
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsConnectedToTerm $to_term
+      $restored setIsJumper $jumper
+    }
+    dict unset ::guides_aside [$net getName]
+  }
+}
+
+set ::guides_aside {}
+set kept_nets {}
+foreach net [$block getNets] {
+  if { [$net getWire] != "NULL" && ![dict exists $rerouted [$net getName]] && [llength [$net getGuides]] } {
+    lappend kept_nets $net
+  }
+}
+set_guides_aside $kept_nets
+puts "ECO: guides of [llength $kept_nets] routed nets set aside"
+
+# DETAILED ROUTE
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch. That net's wires are then destroyed too, and
+# the route is run again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set route_start [clock seconds]
+for { set attempt 0 } { 1 } { incr attempt } {
+  if { ![catch { tee -variable route_log [list detailed_route {*}$route_args] } message] } {
+    break
+  }
+  set stuck {}
+  foreach line [split $route_log "\n"] {
+    if { ![string match *DRT-1231* $line] } {
+      continue
+    }
+    foreach token [split $line " "] {
+      set token [string trimright [string trim $token "()'\""] ".,:;"]
+      set net [$block findNet $token]
+      set split [string last / $token]
+      if { $net == "NULL" && $split > 0 } {
+        set inst [$block findInst [string range $token 0 [expr { $split - 1 }]]]
+        if { $inst != "NULL" } {
+          set iterm [$inst findITerm [string range $token [expr { $split + 1 }] end]]
+          set net [expr { $iterm == "NULL" ? "NULL" : [$iterm getNet] }]
+        }
+      }
+      if { $net != "NULL" } {
+        dict set stuck [$net getName] $net
+      }
+    }
+  }
+  if { $attempt >= 2 || ![dict size $stuck] } {
+    error "ECO: detailed route stopped: $message"
+  }
+  puts "ECO: pins without access on [join [dict keys $stuck] {, }]; their wires are routed again"
+  destroy_wires [dict values $stuck]
+  restore_guides [dict values $stuck]
+  set rerouted [dict merge $rerouted $stuck]
+}
+set route_minutes [format %.1f [expr { ([clock seconds] - $route_start) / 60.0 }]]
+set route_violations [drt::detailed_route_num_drvs]
+restore_guides $kept_nets
+if { ![design_is_routed] } {
+  error "ECO: nets are left unrouted"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# AFTER
+extract_corners $::env(OBJECTS_DIR)/eco_after.spef
+set after [design_figures]
+set lines [concat $header [figure_lines $before $after]]
+dict for {name values} $resized {
+  lassign $values original cell slew
+  lappend lines [join [list resized slow $name $original $cell] "\t"]
+}
+dict for {name values} $sized {
+  lassign $values original cell
+  lappend lines [join [list sized slow $name $original $cell] "\t"]
+}
+dict for {name values} $inserted {
+  lassign $values cell pin hold
+  lappend lines [join [list added fast $name - $cell] "\t"]
+  lappend lines [join [list hold fast [get_full_name $pin] $hold [format %.1f [pin_slack $pin min fast]]] "\t"]
+}
+foreach name [lsort [dict keys $rerouted]] {
+  lappend lines [join [list rerouted - $name - -] "\t"]
+}
+foreach row $left {
+  lassign $row check name reason
+  lappend lines [join [list left - $name $check $reason] "\t"]
+}
+lappend lines [join [list router_violations - - - $route_violations] "\t"]
+lappend lines [join [list router_minutes - - - $route_minutes] "\t"]
+
+# SETUP
+# The ECO must not cost setup at the slow corner. If it does, the step stops
+# and leaves the route step's database in place.
+set setup_before [dict get $before slow setup_wns]
+set setup_after [dict get $after slow setup_wns]
+set tns_before [dict get $before slow setup_tns]
+set tns_after [dict get $after slow setup_tns]
+if { $setup_after < $setup_before - 0.5 || $tns_after < $tns_before - 1.0 } {
+  lappend lines [join {result - not_applied_setup_worse - -} "\t"]
+  write_report $report_file $lines
+  file copy -force $kept $routed
+  file delete $written_hash
+  puts "ECO: setup at the slow corner got worse (WNS $setup_before to $setup_after ps,\
+    TNS $tns_before to $tns_after ps); 5_route.odb is the route step's database, unchanged"
+  exit
+}
+
+write_db $routed.tmp
+file rename -force $routed.tmp $routed
+set channel [open $written_hash w]
+puts $channel [file_hash $routed]
+close $channel
+lappend lines [join {result - changed - -} "\t"]
+write_report $report_file $lines
+puts "ECO: [dict size $inserted] delay cells, [dict size $resized] drivers resized,\
+  [dict size $sized] cells sized for setup,\
+  [dict size $rerouted] nets routed again, $route_violations router violations"
