@@ -115,7 +115,8 @@ slice-route: slice-cts
 slice-eco: slice-route
 	$(call stage,$(SLICE_DIR)/stamps/eco,$(SLICE_RESULTS)/5_route.odb, \
 	  cat $(SLICE_DIR)/stamps/route; sha256sum flow/scripts/eco.tcl, \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_measure ECO_MEASURE=1)
 
 slice-final: slice-eco
 	$(call stage,$(SLICE_DIR)/stamps/final,$(SLICE_RESULTS)/6_final.gds, \
@@ -141,7 +142,8 @@ check-cases: slice-place
 	done
 
 # The top reads the slice through these views, written from the routed slice
-# with its extracted parasitics. CI's early run of the top synthesizes against
+# with its extracted parasitics. A view whose content is unchanged but for its
+# dates is kept as it was (scripts/keep_views.py), since the top hashes them. CI's early run of the top synthesizes against
 # views from the placed slice (SLICE_VIEW_STAGE=place). Each corner is written
 # in a session of its own, because with several corners loaded every view
 # gets the slow clock-to-output.
@@ -158,17 +160,18 @@ endif
 
 slice-views: $(VIEW_SOURCE)
 	$(call stage,$(SLICE_DIR)/stamps/views,$(SLICE_VIEWS)/depth_slice_ff.lib, \
-	  cat $(SLICE_DIR)/stamps/$(subst slice-,,$(VIEW_SOURCE)); sha256sum flow/scripts/write_slice_views.tcl, \
-	  rm -rf $(SLICE_VIEWS) && mkdir -p $(SLICE_VIEWS) && \
+	  cat $(SLICE_DIR)/stamps/$(subst slice-,,$(VIEW_SOURCE)); sha256sum flow/scripts/write_slice_views.tcl scripts/keep_views.py, \
+	  rm -rf $(SLICE_VIEWS).new && mkdir -p $(SLICE_VIEWS).new && \
 	  for corner in ss tt ff; do \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_slice_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	      VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_SPEF) || exit 1; \
+	      VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS).new VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_SPEF) || exit 1; \
 	  done && \
 	  if [ -n "$(VIEW_SPEF)" ]; then \
-	    cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/depth_slice.gds && \
-	    cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/depth_slice.v && \
-	    cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/depth_slice.spef; \
-	  fi)
+	    cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS).new/depth_slice.gds && \
+	    cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS).new/depth_slice.v && \
+	    cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS).new/depth_slice.spef; \
+	  fi && \
+	  python3 scripts/keep_views.py $(SLICE_VIEWS).new $(SLICE_VIEWS))
 
 # TOP
 top-synth: slice-views
@@ -203,7 +206,8 @@ top-route: top-cts
 top-eco: top-route
 	$(call stage,$(TOP_DIR)/stamps/eco,$(TOP_RESULTS)/5_route.odb, \
 	  cat $(TOP_DIR)/stamps/route; sha256sum flow/scripts/eco.tcl, \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_measure ECO_MEASURE=1)
 
 top-final: top-eco
 	$(call stage,$(TOP_DIR)/stamps/final,$(TOP_RESULTS)/6_final.gds, \

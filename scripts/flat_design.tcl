@@ -172,9 +172,12 @@ set ::flat_level depth_arbiter
 if { [info exists ::env(FLAT_LEVEL)] && $::env(FLAT_LEVEL) != "" } {
   set ::flat_level $::env(FLAT_LEVEL)
 }
-if { $::flat_level ni {depth_arbiter depth_slice} } {
-  flat_abort "FLAT_LEVEL is $::flat_level, expected depth_arbiter or depth_slice"
+# The top with the slices as their Liberty views (FLAT_LEVEL views) is the
+# top's own sign-off view, for comparison with flat timing at the boundary.
+if { $::flat_level ni {depth_arbiter depth_slice views} } {
+  flat_abort "FLAT_LEVEL is $::flat_level, expected depth_arbiter, depth_slice or views"
 }
+set ::flat_design [expr { $::flat_level == "views" ? "depth_arbiter" : $::flat_level }]
 puts "Flat timing of $::flat_level, mode $::flat_mode, corner $::flat_corner"
 
 # LIBRARIES
@@ -195,6 +198,9 @@ foreach vt {LVT RVT SLVT} {
 }
 lappend libraries $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeregfile_64x64.lib
 lappend libraries $::flat_root/views/thermal_droop_sensor_$view_tag.lib
+if { $::flat_level == "views" } {
+  lappend libraries [file join [flat_env FLAT_SLICE_VIEWS] depth_slice_$view_tag.lib]
+}
 
 # CLOCK GATES IN SHIFT
 # With test_mode held at 1 by case analysis, OpenSTA takes the kit ICG's
@@ -227,9 +233,14 @@ foreach library $libraries {
 }
 
 # NETLISTS
-set netlists [list [flat_file FLAT_SLICE_NETLIST]]
+set netlists {}
+if { $::flat_level != "views" } {
+  lappend netlists [flat_file FLAT_SLICE_NETLIST]
+}
 set slices {}
-if { $::flat_level == "depth_arbiter" } {
+if { $::flat_level == "views" } {
+  lappend netlists [flat_file FLAT_TOP_NETLIST]
+} elseif { $::flat_level == "depth_arbiter" } {
   lappend netlists [flat_file FLAT_TOP_NETLIST]
   set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 }
@@ -238,8 +249,8 @@ foreach netlist $netlists {
     flat_abort "read_verilog $netlist: $message"
   }
 }
-if { [catch { link_design $::flat_level } message] } {
-  flat_abort "link_design $::flat_level: $message"
+if { [catch { link_design $::flat_design } message] } {
+  flat_abort "link_design $::flat_design: $message"
 }
 
 foreach slice $slices {
@@ -303,7 +314,7 @@ puts "Parasitics from $spef, $unannotated drivers without loads left out"
 # CONSTRAINTS
 # The tree is built, so the SDC's port budgets count from the mean arrival.
 set ::clock_tree_built 1
-set sdc $::flat_root/constraints/$::flat_level\_$::flat_mode.sdc
+set sdc $::flat_root/constraints/$::flat_design\_$::flat_mode.sdc
 if { [catch { source $sdc } message] } {
   flat_abort "source $sdc: $message"
 }

@@ -52,8 +52,10 @@ done
 sha() { sha256sum "$1" | cut -d' ' -f1; }
 
 # The top was built on the slice views, so they must come from the final slice.
-[ "$(sha $slice_views/depth_slice.gds)" = "$(sha $slice_results/6_final.gds)" ] && \
-  [ "$(sha $slice_views/depth_slice.v)" = "$(sha $slice_results/6_final.v)" ] || \
+# A view that differs from the final slice in its dates alone was kept by
+# make slice-views (scripts/keep_views.py).
+python3 $root/scripts/keep_views.py --same $slice_views/depth_slice.gds $slice_results/6_final.gds && \
+  python3 $root/scripts/keep_views.py --same $slice_views/depth_slice.v $slice_results/6_final.v || \
   fail "the slice views in $slice_views are not from the final slice: make slice-views"
 
 rm -rf "$out" "$work"

@@ -16,13 +16,20 @@ proc file_hash { path } {
   return [lindex [exec sha256sum $path] 0]
 }
 
+# With ECO_MEASURE set, the step's result is read back in a session of its
+# own and its figures are added to the record: in the ECO's own session the
+# estimates made for the new cells gave 3 failing hold endpoints where a new
+# session found 8 (tests/cases/eco_hold_few.sdc).
+set measure [expr { [info exists ::env(ECO_MEASURE)] && $::env(ECO_MEASURE) == 1 }]
 set own_result 0
-if { [file exists $written_hash] && [file exists $routed] } {
+if { $measure } {
+  set kept $routed
+} elseif { [file exists $written_hash] && [file exists $routed] } {
   set channel [open $written_hash]
   set own_result [expr { [string trim [read $channel]] == [file_hash $routed] }]
   close $channel
 }
-if { !$own_result } {
+if { !$own_result && !$measure } {
   file copy -force $routed $kept
 }
 if { ![file exists $kept] } {
@@ -103,8 +110,8 @@ proc design_figures { } {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
     foreach {check side} {setup max hold min} {
-      dict set figures $corner ${check}_wns \
-        [format %.1f [expr { min(0.0, [sta::worst_slack_scene $scene $side]) * 1e12 }]]
+      dict set figures $corner ${check}_worst \
+        [format %.1f [expr { [sta::worst_slack_scene $scene $side] * 1e12 }]]
       dict set figures $corner ${check}_tns \
         [format %.1f [expr { [sta::total_negative_slack_scene_cmd $scene $side] * 1e12 }]]
       dict set figures $corner ${check}_endpoints [llength [endpoint_slacks $side $corner 0]]
@@ -119,6 +126,20 @@ proc design_figures { } {
 }
 
 set before [design_figures]
+if { $measure } {
+  if { ![file exists $report_file] } {
+    error "ECO: no record $report_file to add the measured figures to"
+  }
+  set channel [open $report_file a]
+  dict for {corner values} $before {
+    dict for {name value} $values {
+      puts $channel [join [list measured $corner $name - $value] "\t"]
+    }
+  }
+  close $channel
+  puts "ECO: figures of [file tail $routed] measured in a session of their own"
+  exit
+}
 
 # FAILING ENDPOINTS AND NETS
 # Hold is repaired where it fails at the fast corner, and slew and
@@ -192,6 +213,14 @@ if { [llength $hold_ends] > $eco_limit || [dict size $drivers] > $eco_limit
   leave_unchanged "not_applied_over_limit" "more than $eco_limit failing hold endpoints or drivers,\
     or more than [expr { 4 * $eco_limit }] setup endpoints: not an ECO's size"
 }
+
+# Every signal net is routed again below, which moved hold at untouched
+# endpoints of the routed slice by up to 1.4 ps (tests/cases/eco_hold_few.sdc:
+# eight endpoints went from 0.2 to 1.3 ps to -0.1 to -0.7 ps). Once the ECO
+# runs, the endpoints within 3 ps of failing are mended too.
+set reroute_reach 3.0
+set hold_ends [endpoint_slacks min fast $reroute_reach]
+puts "ECO: [llength $hold_ends] hold endpoints within $reroute_reach ps of failing at the fast corner"
 
 remove_fillers
 global_route -start_incremental
@@ -380,48 +409,27 @@ foreach inst_name [dict keys $changed] {
 destroy_wires [dict values $rerouted]
 global_route -end_incremental -allow_congestion
 
-# GUIDES
-# The detailed router routes every net that has guides, over the wires that
-# it already has: on this top that gave 935,000 violations in the first pass.
-# The guides of every net that keeps its wires are therefore set aside while
-# the router runs, and put back after it.
-proc set_guides_aside { nets } {
-  foreach net $nets {
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-        [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    dict set ::guides_aside [$net getName] $guides
-    $net clearGuides
-  }
-}
-
-proc restore_guides { nets } {
-  foreach net $nets {
-    if { ![dict exists $::guides_aside [$net getName]] } {
-      continue
-    }
-    # A new guide goes to the head of the net's list, so they go back in reverse.
-    foreach guide [lreverse [dict get $::guides_aside [$net getName]]] {
-      lassign $guide layer via_layer box congested to_term jumper
-      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $restored setIsConnectedToTerm $to_term
-      $restored setIsJumper $jumper
-    }
-    dict unset ::guides_aside [$net getName]
-  }
-}
-
-set ::guides_aside {}
-set kept_nets {}
+# The detailed router, run over the kept wires, reached a million violations
+# on the routed slice with six delay cells and then crashed on broken nets.
+# So every signal net loses its wires and is routed again from its guides,
+# which global routing kept for the nets that the ECO left alone.
+set unguided 0
+set signal_nets {}
 foreach net [$block getNets] {
-  if { [$net getWire] != "NULL" && ![dict exists $rerouted [$net getName]] && [llength [$net getGuides]] } {
-    lappend kept_nets $net
+  if { [$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL" } {
+    continue
   }
+  if { ![llength [$net getGuides]] } {
+    incr unguided
+    continue
+  }
+  lappend signal_nets $net
 }
-set_guides_aside $kept_nets
-puts "ECO: guides of [llength $kept_nets] routed nets set aside"
+if { $unguided } {
+  error "ECO: $unguided routed nets have no guides"
+}
+destroy_wires $signal_nets
+puts "ECO: wires of [llength $signal_nets] signal nets removed, routed again from their guides"
 
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net
@@ -467,12 +475,10 @@ for { set attempt 0 } { 1 } { incr attempt } {
   }
   puts "ECO: pins without access on [join [dict keys $stuck] {, }]; their wires are routed again"
   destroy_wires [dict values $stuck]
-  restore_guides [dict values $stuck]
   set rerouted [dict merge $rerouted $stuck]
 }
 set route_minutes [format %.1f [expr { ([clock seconds] - $route_start) / 60.0 }]]
 set route_violations [drt::detailed_route_num_drvs]
-restore_guides $kept_nets
 if { ![design_is_routed] } {
   error "ECO: nets are left unrouted"
 }
@@ -512,8 +518,8 @@ lappend lines [join [list router_minutes - - - $route_minutes] "\t"]
 # SETUP
 # The ECO must not cost setup at the slow corner. If it does, the step stops
 # and leaves the route step's database in place.
-set setup_before [dict get $before slow setup_wns]
-set setup_after [dict get $after slow setup_wns]
+set setup_before [expr { min(0.0, [dict get $before slow setup_worst]) }]
+set setup_after [expr { min(0.0, [dict get $after slow setup_worst]) }]
 set tns_before [dict get $before slow setup_tns]
 set tns_after [dict get $after slow setup_tns]
 if { $setup_after < $setup_before - 0.5 || $tns_after < $tns_before - 1.0 } {
