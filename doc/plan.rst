@@ -881,6 +881,16 @@ sized at FF.
 
 Hold buffers that remain on SRAM inputs are counted in the cell estimates.
 
+The slice's buffers hang on the earliest tap that gives this advance, which
+is the trunk, so in R11 its SRAMs lead the register mean by 110 to 138 ps at
+SS and 74 to 100 ps at FF, more than the 80 ps above. We keep that lead and
+bound it by what it costs. In the slice alone (sign-off's SPEF of R11) the
+SRAM inputs meet hold at FF by 56.7 ps, and at SS they meet setup by
+102.9 ps, while the read registers behind the SRAMs meet setup by 452.2 ps.
+The advance is therefore at least 50 ps at FF and at most 140 ps at SS, the
+upper figure set by the setup of the SRAM inputs (estimates, since the SRAM
+timing is typical only).
+
 ``sensor_clk`` enters on the west edge through the channel between the west
 slices and clocks only the sensor domain and its scan chain.
 

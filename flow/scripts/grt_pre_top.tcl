@@ -39,3 +39,15 @@ proc repair_timing_helper { args } {
   fix_hold_endpoints 6
   set_clock_cells_dont_touch $block 0
 }
+
+# LEGALIZATION
+# The slices' views ask for 100 ps of slew at their inputs, and repair at
+# global route in R11 put 113 long wire buffers on routes over the slices,
+# beyond the 27 um that detailed placement searches by default (DPL-0036).
+# As after the tree, a cell may move up to 100 um.
+if { [info commands detailed_placement_stock] == "" } {
+  rename detailed_placement detailed_placement_stock
+  proc detailed_placement { args } {
+    detailed_placement_stock -max_displacement {100 100} {*}$args
+  }
+}
