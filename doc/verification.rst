@@ -159,6 +159,25 @@ Own checks
    * - ``make model``: messages and pipeline models
      - nine variants, each with one rule turned off (``make -C models
        mutants``)
+   * - ``scripts/threshold_crossing.sh``: the sensor's temperature code
+       ramps across a threshold set by a configuration packet, and both
+       throttle flags must rise within 4 ``clk`` edges and not before
+     - ``tests/cases/threshold_unprogrammed.args`` (no settings packet) and
+       ``threshold_above_ramp.args`` (a threshold the ramp never reaches)
+   * - ``scripts/cell_classes.tcl``: every cell of a database falls in one
+       class
+     - ``tests/cases/cell_classes_unknown_name.tcl``, a cell of no known
+       class
+   * - ``scripts/check_handoff.py`` and ``scripts/handoff_sdc_check.tcl``
+       (``make handoff``)
+     - the seven ``tests/cases/handoff_*`` cases, among them a missing view,
+       an empty or stale slice layout and a standalone SDC with an ideal
+       clock
+   * - ``flow/scripts/eco.tcl`` through ``scripts/eco_case.sh`` on a copy of
+       the routed slice
+     - ``tests/cases/eco_hold_over_limit.sdc``, where 340 endpoints fail
+       and the ECO must leave the database as routed. The case
+       ``eco_hold_few.sdc`` must mend every failing endpoint
 
 Not run yet
 -----------

@@ -39,6 +39,9 @@ run reset_x_netlist scripts/reset_x_sim.sh $slice_results/6_final.v $top_results
 run threshold_rtl scripts/threshold_crossing.sh $slice_results/1_2_yosys.v
 run threshold_netlist scripts/threshold_crossing.sh $slice_results/6_final.v $top_results/6_final.v
 run flat_timing scripts/flat_sta.sh build/signoff/depth_slice build/signoff/depth_arbiter build/flat
+run boundary_paths scripts/boundary_compare.sh build/signoff/depth_slice build/signoff/depth_arbiter \
+  build/depth_slice/out build/boundary
+run eco_over_limit scripts/eco_case.sh tests/cases/eco_hold_over_limit.sdc
 run slvt_share tclsh scripts/check_slvt.tcl $slice_results/6_final.v $top_results/6_final.v
 run cell_classes_slice env CHECK_ODB=$slice_results/6_final.odb openroad -no_init -exit scripts/cell_classes.tcl
 run cell_classes_top env CHECK_ODB=$top_results/6_final.odb openroad -no_init -exit scripts/cell_classes.tcl

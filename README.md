@@ -68,11 +68,15 @@ the rasterizer beat and skid clock gates, which no longer take `rast_valid`
 224.478 x 230.04 um (51,639 um2). Later RTL changes need a reason from a
 report, a review or a failing test.
 
-One change has been made since, at commit 1b11452: the order entries of the
-slot queues take their index at reset. The four-state reset run failed on
+Two changes have been made since. At commit 1b11452 the order entries of the
+slot queues take their index at reset: the four-state reset run failed on
 the routed netlists of R8 and R9, because the gate models could not resolve
-an unknown head bank in queue 2's `in_valid` (every value gave 0, see
-`doc/verification.rst`).
+an unknown head bank in queue 2's `in_valid` (`doc/verification.rst`). At
+commit ce4b56f the beat release of the rasterizer input selects the beat
+registers' data instead of gating their clock, and the skid gate opens on
+every ready cycle: in R10 the release reached the gates' enables from
+registers behind those gates and missed setup by 33.6 ps
+(`runs/R11_closure.rst`).
 
 ## Closed and open
 
@@ -176,6 +180,15 @@ the SRAM clock offset and flat SRAM hold (DR11), the SLVT share, the outline
 and channels, and global-route overflow in the spine band (DR12). It takes
 about three hours on 8 cores.
 
+    make handoff RUN=NAME
+
+writes the views for chip integration into `build/handoff/`: GDS (the top
+with the slices merged in), LEF, Liberty at SS, TT and FF, the final
+netlists, SPEF, standalone SDC by mode and a manifest, for both levels, with
+the sensor's own views (`doc/integration.rst`).
+
 Other targets: `make slice-final`, `make slice-views`, `make top-final`,
-`make bump-sources`, `make model`. Each stage saves its database under
-`build/` and is redone only when the content of its inputs changes.
+`make slice-eco`, `make top-eco` (the post-route ECO, which leaves the
+routed database unchanged when nothing fails), `make bump-sources`,
+`make model`. Each stage saves its database under `build/` and is redone
+only when the content of its inputs changes.
