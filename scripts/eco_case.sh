@@ -5,10 +5,17 @@
 # result that the ECO's record must give, and "# hold_after: ok" asks that no
 # hold endpoint fail at the fast corner when the result is measured again in
 # a session of its own.
-#   scripts/eco_case.sh tests/cases/eco_hold_over_limit.sdc
+# With --judge, the record of an earlier run of the case is judged again
+# without running the ECO.
+#   scripts/eco_case.sh [--judge] tests/cases/eco_hold_over_limit.sdc
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+judge_only=0
+if [ "${1:-}" = --judge ]; then
+  judge_only=1
+  shift
+fi
 case_sdc=$1
 name=$(basename "$case_sdc" .sdc)
 cores=${NUM_CORES:-4}
@@ -26,12 +33,13 @@ done
 expect=$(sed -n 's/^# expect: //p' "$case_sdc")
 [ -n "$expect" ] || { echo "eco_case: $case_sdc has no expect line"; exit 1; }
 
+status=0
+if [ $judge_only -eq 0 ]; then
 rm -rf "$work"
 mkdir -p "$case_results"
 cp $source_odb "$case_results/5_route.odb"
 cp $results/5_route.sdc "$case_results/5_route.sdc"
 
-status=0
 ECO_CASE_BASE_SDC=$PWD/constraints/depth_slice_func.sdc \
 make --no-print-directory -C ${FLOW_HOME:-/opt/orfs/flow} NUM_CORES=$cores \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*' \
@@ -45,6 +53,7 @@ if [ $status -eq 0 ]; then
     FLOW_SDC=$PWD/$case_sdc run RUN_SCRIPT=$PWD/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_measure \
     ECO_MEASURE=1 || status=$?
 fi
+fi
 report=$work/reports/asap7/depth_slice/base/eco.rpt
 log=$work/logs/asap7/depth_slice/base/5_4_eco.log
 if [ $status -ne 0 ]; then
@@ -54,8 +63,8 @@ if [ $status -ne 0 ]; then
 fi
 [ -f "$report" ] || { echo "eco_case: $name: no record $report"; exit 1; }
 result=$(awk -F'\t' '$1 == "result" { print $3 }' "$report")
-grep -v -E '^(figure|measured|rerouted)' "$report" | head -40
-grep -E '^measured' "$report" | grep -E 'setup_worst|hold_worst|hold_endpoints' 
+awk -F'\t' '$1 != "figure" && $1 != "measured" && $1 != "rerouted" && shown++ < 40' "$report"
+awk -F'\t' '$1 == "measured" && $3 ~ /^(setup_worst|hold_worst|hold_endpoints)$/' "$report"
 if [ "$result" != "$expect" ]; then
   echo "eco_case: $name: result '$result', expected '$expect'"
   exit 1
