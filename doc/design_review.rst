@@ -206,12 +206,14 @@ runs (``signoff run --only bench`` on both levels, in CI), the ordering
 models pass, and the CI floorplan check finds nothing in the sensor
 keep-out.
 
-- DR7: the crossings check passes on the routed slice and on the routed
-  top (R10, every check run): every clock domain crossing is covered. The
+- DR7: the crossings check passes on the routed slice (R11) and on the
+  routed top (R10, every check run): every clock domain crossing is covered. The
   shift-mode entry for the two resets is gone, since sign-off searches no
-  crossings in shift mode. The top's timing check is open (setup -33.6 ps
-  from the rasterizer beat registers to clock gate enables, hold -6.1 ps at
-  FF), with its figures in ``signoff/pending``.
+  crossings in shift mode. The top's timing check is open (R10: setup
+  -33.6 ps from the rasterizer beat registers to clock gate enables, hold
+  -6.1 ps at FF), with its figures in ``signoff/pending``. The R11 top, with
+  the beat release taken off those enables, stopped at global route and
+  was not timed routed.
 - DR11: on the routed top and slices (R10), flat timing
   (``scripts/flat_sta.sh`` with sign-off's SPEF of each level) finds no hold
   miss at the SRAM inputs (worst 35.7 ps) and an SRAM clock advance of at

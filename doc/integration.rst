@@ -13,12 +13,11 @@ throttle flags to the GPU clock controller. It runs on ``clk`` at 1.1 GHz
 (909 ps) in ASAP7. Every word and rule seen at the ports is specified in
 ``doc/interface.rst``, and the structure behind them in ``doc/plan.rst``.
 
-Release 1.0, commit RELEASE-COMMIT.
-
-Figures marked R10 come from run R10. We measured the pin positions, the
-supply shapes and what lies over the sensor on its routed top database
-(``6_final.odb``, the one that R10's sign-off read). Figures that will come
-from the next run are left as placeholders named ``R11-...``.
+These notes precede release 1.0, which waits for a signed-off top. Figures
+marked R10 come from run R10, whose routed top is the last one built. We
+read the pin positions, the supply shapes and what lies over the sensor on
+that top's routed database (``6_final.odb``, the one that R10's sign-off
+read). Figures marked R11 come from the R11 slice or the R11 top floorplan.
 
 Outline
 -------
@@ -316,24 +315,25 @@ as the macro power of ``thermal_droop_sensor``
 (``signoff/depth_arbiter.limits.toml``).
 
 Static drop is limited to 2% per rail, shared as 0.5% inside the slice and
-1.5% in the top (``doc/plan.rst``, IR drop split). R10 measured the slice at
-0.49%. The top was not measured in R10 (see What was not checked).
+1.5% in the top (``doc/plan.rst``, IR drop split). R11 measured the slice at
+0.46% on ``VDD`` and 0.42% on ``VSS``.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - top limit
-     - R11
+     - measured
    * - ``VDD``
      - 1.5%
-     - ``R11-IR-DROP-VDD``
+     - 2.0% on R10 with its 8 um mesh; 1.18% in a trial of the 6 um mesh on
+       R10's routed top, not signed off
    * - ``VSS``
      - 1.5%
-     - ``R11-IR-DROP-VSS``
+     - 1.86% on R10; 1.13% in the same trial
    * - ``VDD_SENSOR``
      - 1.5%
-     - ``R11-IR-DROP-VDD_SENSOR``
+     - not measured by sign-off on a top with the 6 um mesh
 
 Clocks
 ------
@@ -368,8 +368,8 @@ layout.
      - value
      - source
    * - insertion, port to the latest sink, flat
-     - ``R11-FLAT-INSERTION`` ps (R10: 560.9 ps at 25,407 sinks)
-     - ``scripts/flat_sta.sh``, run R11
+     - 560.9 ps at 25,407 sinks (R10)
+     - ``scripts/flat_sta.sh``, run R10
    * - ``clk`` port to the slice clock pins
      - R10: 204.4 to 216.3 ps (at most 300 ps)
      - ``scripts/flat_sta.sh``, run R10
@@ -650,10 +650,9 @@ What was not checked
   empty as well (``GDS_ALLOW_EMPTY = fake.*`` in both levels' flow
   configurations), and they have a typical Liberty view only. Timing and
   power through them are estimates, and the SDC doubles their derate to 10%.
-- R10 did not measure the top's power or static drop. The sign-off power run
-  stopped on a locked macro power entry for ``fakeregfile_64x64``, which is
-  not a macro of the top's layout. The entry is gone from the working tree,
-  and the figures above are left for R11.
+- Sign-off has not measured the top's power or static drop with the present
+  6 um M9 mesh. The figures above for it come from a trial on R10's routed
+  top.
 - The bump sites are source points for the static IR run, not a bump map.
   The two ``VDD_SENSOR`` sites stand 5.4 um apart, closer than a 16 um pad,
   and within one pad of the ``VDD`` site at (82.24, 85.02) um. The chip's

@@ -190,6 +190,28 @@ a typical view only. Cells are standard cells without taps.
      - 0 after 5 passes; DRC passes
      - 50,525
      - 7,546 um2 cells
+   * - R11
+     - slice
+     - bc0a833
+     - GDS, ECO (no change), sign-off (PASS, every check)
+     - +16.8
+     - 0
+     - +2.0 at FF
+     - 0
+     - 0; DRC passes
+     - 26,657
+     - 3,847 um2 cells
+   * - R11
+     - top
+     - ce4b56f
+     - global route, stopped in its repair
+     - -1,738 (placement estimate after global route)
+     - about -1,530,000
+     - not judged
+     - 3,529 places in the first pass, 0 after 29 passes
+     - not run
+     - 40,362 at synthesis
+     - not recorded
 
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
@@ -198,7 +220,8 @@ hold buffers included, without taps and fill.
 Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 ``R4_top_final_rtl.rst``, ``R5_slice_clock_tree.rst`` (R5 and R6),
 ``R7_top_first_route.rst``, ``R8_spine_and_slice_grid.rst``,
-``R9_clock_gates_and_repair.rst``, ``R10_leaf_split_and_slice_reset.rst``.
+``R9_clock_gates_and_repair.rst``, ``R10_leaf_split_and_slice_reset.rst``,
+``R11_closure.rst`` (R11 and the ECO cases).
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
 after global route), ``depth_slice_route.png`` (R10),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global

@@ -15,23 +15,23 @@ the top, which holds the classifier, the late counters, the slot queues, the
 
 ![routed top](runs/depth_arbiter_route.png)
 
-**Status: the slice signs off; the top does not.** Both levels are routed
-to GDS (run R10, built at commit 1b11452) and `make signoff` ran in one pass
-on those builds: sign-off with every check on each level, then the
-project's own checks. `depth_slice` gives SIGNOFF PASS (28 checks). The top
-gives SIGNOFF OPEN: 26 checks pass, DRC, LVS, clocks, gate-level
-simulation, mutants and the record among them, while setup (-33.6 ps at
-SS, 88 endpoints), hold (-6.1 ps at FF, 5 endpoints), data slew (8 pins),
-power and IR stand open in `signoff/pending`. Every own check passes except
-flat timing across both levels, which fails on setup (-89.5 ps) and hold
-(-3.9 ps). Figures come from R10 unless a row says otherwise.
+**Status: the slice signs off; the top does not, and the block is not
+signed off.** In run R11 (slice built at commit bc0a833, top at ce4b56f,
+from an empty build folder) `depth_slice` gives SIGNOFF PASS with every
+check (28 passing). The R11 top, with the rasterizer input's new beat
+release and the slice's new boundary budgets, overflowed in the north band
+at global route and was stopped there at -1.7 ns of setup, so the last
+routed top is still R10's (SIGNOFF OPEN, setup -33.6 ps, hold -6.1 ps, 8
+slew pins; flat timing across both levels failing). Top figures below come
+from R10 and slice figures from R11 unless a row says otherwise. Release
+1.0 has not been made.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice: setup +7.6 ps, hold +5.0 ps; top: setup -33.6 ps at SS (88 endpoints, rasterizer beat registers to clock gate enables), hold -6.1 ps at FF (5 endpoints); flat across both levels: setup -89.5 ps at SS (780 endpoints), hold -3.9 ps at SS and -3.6 ps at FF | R10 sign-off, `scripts/flat_sta.sh` |
-| port register skew | within 5% of the period (45.45 ps) of the mean | slice 26.2 ps, top 36.6 ps (R9: 66.1 ps) | R10 sign-off |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R10): setup -33.6 ps at SS (88 endpoints, rasterizer beat registers to clock gate enables), hold -6.1 ps at FF (5 endpoints); flat across both levels: setup -89.5 ps at SS (780 endpoints), hold -3.9 ps at SS and -3.6 ps at FF | R11 and R10 sign-off, `scripts/flat_sta.sh` on R10 |
+| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11), top 36.6 ps (R10) | R11 and R10 sign-off |
 | scan shift | 100 MHz | shift timing clean on both levels; shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains, 3,115 cycles) | R10 sign-off, `scripts/scan_shift.sh` |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
@@ -40,18 +40,19 @@ flat timing across both levels, which fails on setup (-89.5 ps) and hold
 | mutants | 26 of 30, 14 of 20 in control | pass on both levels | R10 sign-off |
 | reset in four states | no control output unknown after reset | passes on the RTL and on the R10 final netlists | `scripts/reset_x_sim.sh` |
 | insertion, flat | at most 595 ps | 560.9 ps at 25,407 sinks; clk port to the slice clock pins 204.4 to 216.3 ps | `scripts/flat_sta.sh` on R10 |
-| insertion inside the slice | at most 250 ps (plan) | mean 261.7 ps from the clock pin at SS without derate, over; latest sink 310.7 ps with the late derate in flat timing, over | R10 views, `scripts/flat_sta.sh` |
+| insertion inside the slice | at most 250 ps (plan) | mean 264.6 ps from the clock pin at SS without derate (R11), over; latest sink 310.7 ps with the late derate in flat timing (R10), over | R11 views, `scripts/flat_sta.sh` on R10 |
 | SRAM hold, flat (DR11) | no miss at FF | worst 35.7 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R10 |
-| SRAM clock advance | at least 50 ps at FF | at least 76.6 ps at FF, flat; after the tree: slice 75 to 99 ps, top 69 to 78 ps at FF | R10 |
-| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.49%; top not measured (the power run stops on a limit that names a macro inside the slice) | R10 sign-off |
-| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.9 mW at TT; top not measured (as IR) | R10 sign-off |
-| routing, DRC, LVS | as `signoff` judges | pass on both levels | R10 sign-off |
-| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 44.1 ps, top 47.3 ps (R9: 80.2 ps at 11 pins) | R10 sign-off |
+| SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R10): at least 76.6 ps at FF | R11, R10 |
+| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.46% VDD, 0.42% VSS (R11); top 2.0% VDD, 1.86% VSS on R10 with the 8 um M9 mesh (a trial of the present 6 um mesh on R10 gave 1.18% and 1.13%, not signed off) | R11 sign-off, R10 trial |
+| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11); whole top 237.3 mW at TT in a trial on R10 | R11 sign-off, R10 trial |
+| routing, DRC, LVS | as `signoff` judges | slice pass (R11); top pass (R10) | R11 and R10 sign-off |
+| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 46.4 ps (R11), top 47.3 ps (R10) | R11 and R10 sign-off |
 | global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R10 |
 | die | near square | 224.478 x 230.04 um (51,639 um2) | R10 |
 | slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2) | R10 |
 | channels between slices | at most 12 um | 10.04 um, plain (soft placement blockages); spine 58.05 um | R10 floorplan |
-| size, top | 16,000 own placed cells (estimate) | 39,284 at synthesis, 50,525 in the final netlist, far over the plan | R10 sign-off, `scripts/check_slvt.tcl` |
+| size, top | 16,000 own placed cells (estimate) | 39,284 at synthesis, 50,525 in the final netlist (R10); 40,362 at synthesis (R11), far over the plan | R10 sign-off, R11 synthesis |
+| size, slice by class | (no figure) | 22,259 synthesized, 409 clock, 2,156 repair, 1,743 hold (R10: 3,470), 90 tie cells | `scripts/cell_classes.tcl` on R11 |
 | size, whole block | about 104,000 cells, 23 SRAMs | 164,321 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R10 |
 | SLVT share | at most 25% | slice 14.4%, top 7.0%, block 12.1% | `scripts/check_slvt.tcl` on R10 |
 
@@ -86,52 +87,45 @@ Closed:
   DR1 to DR12, SR1 to SR4 and the ordering model findings
   (`doc/design_review.rst`), Murphi models (`make model`).
 - RTL of both levels, testbench with eleven runs and the reference model,
-  coverage at 100% of lines and branches on both levels, mutant bars.
+  coverage at 100% of lines and branches on both levels, mutant bars (the
+  R11 RTL change included).
 - `depth_slice` signs off: SIGNOFF PASS with every check, static IR drop
-  0.49%, written to `runs/signoff.csv` (R10).
-- Clock trees of both levels built below root buffers that the flow places,
-  with balanced gated groups and the SRAM clock advance; at the top, compact
-  clock gate groups, long leaf nets split, and the slices on a root buffer
-  of their own. Port register skew and clock slew pass on both levels.
-- Both levels routed to GDS with no router violation, and LVS, routing,
-  gate-level simulation, RTL equivalence, structure, crossings, levels and
-  mutants passing in sign-off on both (R10).
-- Own checks with their failing inputs: scan shift through every chain, the
-  four-state reset run on the RTL and the final netlists, SLVT share,
-  outline and channels, spine band overflow, flat insertion and the flat
-  SRAM clock report. `make signoff` ran in one pass on the R10 builds (13
-  of its 14 steps pass; flat timing fails, see below).
+  0.46%, written to `runs/signoff.csv` (R11).
+- Slice boundary budgets: minimum input delays from the top's fastest
+  arrivals and a 100 ps input slew budget carried in the slice's views as
+  `max_transition` (`doc/plan.rst`). The slice's hold cells halved (1,743
+  against 3,470).
+- A post-route ECO stage on both levels (`flow/scripts/eco.tcl`): no change
+  when nothing fails (the R11 slice), no change when too much fails, and a
+  case of six failing endpoints mended with no router violation
+  (`runs/R11_closure.rst`).
+- Own checks with their failing inputs: scan shift, the four-state reset
+  run, the threshold crossing, SLVT share, outline and channels, spine band
+  overflow, flat insertion and SRAM clock, cell classes, the hand-off checks
+  and the ECO cases.
 
-Open (figures in `signoff/pending` and
-`runs/R10_leaf_split_and_slice_reset.rst`):
+Open (figures in `signoff/pending` and `runs/R11_closure.rst`):
 
-- Top timing: setup -33.6 ps at SS at 88 endpoints, from the rasterizer beat
-  registers to the enables of clock gate clones, which are clocked one gate
-  delay ahead of their registers; hold -6.1 ps at FF at 5 endpoints; data
-  slew at 8 pins (worst 377 ps against 320). Flat timing across both
-  levels fails: setup -89.5 ps at SS at 780 endpoints, the worst from the
-  slot queues' read pointers through the spine to slice 3's input queue,
-  where a weak top driver gives 317 ps of slew at the slice pin and the
-  slice's hold buffers then slow it further; hold -3.9 ps. The top's
-  sign-off, which reads the slice's Liberty view there, gives -21.5 ps at
-  the worst slice 3 pin.
-- Top power and static drop are unmeasured: the locked limits give a
-  `macro_mw` for `fakeregfile_64x64`, which is not a macro of the top's
-  layout, and sign-off's power run stops on it. The limit seems to misstate
-  the top.
-- A timing ECO on the routed top was tried on a copy of R8 and is not in
-  the flow: its detailed route of 6,482 changed nets reported over 700,000
-  violations in its first pass and was stopped.
-- The top's own size (about 39,300 cells at synthesis against 16,000 in the
-  plan) and the hold buffers keep the block well over about 104,000 cells.
-- The plan's 250 ps for the slice's insertion is missed (261.7 ps mean at
-  SS in the views).
-- The slice's SRAMs are clocked 99 to 137 ps ahead of the register mean at
-  SS, more than the 80 ps asked: with the smaller clock buffer of R10 they
-  all hang on the trunk, the earliest tap. Hold and setup at them pass.
+- The top. R11's top overflowed in the north band at global route (3,529
+  overflows in the first pass, 29 extra passes; R10 needed 3), and repair
+  there went to -1.7 ns of setup through long wire buffers on detoured
+  routes, so it was stopped. The R10 top remains the last routed one, with
+  setup -33.6 ps, hold -6.1 ps and 8 slew pins open, and flat timing across
+  both levels failing (-89.5 ps). Whether the rasterizer input's new data
+  selects or the slice's new slew budget crowd the north band is the next
+  question (`runs/R11_closure.rst`).
+- The top's static drop with the 6 um M9 mesh is not signed off.
+- The hand-off views (`make handoff`), the threshold crossing and flat
+  timing on a final top, and release 1.0 wait for a routed top.
+- The ECO routes every signal net again from its guides, since routing the
+  changed nets alone failed here, so it costs a full detailed route and
+  moves hold elsewhere by up to 1.4 ps.
+- The top's own size (about 40,000 cells at synthesis against 16,000 in the
+  plan) keeps the block well over about 104,000 cells.
+- The plan's 250 ps for the slice's insertion is missed (264.6 ps mean at
+  SS in the R11 views). The split is to be restated from a routed flat run.
 - The four-state reset run cannot tell pessimism of the gate models from a
-  real unknown, and an RTL pass says little about the netlist. Its R8 and
-  R9 failures needed a trace of the cone (`doc/verification.rst`).
+  real unknown (`doc/verification.rst`).
 
 ## Layout of the repository
 
