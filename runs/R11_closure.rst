@@ -220,7 +220,33 @@ A probe of the same global route on the tree step's database
 (``build/probe``, not kept) gave -957.9 ps before any repair at global route:
 the worst path runs from ``u_slice1/out_valid[0]`` through two long wire
 buffers placed at the tree step (``wire11704``, 652 ps, and ``wire11701``,
-510 ps) on the detoured routes. PROBE-AFTER
+510 ps) on the detoured routes. Repair at global route brought that to
+-583.7 ps in the probe, before legalization.
+
+.. image:: depth_arbiter_congestion_R11.png
+
+The picture (``scripts/layout_image.py`` on the tree step's database with
+the first pass's congestion report) shows the overflow in orange at the
+spine's north end, where the rasterizer port pins stand, spreading over the
+two north slices.
+
+Two readings point at the cause of the crowding, which is not settled:
+
+- At the tree step, 3,865 of its 4,601 hold buffers stand in the north
+  band, with 1,035 cells of the rasterizer input. They serve the rasterizer
+  ports, whose minimum input delay is 0 ps by the plan, into the skid and
+  beat registers.
+- A global route without extra passes on the placed top (before the tree)
+  overflowed at 1,170 places, and at 750 with the R10 rasterizer input put
+  back in a scratch copy (``build/probe``, not kept). Both crowd the middle
+  of the spine (x 80 to 140 um, y 80 to 160 um, around the sensor, whose
+  keep-out blocks M1 to M5), not the north band. The beat registers' data
+  selects add 1,070 cells at synthesis (39,292 against 40,362).
+
+The next top run should be judged at global route after the tree before
+detailed routing: with the rasterizer ports' hold buffers placed away from
+the band, or a real minimum delay on those ports from the rasterizer's side,
+which the plan now sets to 0 ps.
 
 Not done for the top in this run: routing, the ECO, sign-off, flat timing,
 the boundary comparison, the hand-off views and the threshold crossing on

@@ -223,7 +223,7 @@ Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 ``R9_clock_gates_and_repair.rst``, ``R10_leaf_split_and_slice_reset.rst``,
 ``R11_closure.rst`` (R11 and the ECO cases).
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
-after global route), ``depth_slice_route.png`` (R10),
+after global route), ``depth_slice_route.png`` (R11),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global
-route) and ``depth_arbiter_route.png`` (R10, routed top), drawn by
+route), ``depth_arbiter_congestion_R11.png`` (R11, the north band) and ``depth_arbiter_route.png`` (R10, routed top), drawn by
 ``scripts/layout_image.py``.
