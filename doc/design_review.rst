@@ -225,7 +225,8 @@ keep-out.
 
 The review also noted that the clock insertion split of 300 ps and 250 ps
 leaves only about 17 ps of the 595 ps cap once the late derate is applied.
-The plan now states both figures as maxima with the derate included.
+The plan now states both figures as maxima with the derate included, and
+since R11 it splits the cap as 260 ps and 320 ps, from the built slice.
 
 Ordering model findings
 -----------------------

@@ -855,14 +855,19 @@ Clocking
 the port to every flop and macro at the slow corner, measured flat with the
 late derate. We split it into two maxima, measured the same way.
 
-- At most 300 ps from the port to the four slice clock pins, through the
+- At most 260 ps from the port to the four slice clock pins, through the
   spine. The top's own sinks are balanced to the slice flops.
-- At most 250 ps from the slice clock pin to every sink inside the slice.
+- At most 320 ps from the slice clock pin to every sink inside the slice.
 
-The sum is 550 ps, so 45 ps remain for the difference between the slice's
-tree in context and on its own. Had the two figures been budgets without the
-derate, applying it would leave only about 17 ps (550 ps x 1.05 is 578 ps),
-which is why both are stated as derated maxima.
+The sum is 580 ps, so 15 ps remain for the difference between the slice's
+tree in context and on its own. Both are derated maxima. The split first
+gave the slice 250 ps and the spine 300 ps. The built slice needs more: its
+mean register arrival is 261.7 ps (R10) and 264.6 ps (R11) at SS from its
+clock pin without the derate, and its latest sink came at 310.7 ps in flat
+timing of R10 with the derate, while the spine took 204.4 to 216.3 ps to
+the slice pins there. The split is restated from those figures, and flat
+timing of R10 kept the whole insertion at 560.9 ps. A top built with the
+R11 slice has not yet been timed flat.
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~

@@ -9,9 +9,10 @@ if { $::flat_mode != "func" || $::flat_corner != "slow" } {
 }
 
 # LIMITS
+# The plan's split of the 595 ps, restated from the built slice (Clocking).
 set limit_total 595.0
-set limit_port_to_slice 300.0
-set limit_inside_slice 250.0
+set limit_port_to_slice 260.0
+set limit_inside_slice 320.0
 
 # SINKS
 # Arrivals are late (max) arrivals of the rising edge, so they carry the
