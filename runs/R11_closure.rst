@@ -230,23 +230,44 @@ the first pass's congestion report) shows the overflow in orange at the
 spine's north end, where the rasterizer port pins stand, spreading over the
 two north slices.
 
-Two readings point at the cause of the crowding, which is not settled:
+The R10 rasterizer input was put back in a scratch copy (``build/probe``,
+not kept) and taken with every other R11 change through placement, the
+tree step and a first global-route pass:
 
-- At the tree step, 3,865 of its 4,601 hold buffers stand in the north
-  band, with 1,035 cells of the rasterizer input. They serve the rasterizer
-  ports, whose minimum input delay is 0 ps by the plan, into the skid and
-  beat registers.
-- A global route without extra passes on the placed top (before the tree)
-  overflowed at 1,170 places, and at 750 with the R10 rasterizer input put
-  back in a scratch copy (``build/probe``, not kept). Both crowd the middle
-  of the spine (x 80 to 140 um, y 80 to 160 um, around the sensor, whose
-  keep-out blocks M1 to M5), not the north band. The beat registers' data
-  selects add 1,070 cells at synthesis (39,292 against 40,362).
+.. list-table::
+   :header-rows: 1
 
-The next top run should be judged at global route after the tree before
-detailed routing: with the rasterizer ports' hold buffers placed away from
-the band, or a real minimum delay on those ports from the rasterizer's side,
-which the plan now sets to 0 ps.
+   * - figure
+     - R11 rasterizer input
+     - R10 rasterizer input
+   * - cells at synthesis
+     - 40,362
+     - 39,292
+   * - first-pass overflow at placement
+     - 1,170 places, spine centre
+     - 750 places, spine centre
+   * - hold cells after the tree (north band)
+     - 4,601 (3,865)
+     - 4,486 (3,631)
+   * - setup repair after the tree starts at (placement estimate)
+     - -126.7 ps, 1,569 endpoints
+     - -139.6 ps, 1,265 endpoints
+   * - first-pass overflow after the tree (north band)
+     - 3,529 (3,434)
+     - 919 (14)
+
+Both versions carry about 3,600 to 3,900 hold cells in the north band. They
+pad the rasterizer data inputs, about six ``BUFx2`` (110 ps at FF) per bit:
+the ports' minimum delay of 0 ps counts from the port reference register
+(301.9 ps at FF), and the skid registers behind their gate clones are
+clocked at 394.5 ps. The data selects of the beat registers (1,070 cells)
+come on top of them in the same band, and the band then overflows. So the
+R11 change to the rasterizer input, not the slice budgets, crowds the top.
+
+For the next top run, judged at global route after the tree: clock the
+rasterizer input's gate clones no later than the port reference, which
+removes most of those hold cells at their cause, or take the class 2 fix
+back out of the RTL and restructure the gate clones instead.
 
 Not done for the top in this run: routing, the ECO, sign-off, flat timing,
 the boundary comparison, the hand-off views and the threshold crossing on

@@ -111,9 +111,12 @@ Open (figures in `signoff/pending` and `runs/R11_closure.rst`):
   there went to -1.7 ns of setup through long wire buffers on detoured
   routes, so it was stopped. The R10 top remains the last routed one, with
   setup -33.6 ps, hold -6.1 ps and 8 slew pins open, and flat timing across
-  both levels failing (-89.5 ps). Whether the rasterizer input's new data
-  selects or the slice's new slew budget crowd the north band is the next
-  question (`runs/R11_closure.rst`).
+  both levels failing (-89.5 ps). A scratch run with the R10 rasterizer
+  input and every other R11 change overflowed at 919 places after the tree
+  (14 in the north band): the beat registers' new data selects (1,070
+  cells) crowd a band already full of the rasterizer ports' hold cells
+  (`runs/R11_closure.rst`). The class 2 fix must be done another way or
+  with those hold cells cut at their cause.
 - The top's static drop with the 6 um M9 mesh is not signed off.
 - The hand-off views (`make handoff`), the threshold crossing and flat
   timing on a final top, and release 1.0 wait for a routed top.
