@@ -926,6 +926,17 @@ mean insertion at SS. The structure is now as follows.
   which the slice's views carry (``depth_slice_latency_ss.txt``). Where even
   the trunk is too late for that, the top's two root buffers get delay
   buffers ahead of them instead.
+- At the top, each clock gate whose registers come more than 15 ps after
+  their target at SS is taken off its net (``flow/scripts/cts_gates_top.tcl``).
+  The target is the register mean, or 25 ps ahead of it for a gate whose
+  registers capture a data input port. The late gates are split in clusters
+  of at most 20 within 30 um, and each cluster gets a ``BUFx16f`` at its
+  centre, hung on the tree tap that brings its registers nearest to the
+  target. In R11 the gates at the spine's north end (rasterizer skid and
+  beat, reorder allocation) came 28 to 41 ps after the mean at FF, on a
+  branch buffer that drove 39 loads over 189 um, and hold repair padded every
+  rasterizer data bit to meet them: the port's minimum input delay of 0 ps
+  counts from a register at the mean.
 
 ``sensor_clk`` gets the same port buffer and root buffers.
 

@@ -101,6 +101,13 @@ export SLICE_CLOCK_LATENCY_PS = $(shell cat $(SLICE_VIEWS)/depth_slice_latency_s
 # free registers get no lead.
 export FREE_TREE_LEAD_PS = 0
 export CTS_TREE_TCL = $(FLOW_SCRIPTS)/top_cts_split.tcl
+# The gates whose registers capture a data input port are clocked 25 ps
+# ahead of the register mean at the slow corner, where their group would
+# otherwise be late (cts_gates_top.tcl): in runs/R11 the port reference
+# register stood 25 ps before the register mean at FF, and the skid
+# registers behind their gates 28 to 41 ps after it. 25 ps keeps them inside
+# the port register window of 45 ps.
+export PORT_GATE_LEAD_PS = 25
 # Scan enable and test mode are buffered after the tree, once the SDC's case
 # analysis is lifted: in runs/R8 scan enable drove 9,188 pins unbuffered.
 export REPAIR_DESIGN_AFTER_TREE = 1

@@ -124,10 +124,16 @@ puts "Tree nets: $tree_nets"
 # a call of its own, up to 2,000 iterations, with buffers up to 30% of the
 # instances.
 # The clock cells are held as they are during repair (top_clock_cells.tcl).
+# Late gate groups get branches of their own first (cts_gates_top.tcl).
 source [file join [file dirname [info script]] top_clock_cells.tcl]
+set ::cts_gates_tcl [file join [file dirname [info script]] cts_gates_top.tcl]
 rename repair_timing_helper repair_timing_helper_stock
 proc repair_timing_helper { args } {
   set block [ord::get_db_block]
+  if { ![info exists ::cts_gates_done] } {
+    set ::cts_gates_done 1
+    source $::cts_gates_tcl
+  }
   set_clock_cells_dont_touch $block 1
   if { [lsearch -exact $args -setup] < 0 && [lsearch -exact $args -hold] < 0 } {
     repair_timing_helper_stock {*}$args -setup -max_iterations 300

@@ -1,0 +1,285 @@
+# LATE GATE GROUPS
+# Sourced by the top's timing repair after the tree (cts_pre_top.tcl), once
+# cts_post.tcl has balanced the slices and the top's registers and hung the
+# SRAMs, and before any repair.
+#
+# The gates at the far end of a long branch of the gates' tree come late. In
+# runs/R11 the leaf buffers at the spine's north end hung on a branch buffer
+# that drove 39 loads over 189 um (half perimeter), and the rasterizer
+# input's skid and beat gates and the reorder buffer's allocation gate were
+# 28 to 41 ps after the register mean at FF. The skid registers capture the
+# rasterizer port, whose minimum input delay of 0 ps counts from a register
+# at the mean, so hold repair padded every rasterizer data bit with about six
+# buffers: 3,600 cells in the north band, which then overflowed at global
+# route.
+#
+# Each gate whose registers' mean arrival at the slow corner is more than
+# late_limit after its target is taken off its net. The target is the
+# register mean, or port_lead ahead of it for a gate whose registers capture
+# a data input port (PORT_GATE_LEAD_PS), so that those registers are clocked
+# no later than the port reference at FF. The late gates are split in
+# clusters of at most 20 gates within 30 um (half perimeter), each with its
+# own buffer at its centre, hung on the tree tap that brings the cluster's
+# registers nearest to their target, no more than window ps late where a tap
+# allows; if that leaves them over window + 10 ps ahead, delay buffers of
+# about 20 ps each go ahead of the cluster's buffer.
+set late_limit 15e-12
+set window 5e-12
+set port_lead 0.0
+if { [info exists ::env(PORT_GATE_LEAD_PS)] && $::env(PORT_GATE_LEAD_PS) != "" } {
+  set port_lead [expr { $::env(PORT_GATE_LEAD_PS) * 1e-12 }]
+}
+
+# Registers, by master name: the kit's flops and latches.
+proc is_register_master { name } {
+  foreach pattern {DFF* SDF* DHL* DLL* ASYNC_DFF*} {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Registers whose data pin is reached from a data input port through logic
+# alone, searched forward from every input port but the clocks, resets, scan
+# and test controls and scan inputs.
+proc port_registers { block } {
+  set skip_ports {clk sensor_clk rst_n sensor_rst_n scan_en test_mode}
+  set found {}
+  set seen {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { [$bterm getIoType] != "INPUT" || $name in $skip_ports || [string match scan_in* $name] } {
+      continue
+    }
+    if { [$bterm getNet] != "NULL" } {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while { [llength $nets] } {
+    set next {}
+    foreach net $nets {
+      if { [dict exists $seen [$net getName]] } {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { [$master isBlock] || [string match ICG* [$master getName]] } {
+          continue
+        }
+        if { [is_register_master [$master getName]] } {
+          if { [[$iterm getMTerm] getName] == "D" } {
+            dict set found [string map {\\ ""} [$inst getName]] 1
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Register clock pins below a gate, by full name.
+proc gate_sinks { inst } {
+  set pins {}
+  foreach {name one} [sinks_below [[$inst findITerm GCLK] getNet]] {
+    lappend pins $name
+  }
+  return $pins
+}
+
+# Mean arrival of the given register clock pins at the slow and fast corners.
+proc pins_mean { pins } {
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    set times [clock_arrival_at $pin]
+    set slow [expr { $slow + [dict get $times slow] }]
+    set fast [expr { $fast + [dict get $times fast] }]
+  }
+  set count [expr { max(1, [llength $pins]) }]
+  return [list [expr { $slow / $count }] [expr { $fast / $count }]]
+}
+
+proc gate_location_sinks { gates } {
+  set sinks {}
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    lappend sinks [list $x $y $gate]
+  }
+  return $sinks
+}
+
+# One cluster: its buffer, hung on the tap that brings its registers' mean
+# to at most lead ahead of the register mean at the slow corner and nearest
+# to it.
+proc hang_cluster { block name gates pins lead } {
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  set x 0
+  set y 0
+  foreach gate $gates {
+    lassign [$gate getLocation] gate_x gate_y
+    incr x $gate_x
+    incr y $gate_y
+  }
+  set x [expr { $x / [llength $gates] }]
+  set y [expr { $y / [llength $gates] }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  # The delay below the buffer's input, from the gates' present clock nets.
+  set before [lindex [pins_mean $pins] 0]
+  set driven 0.0
+  foreach gate $gates {
+    set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+    set driven [expr { $driven + [dict get [clock_arrival_at [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow] }]
+  }
+  set below [expr { $before - $driven / [llength $gates] + $::buffer_delay }]
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  set mean [dict get [register_mean] slow]
+  set target_mean [expr { $mean - $lead }]
+
+  set taps [tree_taps $block]
+  set target [expr { $target_mean - $below }]
+  set tried {}
+  for { set attempt 0 } { $attempt < 6 } { incr attempt } {
+    set tap [choose_tap $taps $target $x $y]
+    if { [dict exists $tried $tap] } {
+      break
+    }
+    [$buffer findITerm A] connect $tap
+    estimate_parasitics -placement
+    set ahead [expr { $target_mean - [lindex [pins_mean $pins] 0] }]
+    dict set tried $tap $ahead
+    [$buffer findITerm A] disconnect
+    if { $ahead >= -$::gate_window && $ahead <= $::gate_window } {
+      break
+    }
+    set target [expr { $target + $ahead }]
+  }
+  # The tap nearest to the target, but one that leaves the cluster later
+  # than the window only where no tap is earlier.
+  set best ""
+  dict for {tap ahead} $tried {
+    if { $best == "" } {
+      set best $tap
+      set best_ahead $ahead
+    } elseif { $best_ahead < -$::gate_window ? $ahead > $best_ahead : ($ahead >= -$::gate_window && abs($ahead) < abs($best_ahead)) } {
+      set best $tap
+      set best_ahead $ahead
+    }
+  }
+  [$buffer findITerm A] connect $best
+  estimate_parasitics -placement
+  set delays 0
+  while { $best_ahead > $::gate_window + 10e-12 && $delays < 8 } {
+    insert_delay $block [list [$buffer findITerm A]] clkdelay_${name}_$delays
+    set best_ahead [expr { $target_mean - [lindex [pins_mean $pins] 0] }]
+    incr delays
+  }
+  lassign [pins_mean $pins] slow fast
+  set means [register_mean]
+  puts [format "%s: %d gates on %s with %d delay buffers, %.1f ps slow and %.1f ps fast after the register mean (target %.1f)" \
+    $name [llength $gates] [$best getName] $delays [expr { ($slow - [dict get $means slow]) * 1e12 }] \
+    [expr { ($fast - [dict get $means fast]) * 1e12 }] [expr { -$lead * 1e12 }]]
+}
+
+set ::gate_window $window
+set ports [port_registers $block]
+set means [register_mean]
+set late {port {} other {}}
+set late_pins {port {} other {}}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if { $clock_driver != "NULL" && [string match clkdelay_* [[$clock_driver getInst] getName]] } {
+    continue
+  }
+  set pins [gate_sinks $inst]
+  if { ![llength $pins] } {
+    continue
+  }
+  set kind other
+  foreach pin $pins {
+    if { [dict exists $ports [file dirname $pin]] } {
+      set kind port
+      break
+    }
+  }
+  set lead [expr { $kind == "port" ? $port_lead : 0.0 }]
+  set slow [lindex [pins_mean $pins] 0]
+  if { $slow - ([dict get $means slow] - $lead) > $late_limit } {
+    dict lappend late $kind $inst
+    dict set late_pins $kind [$inst getName] $pins
+  }
+}
+puts "Registers that capture a data input port: [dict size $ports]"
+
+set cluster 0
+set emptied {}
+foreach kind {port other} {
+  set lead [expr { $kind == "port" ? $port_lead : 0.0 }]
+  set gates [dict get $late $kind]
+  puts "Late $kind gates: [llength $gates]"
+  if { ![llength $gates] } {
+    continue
+  }
+  foreach chunk [split_sinks [gate_location_sinks $gates] 20 30.0] {
+    set chunk_gates [lmap sink $chunk { lindex $sink 2 }]
+    set pins {}
+    foreach gate $chunk_gates {
+      lappend pins {*}[dict get $late_pins $kind [$gate getName]]
+      lappend emptied [[[$gate findITerm CLK] getNet] getName]
+    }
+    hang_cluster $block clkearly_$cluster $chunk_gates $pins $lead
+    incr cluster
+  }
+}
+
+# A leaf buffer left without loads goes.
+set removed 0
+foreach net_name [lsort -unique $emptied] {
+  set net [$block findNet $net_name]
+  if { $net == "NULL" } {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if { $loads == 0 && $driver != "" && [string match clkbuf_* [$driver getName]] } {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+estimate_parasitics -placement
+set means [register_mean]
+puts [format "Late gate clusters: %d, leaf buffers removed: %d, register mean %.1f ps slow, %.1f ps fast" \
+  $cluster $removed [expr { [dict get $means slow] * 1e12 }] [expr { [dict get $means fast] * 1e12 }]]
