@@ -212,6 +212,17 @@ a typical view only. Cells are standard cells without taps.
      - not run
      - 40,362 at synthesis
      - not recorded
+   * - R12
+     - top
+     - bb5dc82
+     - tree step; global route, stopped in its repair
+     - -23.8 after the tree (placement estimate); -745.8 before repair at global route
+     - -2,555 after the tree
+     - -27.4 at FF after the tree; -249.4 at global route (slice clock net detoured)
+     - 237 places at the fifth pass, none in the north band; 0 after 30 passes
+     - not run
+     - 40,362 at synthesis; 3,635 hold cells after the tree
+     - not recorded
 
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
@@ -221,7 +232,7 @@ Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 ``R4_top_final_rtl.rst``, ``R5_slice_clock_tree.rst`` (R5 and R6),
 ``R7_top_first_route.rst``, ``R8_spine_and_slice_grid.rst``,
 ``R9_clock_gates_and_repair.rst``, ``R10_leaf_split_and_slice_reset.rst``,
-``R11_closure.rst`` (R11 and the ECO cases).
+``R11_closure.rst`` (R11 and the ECO cases), ``R12_late_gates.rst``.
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
 after global route), ``depth_slice_route.png`` (R11),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global

@@ -128,6 +128,12 @@ export SLEW_MARGIN = 20
 # passes (runs/R7). On the 58 um spine with plain channels it left 11
 # overflowing edges after three. A few may stay for detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# In runs/R12 the 30 passes detoured the slices' clock net through the
+# spine's centre, and the north slices' clock pins came 375 ps late at SS
+# (604 against 228 ps estimated). Routed with resistance in view, the same
+# net reached them at 178 ps, and setup before repair stood at -115 ps
+# against -1,234 ps.
+export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre_top.tcl
 # Repair at global route runs with the limits of grt_pre_top.tcl.
 # ASAP7 has no antenna rules, and sign-off judges antennas on the GDS.

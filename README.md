@@ -18,13 +18,16 @@ the top, which holds the classifier, the late counters, the slot queues, the
 **Status: the slice signs off; the top does not, and the block is not
 signed off.** In run R11 (slice built at commit bc0a833, top at ce4b56f,
 from an empty build folder) `depth_slice` gives SIGNOFF PASS with every
-check (28 passing). The R11 top, with the rasterizer input's new beat
-release and the slice's new boundary budgets, overflowed in the north band
-at global route and was stopped there at -1.7 ns of setup, so the last
-routed top is still R10's (SIGNOFF OPEN, setup -33.6 ps, hold -6.1 ps, 8
-slew pins; flat timing across both levels failing). Top figures below come
-from R10 and slice figures from R11 unless a row says otherwise. Release
-1.0 has not been made.
+check (28 passing). The top has not been routed since R10. R11's top
+overflowed in the north band at global route. R12 (tree step at commit
+bb5dc82 on R11's placed top) hung the late clock gates on branches of their
+own, which cut the hold cells from 4,601 to 3,635 and cleared the north
+band, but the stock global route then detoured the slices' clock net and
+clocked the north slices 375 ps late (`runs/R12_late_gates.rst`). The last
+routed top is therefore still R10's (SIGNOFF OPEN, setup -33.6 ps, hold
+-6.1 ps, 8 slew pins; flat timing across both levels failing). Top figures
+below come from R10 and slice figures from R11 unless a row says otherwise.
+Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -104,19 +107,26 @@ Closed:
   overflow, flat insertion and SRAM clock, cell classes, the hand-off checks
   and the ECO cases.
 
-Open (figures in `signoff/pending` and `runs/R11_closure.rst`):
+Open (figures in `signoff/pending`, `runs/R11_closure.rst` and `runs/R12_late_gates.rst`):
 
 - The top. R11's top overflowed in the north band at global route (3,529
-  overflows in the first pass, 29 extra passes; R10 needed 3), and repair
-  there went to -1.7 ns of setup through long wire buffers on detoured
-  routes, so it was stopped. The R10 top remains the last routed one, with
-  setup -33.6 ps, hold -6.1 ps and 8 slew pins open, and flat timing across
-  both levels failing (-89.5 ps). A scratch run with the R10 rasterizer
-  input and every other R11 change overflowed at 919 places after the tree
-  (14 in the north band): the beat registers' new data selects (1,070
-  cells) crowd a band already full of the rasterizer ports' hold cells
-  (`runs/R11_closure.rst`). The class 2 fix must be done another way or
-  with those hold cells cut at their cause.
+  overflows in the first pass): the beat registers' new data selects (1,070
+  cells) crowded a band full of the rasterizer ports' hold cells, padded
+  because the gates at the spine's north end came 28 to 41 ps after the
+  register mean at FF. R12 moves late gates to branches of their own
+  (`flow/scripts/cts_gates_top.tcl`): 3,635 hold cells, no overflow in the
+  north band, setup -23.8 ps after the tree. Its stock global route then
+  needed 30 extra passes and detoured the slices' clock net through the
+  spine's centre (north slice clock pins at 604 ps against 228 ps estimated,
+  setup -746 ps before repair), so it was stopped. With resistance-aware
+  global route (now in the flow) the slice clock pins came at 178 ps and
+  setup at -115 ps before repair, naming the next causes: clock leaves that
+  cross the spine's centre are still lengthened (187 ps at SS on one), and
+  the step's clusters add skew between registers that a path joins (-104 ps
+  on the beat release to the beat data selects, -80 ps hold on a scan hop).
+  The R10 top remains the last routed one, with setup -33.6 ps, hold -6.1 ps
+  and 8 slew pins open, and flat timing across both levels failing
+  (-89.5 ps).
 - The top's static drop with the 6 um M9 mesh is not signed off.
 - The hand-off views (`make handoff`), the threshold crossing and flat
   timing on a final top, and release 1.0 wait for a routed top.
