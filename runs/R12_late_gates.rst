@@ -148,11 +148,38 @@ Its worst paths name the next causes:
   gates sit on different clusters. Hold repair after the tree had already
   stopped at -27.5 ps on such a path.
 
-So the route still lengthens clock nets that cross the spine's centre, and
-the step's clusters add skew between registers that a path joins. Next: route
-the clock nets ahead of the signal nets or on their own layers, move gates
-with a delay buffer too, and cluster the late gates by their registers'
-paths rather than by place alone.
+A third read of the same resistance-aware route (``build/probe8/shd.tcl``)
+found why the port budgets moved as well. The input and output delays count
+from the port reference register that the SDC resolved after the tree,
+``u_slot_queues.g_queue[0].g_lane[0].stored_q[73]``. It hangs on a leaf
+buffer of the gates' tree (``clkbuf_leaf_5_clkroot_clk_gates_net``) that took
+188.7 ps at SS on the route, so the reference came at 575.4 ps against a
+register mean near 478 ps, and every port budget moved about 90 ps later.
+Both slow leaves (``leaf_5`` and ``leaf_10``) hang on the same branch buffer,
+``clkbuf_1_1_0_clkroot_clk_gates_net``, which drives 32 leaves and 132.6 fF
+along the north half of the spine: the tree builder left one level between
+the gates' root and its leaves over about 110 um.
 
-The route of R12 with this setting was started from the tree step
-(``make top-route``); see the table in ``runs.rst`` for how far it got.
+So the route still lengthens clock nets that cross the spine's centre, and
+the step's clusters add skew between registers that a path joins. Next: give
+the gates' tree repeaters along the spine, so that no branch net spans half
+of it (the leaf split of ``top_cts_split.tcl`` stops at leaf nets), route the
+clock nets ahead of the signal nets or on their own layers, move gates with
+a delay buffer too, and cluster the late gates by their registers' paths
+rather than by place alone.
+
+Route with resistance in view (R12b)
+-------------------------------------
+
+``make top-route`` with this setting, from the same tree step, 12 threads:
+
+- Global route: 30 extra passes again, about 25 minutes.
+- Repair at global route: 96 buffers for 62 slew violations; setup repair
+  started at -426.2 ps (1,471 endpoints, the worst at ``u_slice2/in_data[192]``)
+  and ended after 39 minutes at -222.7 ps with 421 failing endpoints
+  (``shd_data[24]`` to ``u_shader_return.port_data_q[24]``, the budget moved
+  by the late reference register above).
+- Hold repair started at -80.5 ps (2,279 endpoints) and stood at -57.7 ps
+  after 170 of its 2,000 iterations and 13 minutes. The run was stopped
+  there, since the misses above have causes in the tree step that routing
+  cannot mend. Detailed routing was not reached.

@@ -223,6 +223,17 @@ a typical view only. Cells are standard cells without taps.
      - not run
      - 40,362 at synthesis; 3,635 hold cells after the tree
      - not recorded
+   * - R12b
+     - top
+     - bc1517f
+     - global route with resistance in view, stopped in hold repair
+     - -222.7 after 300 iterations of setup repair (global-route estimate; -115.3 before repair)
+     - -44,650
+     - -57.7 at FF after 170 iterations (from -80.5)
+     - 0 after 30 passes
+     - not run
+     - 40,362 at synthesis
+     - not recorded
 
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
