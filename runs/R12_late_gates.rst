@@ -166,7 +166,10 @@ the gates' tree repeaters along the spine, so that no branch net spans half
 of it (the leaf split of ``top_cts_split.tcl`` stops at leaf nets), route the
 clock nets ahead of the signal nets or on their own layers, move gates with
 a delay buffer too, and cluster the late gates by their registers' paths
-rather than by place alone.
+rather than by place alone. A tree step from the same placement with the
+tree builder's ``-distance_between_buffers 40`` (scratch, stopped after the
+tree) built the same 31 buffers for the gates' tree, one level deep, so that
+option does not reach it; the repeaters must come from the flow's own step.
 
 Route with resistance in view (R12b)
 -------------------------------------
