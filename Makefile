@@ -193,7 +193,7 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(call stage,$(TOP_DIR)/stamps/cts,$(TOP_RESULTS)/4_cts.odb, \
-	  cat $(TOP_DIR)/stamps/place; $(call config_upto,depth_arbiter,ROUTING); sha256sum $(TOP_TCL) $(CTS_TCL) flow/scripts/cts_pre_top.tcl flow/scripts/cts_gates_top.tcl; \
+	  cat $(TOP_DIR)/stamps/place; $(call config_upto,depth_arbiter,ROUTING); sha256sum $(TOP_TCL) $(CTS_TCL) flow/scripts/cts_pre_top.tcl flow/scripts/cts_gates_top.tcl flow/scripts/cts_tree_top.tcl; \
 	  cat $(SLICE_VIEWS)/depth_slice_latency_ss.txt, \
 	  $(TOP_ORFS) do-cts)
 

@@ -98,9 +98,10 @@ export SLICE_CLOCK_LATENCY_PS = $(shell cat $(SLICE_VIEWS)/depth_slice_latency_s
 # a lead of 60 ps at the tree step; they then kept it after routing (42 ps
 # before the register mean at both steps), and the late registers were the
 # gated ones behind long leaf nets, which top_cts_split.tcl now splits. The
-# free registers get no lead.
+# free registers get no lead. Long branch nets get repeaters in the same step
+# (cts_tree_top.tcl).
 export FREE_TREE_LEAD_PS = 0
-export CTS_TREE_TCL = $(FLOW_SCRIPTS)/top_cts_split.tcl
+export CTS_TREE_TCL = $(FLOW_SCRIPTS)/cts_tree_top.tcl
 # The gates whose registers capture a data input port are clocked 25 ps
 # ahead of the register mean at the slow corner, where their group would
 # otherwise be late (cts_gates_top.tcl): in runs/R11 the port reference
@@ -134,6 +135,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # net reached them at 178 ps, and setup before repair stood at -115 ps
 # against -1,234 ps.
 export ENABLE_RESISTANCE_AWARE = 1
+# repair_design is skipped at global route (grt_pre_top.tcl, runs/R13).
+export GRT_REPAIR_DESIGN ?= 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre_top.tcl
 # Repair at global route runs with the limits of grt_pre_top.tcl.
 # ASAP7 has no antenna rules, and sign-off judges antennas on the GDS.

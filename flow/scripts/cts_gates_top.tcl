@@ -23,6 +23,12 @@
 # registers nearest to their target, no more than window ps late where a tap
 # allows; if that leaves them over window + 10 ps ahead, delay buffers of
 # about 20 ps each go ahead of the cluster's buffer.
+#
+# Gates behind delay buffers of the gated groups' balancing are moved too: in
+# runs/R12 the rasterizer beat gate, left in place behind its delay buffer,
+# launched the beat release at 578 ps while the clone that captures it had
+# moved to a cluster at 404 ps (-104 ps at global route). Delay buffers and
+# leaf buffers left without a load are removed, up the tree.
 set late_limit 15e-12
 set window 5e-12
 set port_lead 0.0
@@ -212,10 +218,6 @@ foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
     continue
   }
-  set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  if { $clock_driver != "NULL" && [string match clkdelay_* [[$clock_driver getInst] getName]] } {
-    continue
-  }
   set pins [gate_sinks $inst]
   if { ![llength $pins] } {
     continue
@@ -257,9 +259,13 @@ foreach kind {port other} {
   }
 }
 
-# A leaf buffer left without loads goes.
+# A leaf or delay buffer left without loads goes, and the buffer above it
+# when that one is left without loads in turn.
 set removed 0
-foreach net_name [lsort -unique $emptied] {
+set emptied [lsort -unique $emptied]
+while { [llength $emptied] } {
+  set net_name [lindex $emptied 0]
+  set emptied [lrange $emptied 1 end]
   set net [$block findNet $net_name]
   if { $net == "NULL" } {
     continue
@@ -273,10 +279,14 @@ foreach net_name [lsort -unique $emptied] {
       incr loads
     }
   }
-  if { $loads == 0 && $driver != "" && [string match clkbuf_* [$driver getName]] } {
+  if { $loads == 0 && $driver != "" && [regexp {^clk(buf|delay)_} [$driver getName]] } {
+    set upstream [[$driver findITerm A] getNet]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
     incr removed
+    if { $upstream != "NULL" } {
+      lappend emptied [$upstream getName]
+    }
   }
 }
 estimate_parasitics -placement

@@ -31,13 +31,44 @@ source [file join [file dirname [info script]] hold_fix_top.tcl]
 if { [info commands repair_timing_helper_stock] == "" } {
   rename repair_timing_helper repair_timing_helper_stock
 }
+# The SDC is read again against the global routes first, so that the port
+# budgets count from the routed tree, as sign-off's do. In runs/R12 the
+# reference register chosen at the tree step hung on a leaf that the route
+# made 188 ps at SS, and every port budget moved about 90 ps later with it
+# (setup -222.7 ps at shd_data[24] after repair). The worst paths before
+# repair go to 5_1_grt_before_repair.rpt.
 proc repair_timing_helper { args } {
   set block [ord::get_db_block]
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  estimate_parasitics -global_routing
+  set report $::env(REPORTS_DIR)/5_1_grt_before_repair.rpt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report
   set_clock_cells_dont_touch $block 1
   repair_timing_helper_stock {*}$args -setup -max_iterations 300
   repair_timing_helper_stock {*}$args -hold -max_iterations 2000 -max_buffer_percent 30
   fix_hold_endpoints 6
   set_clock_cells_dont_touch $block 0
+}
+
+# REPAIR DESIGN AT GLOBAL ROUTE
+# In runs/R13 (R12's tree) the worst setup path before any repair at global
+# route was -115.3 ps; after repair_design (96 buffers in 62 nets), the
+# legalization (one cell moved 81 um) and the incremental route, a path from
+# the slot queues to a slice pin stood at -426.2 ps, through an AO21x1
+# driving 64.8 fF at 731 ps of slew to a placement buffer. Slew and
+# capacitance are repaired after the tree on the placement estimate, and the
+# post-route ECO sizes the drivers that stay over the limit, so the top skips
+# repair_design here unless GRT_REPAIR_DESIGN is 1.
+if { ![info exists ::env(GRT_REPAIR_DESIGN)] || !$::env(GRT_REPAIR_DESIGN) } {
+  proc repair_design_helper { args } {
+    puts "repair_design at global route skipped (GRT_REPAIR_DESIGN = 0)"
+  }
 }
 
 # LEGALIZATION
