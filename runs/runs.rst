@@ -234,6 +234,28 @@ a typical view only. Cells are standard cells without taps.
      - not run
      - 40,362 at synthesis
      - not recorded
+   * - R13
+     - top
+     - 3f2bb35 + SDC read at global route
+     - global route on R12's tree, stopped in setup repair
+     - -426.2 at the start of setup repair, after repair_design; -156.5 after 290 iterations (global-route estimate)
+     - -101,443 at the start
+     - not reached
+     - 0
+     - not run
+     - 40,362 at synthesis
+     - not recorded
+   * - R14
+     - top
+     - R13 + clock nets on M5 to M7
+     - global route, stopped in setup repair
+     - -746.6 before repair (probe); -331.0 at the start of setup repair
+     - -195,195 at the start of setup repair
+     - -67.5 before repair (probe, worst corner)
+     - 52 after 30 passes
+     - not run
+     - 40,362 at synthesis; route 690,842 um against 601,423
+     - not recorded
 
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
@@ -243,7 +265,8 @@ Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 ``R4_top_final_rtl.rst``, ``R5_slice_clock_tree.rst`` (R5 and R6),
 ``R7_top_first_route.rst``, ``R8_spine_and_slice_grid.rst``,
 ``R9_clock_gates_and_repair.rst``, ``R10_leaf_split_and_slice_reset.rst``,
-``R11_closure.rst`` (R11 and the ECO cases), ``R12_late_gates.rst``.
+``R11_closure.rst`` (R11 and the ECO cases), ``R12_late_gates.rst``,
+``R13_global_route.rst`` (R13 to R15).
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
 after global route), ``depth_slice_route.png`` (R11),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global

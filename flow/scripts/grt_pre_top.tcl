@@ -28,6 +28,7 @@ proc global_route { args } {
 # cells of their own (hold_fix_top.tcl).
 source [file join [file dirname [info script]] top_clock_cells.tcl]
 source [file join [file dirname [info script]] hold_fix_top.tcl]
+source [file join [file dirname [info script]] grt_slice_clock_top.tcl]
 if { [info commands repair_timing_helper_stock] == "" } {
   rename repair_timing_helper repair_timing_helper_stock
 }
@@ -35,8 +36,10 @@ if { [info commands repair_timing_helper_stock] == "" } {
 # budgets count from the routed tree, as sign-off's do. In runs/R12 the
 # reference register chosen at the tree step hung on a leaf that the route
 # made 188 ps at SS, and every port budget moved about 90 ps later with it
-# (setup -222.7 ps at shd_data[24] after repair). The worst paths before
-# repair go to 5_1_grt_before_repair.rpt.
+# (setup -222.7 ps at shd_data[24] after repair). The slices' clock is then
+# balanced against the top's registers on the global routes
+# (grt_slice_clock_top.tcl), and the worst paths before repair go to
+# 5_1_grt_before_repair.rpt.
 proc repair_timing_helper { args } {
   set block [ord::get_db_block]
   set ::clock_tree_built 1
@@ -44,6 +47,7 @@ proc repair_timing_helper { args } {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   estimate_parasitics -global_routing
+  balance_slice_clock $block
   set report $::env(REPORTS_DIR)/5_1_grt_before_repair.rpt
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report
@@ -59,7 +63,7 @@ proc repair_timing_helper { args } {
 # REPAIR DESIGN AT GLOBAL ROUTE
 # In runs/R13 (R12's tree) the worst setup path before any repair at global
 # route was -115.3 ps; after repair_design (96 buffers in 62 nets), the
-# legalization (one cell moved 81 um) and the incremental route, a path from
+# legalization (largest displacement 81.2 um) and the incremental route, a path from
 # the slot queues to a slice pin stood at -426.2 ps, through an AO21x1
 # driving 64.8 fF at 731 ps of slew to a placement buffer. Slew and
 # capacitance are repaired after the tree on the placement estimate, and the

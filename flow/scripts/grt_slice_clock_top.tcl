@@ -1,0 +1,80 @@
+# SLICE CLOCK AT GLOBAL ROUTE
+# Sourced by grt_pre_top.tcl. The tree step balances the slices' registers
+# against the top's on the placement estimate, with clock wires at M5's
+# resistance. The resistance-aware global route takes the long slice clock
+# net (the root clkroot_clk_slices to the four clkadv buffers, about 170 um
+# half perimeter) on faster layers: in runs/R15 the slice clock pins came at
+# 163.5 ps at SS against 210.4 ps at the tree step, so the slices' registers
+# (pin plus the slice's own mean, SLICE_CLOCK_LATENCY_PS) stood 46.8 ps ahead
+# of the top's register mean, and the top's paths into the slices missed
+# setup by up to 70.6 ps before repair. A probe with one BUFx4 ahead of the
+# slices' root moved the pins by 25.7 ps and setup before repair to -47.1 ps
+# (-14,802 ps TNS against -26,773); this step, run as a probe on the same
+# route, put two and left the slices 6.5 ps after the top's registers, with
+# setup before repair at -47.1 ps (-12,403 ps TNS), now at the reorder
+# SRAMs' inputs.
+#
+# balance_slice_clock measures both means at SS on the global routes, and
+# when the slices lead by more than slice_lead_limit it puts a chain of
+# BUFx4 delay buffers ahead of the slices' root, one per slice_delay_step,
+# legalizes them and routes their nets incrementally. It does not move the
+# top's roots when the slices lag; it reports that case.
+set slice_lead_limit 12e-12
+set slice_delay_step 25e-12
+
+proc slice_clock_means { block } {
+  sta::worst_slack_cmd max
+  set pins {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "depth_slice" } {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set sum [expr { $sum + [dict get $times clk slow] }]
+  }
+  set slice_mean [expr { $sum / max(1, [llength $pins]) + $::env(SLICE_CLOCK_LATENCY_PS) * 1e-12 }]
+  lassign [::clock_arrival::measure clk] name register_pins means
+  return [list $slice_mean [dict get $means slow] [llength $pins]]
+}
+
+proc balance_slice_clock { block } {
+  set root [$block findInst clkroot_clk_slices]
+  if { $root == "NULL" } {
+    error "balance_slice_clock: no clkroot_clk_slices"
+  }
+  lassign [slice_clock_means $block] slice_mean top_mean count
+  set lead [expr { $top_mean - $slice_mean }]
+  puts [format "Slice clock at global route: %d slices at %.1f ps, top registers at %.1f ps, slices lead by %.1f ps" \
+    $count [expr { $slice_mean * 1e12 }] [expr { $top_mean * 1e12 }] [expr { $lead * 1e12 }]]
+  if { $lead <= $::slice_lead_limit } {
+    return
+  }
+  set delays [expr { int(round($lead / $::slice_delay_step)) }]
+  global_route -start_incremental
+  for { set index 0 } { $index < $delays } { incr index } {
+    set upstream [[$root findITerm A] getNet]
+    set name clkdelay_slices_grt_$index
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    $delay setLocation {*}[$root getLocation]
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block ${name}_net]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $upstream
+    [$delay findITerm Y] connect $delayed
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $delayed
+  }
+  detailed_placement
+  set res_aware {}
+  if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) } {
+    set res_aware -resistance_aware
+  }
+  global_route -end_incremental {*}$res_aware
+  estimate_parasitics -global_routing
+  lassign [slice_clock_means $block] slice_mean top_mean count
+  puts [format "Slice clock at global route: %d delay buffers, slices at %.1f ps, top registers at %.1f ps, slices lead by %.1f ps" \
+    $delays [expr { $slice_mean * 1e12 }] [expr { $top_mean * 1e12 }] [expr { ($top_mean - $slice_mean) * 1e12 }]]
+}
