@@ -159,3 +159,65 @@ Repair at global route in R15 (its own lines, spaces squeezed)::
     [INFO RSZ-0032] Inserted 337 hold buffers.
     Took 566 seconds: repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 10 -hold -max_iterations 2000 -max_buffer_percent 30 -verbose
     Hold fix: 0 delay cells
+
+R15 routed
+----------
+
+R15 ran from commit 31b7633: detailed route ended with no violation (route
+stage 6,259 s with 8 threads), and the ECO stage measured the routed top
+and left it as it was, since more failed than an ECO should mend
+(``eco.rpt``, ``not_applied_over_limit``): setup -87.1 ps at SS (923
+endpoints, -17,865 ps TNS), hold -2.9 ps at FF (3 endpoints), 186 pins over
+their slew limit at SS.
+
+Sign-off of the top (``signoff run signoff/depth_arbiter.toml``) gives
+SIGNOFF OPEN; its failing items::
+
+    fail slew/func/SS: 186 pins over; worst u_slice1/late_data[3] 1.143 ns (at most 0.1), u_slice1/late_data[110] 1.105 ns (at most 0.1)
+    fail setup/func/SS: -0.087133 ns (at least 0), u_slot_queues.g_queue[2].g_order[3].order_entry_q[1]$_SDFFE_PP1P_/QN to u_slice2/in_data[180]; 923 of 20673 endpoints miss, by 17.88 ns in all
+    fail hold/func/FF: -0.002945 ns (at least 0), u_rast_input.beat_data[52]$_DFFE_PP_/QN to u_reorder_buffer.beat_copy_q[0][52]$_DFF_P_/D; 3 of 20666 endpoints miss, by 0.004902 ns in all
+    fail drop/VDD: 2.0694 % (at most 1.5), 14.5 mV at clkbuf_1_1_0_clkroot_clk_gates_net (118.368, 144.99)
+    fail drop/VSS: 2.1869 % (at most 1.5), 15.3 mV at clkbuf_1_1_0_clkroot_clk_gates_net (118.368, 145.26)
+
+(the slew item fails likewise at TT and FF and in shift; hold likewise in
+shift.) Placement, size, grid, structure, crossings, equivalence, design,
+bench, coverage, parasitics, corners, macros, LVS, power, routing, gate
+simulation and RTL pass.
+
+Flat timing across both levels (``scripts/flat_sta.sh`` on sign-off's
+parasitics) fails: setup -76.3 ps at SS (955 endpoints), hold -4.5 ps at SS
+and -2.9 ps at FF in both modes. Flat insertion is 573.9 ps at 25,407 sinks
+(cap 595 ps), the clk port to the slice clock pins 206.2 to 210.3 ps and
+311.2 to 311.3 ps inside each slice; the SRAM clock advance is at least
+69.3 ps at FF and SRAM input hold at least 34.2 ps. The own checks on the
+final netlists pass: scan shift through 20 chains, the four-state reset
+run, the threshold crossing (and its unprogrammed case fails as it must),
+the SLVT share (top 10.2%, block 13.8%), the outline and the spine band (no
+overflow in the die).
+
+Causes read on R15
+~~~~~~~~~~~~~~~~~~
+
+- Slew: the worst pins are ``late_data`` inputs of the north slices, whose
+  views allow 100 ps. ``u_slice1/late_data[110]`` is driven by a
+  ``BUFx6f`` 59 um away (Manhattan) through 70.9 fF of wire, about 400 um;
+  ``place8324`` drives ``place8323`` 100 um south through a net of the same
+  kind (945.8 ps). These routes are several times their pins' distance. In
+  R13 and run A the same kind of net came out of the incremental route after
+  repair_design; in R15 the only incremental routes are those after repair
+  at global route (555 cells resized, 337 hold buffers, legalization).
+  A probe routed R15's repaired database again from scratch
+  (``build/probe9/regrt.log``: the same 30 passes, resistance-aware): that
+  slice net came to 13.7 fF, but ``net8319`` (72.8 fF), ``net8792``
+  (72.1 fF) and ``net11032`` (86.9 fF) stayed long, setup stood at
+  -837.5 ps and 510 pins over their slew limit. The detours come from the
+  congestion in the spine's centre itself, not only from the incremental
+  routes.
+- Setup: the worst paths are the top's paths into the slices (the slices'
+  clock 46.8 ps ahead, the step above) and the slow nets of the slew item.
+- IR: the worst drop sits at the gates' tree branch buffer in the spine's
+  centre, where the branch repeaters of the new tree step (28 ``BUFx24``)
+  now stand with the branch and leaf buffers. R10's top with the same
+  6 um mesh dropped 1.18% and 1.13% in a trial.
+- Hold: three beat data bits into the reorder buffer's beat copies, by at
+  most 2.9 ps at FF.

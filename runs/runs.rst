@@ -256,6 +256,17 @@ a typical view only. Cells are standard cells without taps.
      - not run
      - 40,362 at synthesis; route 690,842 um against 601,423
      - not recorded
+   * - R15
+     - top
+     - 31b7633
+     - routed, ECO (left as it was), final, sign-off (SIGNOFF OPEN)
+     - -87.1 (923 endpoints); flat across both levels -76.3
+     - -17,880
+     - -2.9 at FF (3 endpoints); flat -4.5 at SS
+     - 0 after 30 passes; detailed route 0 violations
+     - pass (sign-off DRC and LVS)
+     - 40,354 at synthesis; 48,284 final without taps, 4,719 hold cells
+     - 7,377 um2 of cells
 
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
@@ -270,5 +281,5 @@ Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
 after global route), ``depth_slice_route.png`` (R11),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global
-route), ``depth_arbiter_congestion_R11.png`` (R11, the north band) and ``depth_arbiter_route.png`` (R10, routed top), drawn by
+route), ``depth_arbiter_congestion_R11.png`` (R11, the north band) and ``depth_arbiter_route.png`` (R15, routed top), drawn by
 ``scripts/layout_image.py``.

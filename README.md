@@ -16,48 +16,49 @@ the top, which holds the classifier, the late counters, the slot queues, the
 ![routed top](runs/depth_arbiter_route.png)
 
 **Status: the slice signs off; the top does not, and the block is not
-signed off.** In run R11 (slice built at commit bc0a833, top at ce4b56f,
-from an empty build folder) `depth_slice` gives SIGNOFF PASS with every
-check (28 passing). The top has not been routed since R10. R11's top
-overflowed in the north band at global route. R12 (tree step at commit
-bb5dc82 on R11's placed top) hung the late clock gates on branches of their
-own, which cut the hold cells from 4,601 to 3,635 and cleared the north
-band, but the stock global route then detoured the slices' clock net and
-clocked the north slices 375 ps late (`runs/R12_late_gates.rst`). The last
-routed top is therefore still R10's (SIGNOFF OPEN, setup -33.6 ps, hold
--6.1 ps, 8 slew pins; flat timing across both levels failing). Top figures
-below come from R10 and slice figures from R11 unless a row says otherwise.
-Release 1.0 has not been made.
+signed off.** In run R11 (slice built at commit bc0a833, from an empty build
+folder) `depth_slice` gives SIGNOFF PASS with every check. The top's last
+run is R15 (commit 31b7633, on R11's placed top and slice): routed with no
+detailed-route violation, SIGNOFF OPEN on setup (-87.1 ps at SS, 923
+endpoints), hold (-2.9 ps at FF, 3 endpoints), input slew at the north
+slices' `late_data` pins (186 pins, worst 1.14 ns against 100 ps) and
+static IR drop (2.07% VDD, 2.19% VSS against 1.5%); everything else that
+sign-off judges on the top passes, DRC and LVS included. Flat timing across
+both levels fails (setup -76.3 ps, hold -4.5 ps); flat insertion is
+573.9 ps against the 595 ps cap (`runs/R13_global_route.rst`). Top figures
+below come from R15 and slice figures from R11 unless a row says otherwise.
+The slice clock step at global route (commit 7297ca0) came after R15 and
+has run as a probe only. Release 1.0 has not been made.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R10): setup -33.6 ps at SS (88 endpoints, rasterizer beat registers to clock gate enables), hold -6.1 ps at FF (5 endpoints); flat across both levels: setup -89.5 ps at SS (780 endpoints), hold -3.9 ps at SS and -3.6 ps at FF | R11 and R10 sign-off, `scripts/flat_sta.sh` on R10 |
-| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11), top 36.6 ps (R10) | R11 and R10 sign-off |
-| scan shift | 100 MHz | shift timing clean on both levels; shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains, 3,115 cycles) | R10 sign-off, `scripts/scan_shift.sh` |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R15): setup -87.1 ps at SS (923 endpoints, mostly the top's paths into the slices), hold -2.9 ps at FF (3 endpoints); flat across both levels: setup -76.3 ps at SS (955 endpoints), hold -4.5 ps at SS and -2.9 ps at FF | R11 and R15 sign-off, `scripts/flat_sta.sh` on R15 |
+| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11), top 42.5 ps (R15) | R11 and R15 sign-off |
+| scan shift | 100 MHz | shift setup clean on both levels; the top misses shift hold by 2.9 ps at FF (3 endpoints, the func misses); shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains, 3,115 cycles) | R15 sign-off, `scripts/scan_shift.sh` on R11 and R15 |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
 | early result latency | at most 11 cycles | 10 | bench run test=workload |
-| coverage | 90% of lines and branches | 100% and 100% on both levels | R10 sign-off, `make ci` |
-| mutants | 26 of 30, 14 of 20 in control | pass on both levels | R10 sign-off |
-| reset in four states | no control output unknown after reset | passes on the RTL and on the R10 final netlists | `scripts/reset_x_sim.sh` |
-| insertion, flat | at most 595 ps | 560.9 ps at 25,407 sinks; clk port to the slice clock pins 204.4 to 216.3 ps | `scripts/flat_sta.sh` on R10 |
-| insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R10 flat: 204.4 to 216.3 ps and 310.7 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R10, R11 views |
-| SRAM hold, flat (DR11) | no miss at FF | worst 35.7 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R10 |
-| SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R10): at least 76.6 ps at FF | R11, R10 |
-| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.46% VDD, 0.42% VSS (R11); top 2.0% VDD, 1.86% VSS on R10 with the 8 um M9 mesh (a trial of the present 6 um mesh on R10 gave 1.18% and 1.13%, not signed off) | R11 sign-off, R10 trial |
-| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11); whole top 237.3 mW at TT in a trial on R10 | R11 sign-off, R10 trial |
-| routing, DRC, LVS | as `signoff` judges | slice pass (R11); top pass (R10) | R11 and R10 sign-off |
-| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 46.4 ps (R11), top 47.3 ps (R10) | R11 and R10 sign-off |
-| global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R10 |
+| coverage | 90% of lines and branches | 100% and 100% on both levels | R11 and R15 sign-off, `make ci` |
+| mutants | 26 of 30, 14 of 20 in control | pass on both levels | R11 and R15 sign-off |
+| reset in four states | no control output unknown after reset | passes on the RTL and on the R11 slice and R15 top final netlists | `scripts/reset_x_sim.sh` |
+| insertion, flat | at most 595 ps | 573.9 ps at 25,407 sinks; clk port to the slice clock pins 206.2 to 210.3 ps | `scripts/flat_sta.sh` on R15 |
+| insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R15 flat: 206.2 to 210.3 ps and 311.3 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R15, R11 views |
+| SRAM hold, flat (DR11) | no miss at FF | worst 34.2 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R15 |
+| SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R15): at least 69.3 ps at FF | R11, R15 |
+| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.46% VDD, 0.42% VSS (R11); top 2.07% VDD, 2.19% VSS with the 6 um M9 mesh, worst at the gates' tree branch buffer in the spine's centre (R15) | R11 and R15 sign-off |
+| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11); whole block 238.1 mW at TT (R15, each slice counted at its own run's 47.8 mW) | R11 and R15 sign-off |
+| routing, DRC, LVS | as `signoff` judges | slice pass (R11); top pass (R15) | R11 and R15 sign-off |
+| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 46.4 ps (R11), top 37.1 ps (R15) | R11 and R15 sign-off |
+| global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R15 |
 | die | near square | 224.478 x 230.04 um (51,639 um2) | R10 |
 | slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2) | R10 |
 | channels between slices | at most 12 um | 10.04 um, plain (soft placement blockages); spine 58.05 um | R10 floorplan |
-| size, top | 16,000 own placed cells (estimate) | 39,284 at synthesis, 50,525 in the final netlist (R10); 40,362 at synthesis (R11), far over the plan | R10 sign-off, R11 synthesis |
+| size, top | 16,000 own placed cells (estimate) | 40,354 at synthesis, 48,284 in the final netlist without taps (R15: 36,781 synthesized logic, 1,062 clock, 5,428 repair, 4,719 hold, 294 tie cells), far over the plan | R15 sign-off, `scripts/cell_classes.tcl` on R15 |
 | size, slice by class | (no figure) | 22,259 synthesized, 409 clock, 2,156 repair, 1,743 hold (R10: 3,470), 90 tie cells | `scripts/cell_classes.tcl` on R11 |
-| size, whole block | about 104,000 cells, 23 SRAMs | 164,321 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R10 |
-| SLVT share | at most 25% | slice 14.4%, top 7.0%, block 12.1% | `scripts/check_slvt.tcl` on R10 |
+| size, whole block | about 104,000 cells, 23 SRAMs | 154,912 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R15 |
+| SLVT share | at most 25% | slice 15.5%, top 10.2%, block 13.8% | `scripts/check_slvt.tcl` on R15 |
 
 Timing and power that rest on the fakeregfile macros are estimates, since
 they have a typical view only.
@@ -102,42 +103,40 @@ Closed:
   when nothing fails (the R11 slice), no change when too much fails, and a
   case of six failing endpoints mended with no router violation
   (`runs/R11_closure.rst`).
+- On R15's final netlists the scan shift through the top's 20 chains, the
+  four-state reset run and the threshold crossing with the sensor connected
+  pass (`runs/R13_global_route.rst`); the top's routing, DRC and LVS pass
+  sign-off.
 - Own checks with their failing inputs: scan shift, the four-state reset
   run, the threshold crossing, SLVT share, outline and channels, spine band
   overflow, flat insertion and SRAM clock, cell classes, the hand-off checks
   and the ECO cases.
 
-Open (figures in `signoff/pending`, `runs/R11_closure.rst` and `runs/R12_late_gates.rst`):
+Open (figures in `signoff/pending` and `runs/R13_global_route.rst`):
 
-- The top. R11's top overflowed in the north band at global route (3,529
-  overflows in the first pass): the beat registers' new data selects (1,070
-  cells) crowded a band full of the rasterizer ports' hold cells, padded
-  because the gates at the spine's north end came 28 to 41 ps after the
-  register mean at FF. R12 moves late gates to branches of their own
-  (`flow/scripts/cts_gates_top.tcl`): 3,635 hold cells, no overflow in the
-  north band, setup -23.8 ps after the tree. Its stock global route then
-  needed 30 extra passes and detoured the slices' clock net through the
-  spine's centre (north slice clock pins at 604 ps against 228 ps estimated,
-  setup -746 ps before repair), so it was stopped. With resistance-aware
-  global route (now in the flow) the slice clock pins came at 178 ps and
-  setup at -115 ps before repair, naming the next causes: clock leaves that
-  cross the spine's centre are still lengthened (187 ps at SS on one), and
-  the step's clusters add skew between registers that a path joins (-104 ps
-  on the beat release to the beat data selects, -80 ps hold on a scan hop).
-  The R10 top remains the last routed one, with setup -33.6 ps, hold -6.1 ps
-  and 8 slew pins open, and flat timing across both levels failing
-  (-89.5 ps).
-- The top's static drop with the 6 um M9 mesh is not signed off.
-- The hand-off views (`make handoff`), the threshold crossing and flat
-  timing on a final top, and release 1.0 wait for a routed top.
+- The top (R15, SIGNOFF OPEN). Setup -87.1 ps at SS (923 endpoints): the
+  top's paths into the slices, whose routed clock net brings the slices'
+  registers 46.8 ps ahead of the top's (the slice clock step at global
+  route, commit 7297ca0, closes that gap in a probe but has not run in the
+  flow), and nets that the global route detours around the crowded spine
+  centre. The same nets give the slew item: 186 pins over their limit, the
+  worst the north slices' `late_data` inputs (1.14 ns against 100 ps),
+  driven through about 400 um of wire from drivers 59 um away. Hold
+  -2.9 ps at FF on three beat data bits. The ECO stage measured these and
+  left the database as it was, since more fails than it should mend.
+- Static IR drop on the top, 2.07% VDD and 2.19% VSS with the 6 um M9
+  mesh, worst at the gates' tree branch buffer in the spine's centre, where
+  the branch repeaters added in R15 (28 `BUFx24`) stand with the other
+  tree buffers.
+- Flat timing across both levels fails with the top's misses (setup
+  -76.3 ps, hold -4.5 ps); flat insertion (573.9 ps) is within its cap.
+- The hand-off views (`make handoff`) and release 1.0 have not been built
+  from R15.
 - The ECO routes every signal net again from its guides, since routing the
   changed nets alone failed here, so it costs a full detailed route and
   moves hold elsewhere by up to 1.4 ps.
-- The top's own size (about 40,000 cells at synthesis against 16,000 in the
-  plan) keeps the block well over about 104,000 cells.
-- The insertion split is restated in the plan (260 ps to the slice pins,
-  320 ps inside) from the R10 flat run and the R11 slice; a top built with
-  the R11 slice has not been timed flat.
+- The top's own size (40,354 cells at synthesis against 16,000 in the plan)
+  keeps the block well over about 104,000 cells.
 - The four-state reset run cannot tell pessimism of the gate models from a
   real unknown (`doc/verification.rst`).
 
