@@ -14,10 +14,12 @@ throttle flags to the GPU clock controller. It runs on ``clk`` at 1.1 GHz
 ``doc/interface.rst``, and the structure behind them in ``doc/plan.rst``.
 
 These notes precede release 1.0, which waits for a signed-off top. Figures
-marked R10 come from run R10, whose routed top is the last one built. We
-read the pin positions, the supply shapes and what lies over the sensor on
-that top's routed database (``6_final.odb``, the one that R10's sign-off
-read). Figures marked R11 come from the R11 slice or the R11 top floorplan.
+marked R15 come from run R15, the last routed top (SIGNOFF OPEN,
+``runs/R13_global_route.rst``). Figures marked R10 come from run R10's
+routed top: we read the pin positions, the supply shapes and what lies over
+the sensor on that database (``6_final.odb``, the one that R10's sign-off
+read), and they have not been read again on R15. Figures marked R11 come
+from the R11 slice or the R11 top floorplan, which R15 shares.
 
 Outline
 -------
@@ -326,14 +328,14 @@ Static drop is limited to 2% per rail, shared as 0.5% inside the slice and
      - measured
    * - ``VDD``
      - 1.5%
-     - 2.0% on R10 with its 8 um mesh; 1.18% in a trial of the 6 um mesh on
-       R10's routed top, not signed off
+     - 2.07% on R15 with the 6 um mesh, worst at a clock tree buffer in the
+       spine's centre (2.0% on R10 with its 8 um mesh)
    * - ``VSS``
      - 1.5%
-     - 1.86% on R10; 1.13% in the same trial
+     - 2.19% on R15 (1.86% on R10)
    * - ``VDD_SENSOR``
      - 1.5%
-     - not measured by sign-off on a top with the 6 um mesh
+     - 0.025% on R15, at the sensor
 
 Clocks
 ------
@@ -368,11 +370,11 @@ layout.
      - value
      - source
    * - insertion, port to the latest sink, flat
-     - 560.9 ps at 25,407 sinks (R10)
-     - ``scripts/flat_sta.sh``, run R10
+     - 573.9 ps at 25,407 sinks (R15)
+     - ``scripts/flat_sta.sh``, run R15
    * - ``clk`` port to the slice clock pins
-     - R10: 204.4 to 216.3 ps (at most 300 ps)
-     - ``scripts/flat_sta.sh``, run R10
+     - R15: 206.2 to 210.3 ps (at most 260 ps)
+     - ``scripts/flat_sta.sh``, run R15
    * - uncertainty
      - 27 ps setup, 8 ps hold, both clocks
      - SDC
