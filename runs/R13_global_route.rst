@@ -221,3 +221,18 @@ Causes read on R15
   6 um mesh dropped 1.18% and 1.13% in a trial.
 - Hold: three beat data bits into the reorder buffer's beat copies, by at
   most 2.9 ps at FF.
+
+Hand-off views from R15
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/handoff.sh --run R15 build build/handoff`` was run directly on
+R15's layouts, since ``make handoff`` would first route the top again with
+the global-route step that came after R15. It wrote 32 files (GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF and standalone SDC by mode and
+corner for both levels, the sensor's views, ``NOTES.md`` and
+``MANIFEST.tsv``), and its own checks passed, each bad case failing as it
+must (``HANDOFF PASSED: 32 files``). The manifest names commit 856be66,
+the checkout that wrote the views; R15's layouts were built at 31b7633.
+The SPEF of each level is sign-off's one extraction, used for SS, TT and
+FF. The flat timing reports are ``scripts/flat_sta.sh``'s, from the
+sign-off step above, and are not written by the hand-off script.

@@ -27,8 +27,11 @@ sign-off judges on the top passes, DRC and LVS included. Flat timing across
 both levels fails (setup -76.3 ps, hold -4.5 ps); flat insertion is
 573.9 ps against the 595 ps cap (`runs/R13_global_route.rst`). Top figures
 below come from R15 and slice figures from R11 unless a row says otherwise.
-The slice clock step at global route (commit 7297ca0) came after R15 and
-has run as a probe only. Release 1.0 has not been made.
+The simulated threshold crossing reaches both throttle outputs on R15's
+final netlists with the sensor connected, but the block is not done as the
+requirements put it, since it does not sign off flat. The slice clock step
+at global route (commit 7297ca0) came after R15 and has run as a probe
+only. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -130,8 +133,10 @@ Open (figures in `signoff/pending` and `runs/R13_global_route.rst`):
   tree buffers.
 - Flat timing across both levels fails with the top's misses (setup
   -76.3 ps, hold -4.5 ps); flat insertion (573.9 ps) is within its cap.
-- The hand-off views (`make handoff`) and release 1.0 have not been built
-  from R15.
+- Release 1.0. The hand-off views were written from R15's layouts by
+  `scripts/handoff.sh` (32 files, its checks pass), not by `make handoff`
+  from a clean checkout, and the flat timing reports are not yet among
+  them.
 - The ECO routes every signal net again from its guides, since routing the
   changed nets alone failed here, so it costs a full detailed route and
   moves hold elsewhere by up to 1.4 ps.
