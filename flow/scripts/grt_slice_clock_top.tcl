@@ -18,9 +18,10 @@
 # when the slices lead by more than slice_lead_limit it puts a chain of
 # BUFx4 delay buffers ahead of the slices' root, one per slice_delay_step,
 # legalizes them and routes their nets incrementally. It does not move the
-# top's roots when the slices lag; it reports that case.
-set slice_lead_limit 12e-12
-set slice_delay_step 25e-12
+# top's roots when the slices lag; it reports that case. The limits are
+# global, since the flow sources this file inside a procedure.
+set ::slice_lead_limit 12e-12
+set ::slice_delay_step 25e-12
 
 proc slice_clock_means { block } {
   sta::worst_slack_cmd max
