@@ -195,6 +195,49 @@ run, the threshold crossing (and its unprogrammed case fails as it must),
 the SLVT share (top 10.2%, block 13.8%), the outline and the spine band (no
 overflow in the die).
 
+The boundary comparison (``scripts/boundary_compare.sh`` on sign-off's
+parasitics of R11's slice and R15's top, the 20 worst slice pins each way)
+does not agree within a few ps. Setup into the slices: the top's view is
+6.9 to 18.4 ps worse than flat timing (worst ``u_slice2/in_data[180]``,
+-87.1 ps against -76.3 ps). Setup out of the slices: flat is up to 4.3 ps
+worse on data pins and 10 to 28.6 ps worse on ``scan_out`` pins. Hold into
+the slices: flat is 14.5 to 26.6 ps worse (worst ``u_slice0/late_data[41]``,
++66.6 ps against +46.2 ps). Hold out of the slices: flat is 8.8 to 10.9 ps
+worse (``u_slice2/out_data[33]``, +18.4 against +9.0 ps). A likely cause,
+not checked pin by pin: the views are written at the 100 ps input slew
+budget, and R15 drives many slice pins at other slews (186 pins over their
+limit). Whatever its cause, flat hold into the slices is about 20 ps below
+what the top's sign-off sees through the views: a weakness that stays
+listed.
+
+Cells of R15's top by class (``scripts/cell_classes.tcl`` on
+``6_final.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um2)
+   * - synthesized logic (27,583 combinational, 9,198 registers)
+     - 36,781
+     - 6,105.9
+   * - clock tree
+     - 1,062
+     - 307.6
+   * - repair buffers (3,973 from placement, 760 port, 530 slew and load, 160 long wire, 5 rebuffered)
+     - 5,428
+     - 606.7
+   * - hold cells
+     - 4,719
+     - 344.0
+   * - tie cells
+     - 294
+     - 12.9
+   * - taps
+     - 3,207
+     - 93.5
+
 Causes read on R15
 ~~~~~~~~~~~~~~~~~~
 
@@ -221,6 +264,24 @@ Causes read on R15
   6 um mesh dropped 1.18% and 1.13% in a trial.
 - Hold: three beat data bits into the reorder buffer's beat copies, by at
   most 2.9 ps at FF.
+
+The slice clock step in the flow (scratch run B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run B took R15's tree through the flow's global route with the step of
+7297ca0 and e731f4f (``build/probe9/grt_B.log``). Its own lines::
+
+    Slice clock at global route: 4 slices at 428.1 ps, top registers at 474.9 ps, slices lead by 46.8 ps
+    Slice clock at global route: 2 delay buffers, slices at 478.5 ps, top registers at 472.0 ps, slices lead by -6.5 ps
+    [INFO RSZ-0094] Found 873 endpoints with setup violations.
+    [ERROR EST-0104] inconsistent parasitics state
+
+Before repair the worst setup path stood at -47.1 ps (into the reorder
+SRAMs) with 873 endpoints within the 10 ps repair margin, against 1,511 in
+R15; then setup repair stopped on EST-0104 at its start. The step is
+therefore off in the flow (``GRT_SLICE_CLOCK``, default 0), and now puts
+its buffers in before it opens the incremental route, as the flow's own
+repair does.
 
 Hand-off views from R15
 ~~~~~~~~~~~~~~~~~~~~~~~

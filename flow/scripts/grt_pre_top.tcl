@@ -47,7 +47,9 @@ proc repair_timing_helper { args } {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   estimate_parasitics -global_routing
-  balance_slice_clock $block
+  if { [info exists ::env(GRT_SLICE_CLOCK)] && $::env(GRT_SLICE_CLOCK) } {
+    balance_slice_clock $block
+  }
   set report $::env(REPORTS_DIR)/5_1_grt_before_repair.rpt
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report

@@ -30,8 +30,10 @@ below come from R15 and slice figures from R11 unless a row says otherwise.
 The simulated threshold crossing reaches both throttle outputs on R15's
 final netlists with the sensor connected, but the block is not done as the
 requirements put it, since it does not sign off flat. The slice clock step
-at global route (commit 7297ca0) came after R15 and has run as a probe
-only. Release 1.0 has not been made.
+at global route (`flow/scripts/grt_slice_clock_top.tcl`) came after R15;
+it closes the slices' clock lead in probes, but in its first run in the
+flow the repair after it stopped on EST-0104, so it is off
+(`GRT_SLICE_CLOCK`). Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -120,8 +122,8 @@ Open (figures in `signoff/pending` and `runs/R13_global_route.rst`):
 - The top (R15, SIGNOFF OPEN). Setup -87.1 ps at SS (923 endpoints): the
   top's paths into the slices, whose routed clock net brings the slices'
   registers 46.8 ps ahead of the top's (the slice clock step at global
-  route, commit 7297ca0, closes that gap in a probe but has not run in the
-  flow), and nets that the global route detours around the crowded spine
+  route closes that gap in probes, but is off until the repair after it
+  runs), and nets that the global route detours around the crowded spine
   centre. The same nets give the slew item: 186 pins over their limit, the
   worst the north slices' `late_data` inputs (1.14 ns against 100 ps),
   driven through about 400 um of wire from drivers 59 um away. Hold
