@@ -279,9 +279,10 @@ Run B took R15's tree through the flow's global route with the step of
 Before repair the worst setup path stood at -47.1 ps (into the reorder
 SRAMs) with 873 endpoints within the 10 ps repair margin, against 1,511 in
 R15; then setup repair stopped on EST-0104 at its start. The step is
-therefore off in the flow (``GRT_SLICE_CLOCK``, default 0), and now puts
-its buffers in before it opens the incremental route, as the flow's own
-repair does.
+therefore off in the flow (``GRT_SLICE_CLOCK``, default 0). A second
+scratch run (C) with the buffers put in before the incremental route is
+opened, as the flow's own repair orders it, crashed in the step (signal
+11, ``build/probe9/grt_C.log``); the step keeps run B's order.
 
 Hand-off views from R15
 ~~~~~~~~~~~~~~~~~~~~~~~

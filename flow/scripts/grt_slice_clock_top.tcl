@@ -54,6 +54,7 @@ proc balance_slice_clock { block } {
     return
   }
   set delays [expr { int(round($lead / $::slice_delay_step)) }]
+  global_route -start_incremental
   for { set index 0 } { $index < $delays } { incr index } {
     set upstream [[$root findITerm A] getNet]
     set name clkdelay_slices_grt_$index
@@ -67,7 +68,6 @@ proc balance_slice_clock { block } {
     [$root findITerm A] disconnect
     [$root findITerm A] connect $delayed
   }
-  global_route -start_incremental
   detailed_placement
   set res_aware {}
   if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) } {
