@@ -200,7 +200,8 @@ top-cts: top-place
 top-route: top-cts
 	$(call stage,$(TOP_DIR)/stamps/route,$(TOP_RESULTS)/5_route.odb, \
 	  cat $(TOP_DIR)/stamps/cts; sha256sum flow/depth_arbiter/config.mk flow/scripts/grt_pre_top.tcl \
-	    flow/scripts/top_clock_cells.tcl flow/scripts/hold_fix_top.tcl flow/scripts/grt_slice_clock_top.tcl, \
+	    flow/scripts/top_clock_cells.tcl flow/scripts/hold_fix_top.tcl flow/scripts/grt_slice_clock_top.tcl \
+	    flow/scripts/grt_clock_channels_top.tcl, \
 	  $(TOP_ORFS) do-route)
 
 top-eco: top-route

@@ -137,10 +137,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export ENABLE_RESISTANCE_AWARE = 1
 # repair_design is skipped at global route (grt_pre_top.tcl, runs/R13).
 export GRT_REPAIR_DESIGN ?= 0
-# The slice clock step at global route (grt_slice_clock_top.tcl) is off: in
-# its first run in the flow, repair_timing after it stopped on EST-0104
-# (inconsistent parasitics state).
-export GRT_SLICE_CLOCK ?= 0
+# The slice clock step at global route (grt_slice_clock_top.tcl). Its first
+# run in the flow stopped repair_timing on EST-0104 (inconsistent
+# parasitics state); its buffers now come from insert_buffer.
+export GRT_SLICE_CLOCK ?= 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre_top.tcl
 # Repair at global route runs with the limits of grt_pre_top.tcl.
 # ASAP7 has no antenna rules, and sign-off judges antennas on the GDS.

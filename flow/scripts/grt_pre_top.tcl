@@ -88,3 +88,10 @@ if { [info commands detailed_placement_stock] == "" } {
     detailed_placement_stock -max_displacement {100 100} {*}$args
   }
 }
+
+# CLOCK BRANCH BUFFERS
+# Branch buffers that the tree builder left in a narrow channel between
+# macros move past its end before the global route
+# (grt_clock_channels_top.tcl, the IR item of runs/R15).
+source [file join [file dirname [info script]] grt_clock_channels_top.tcl]
+clear_clock_channels [ord::get_db_block]

@@ -17,7 +17,14 @@
 # balance_slice_clock measures both means at SS on the global routes, and
 # when the slices lead by more than slice_lead_limit it puts a chain of
 # BUFx4 delay buffers ahead of the slices' root, one per slice_delay_step,
-# legalizes them and routes their nets incrementally. It does not move the
+# legalizes them and routes their nets incrementally. The buffers are put in
+# by the resizer's insert_buffer: made by odb::dbInst_create inside the
+# incremental route (scratch run B on R15's tree), they left the parasitics
+# estimator out of step and setup repair stopped at its start on EST-0104;
+# made before the incremental route opens (run C), the router's callback
+# crashed on their nets in detailed_placement (signal 11). A probe on the
+# slice's tree (build/probe10, est.tcl) repeated EST-0104 with odb and ran
+# repair to its end with insert_buffer. It does not move the
 # top's roots when the slices lag; it reports that case. The limits are
 # global, since the flow sources this file inside a procedure.
 set ::slice_lead_limit 12e-12
@@ -56,17 +63,11 @@ proc balance_slice_clock { block } {
   set delays [expr { int(round($lead / $::slice_delay_step)) }]
   global_route -start_incremental
   for { set index 0 } { $index < $delays } { incr index } {
-    set upstream [[$root findITerm A] getNet]
     set name clkdelay_slices_grt_$index
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-    $delay setLocation {*}[$root getLocation]
-    $delay setPlacementStatus PLACED
-    set delayed [odb::dbNet_create $block ${name}_net]
-    $delayed setSigType CLOCK
-    [$delay findITerm A] connect $upstream
-    [$delay findITerm Y] connect $delayed
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $delayed
+    set location [lmap coordinate [$root getLocation] { expr { $coordinate / double([$block getDbUnitsPerMicron]) } }]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins clkroot_clk_slices/A] \
+      -location $location -buffer_name $name -net_name ${name}_net
+    [[[$root findITerm A] getNet] setSigType CLOCK
   }
   detailed_placement
   set res_aware {}
