@@ -633,6 +633,11 @@ Hand-off views
 - Standalone SDC of each level for ``func`` and ``shift``, with the port
   budgets as plain numbers against the release layout's clock arrival.
 - The sensor views as listed above.
+- ``flat_timing/``: the reports of flat timing across both levels
+  (``scripts/flat_sta.sh``, each slice placement with the slice's netlist and
+  parasitics) in ``func`` and ``shift`` at SS and FF, with its summary. The
+  hand-off delivers them with the verdict as measured and fails only when
+  the run leaves no verdict.
 - ``MANIFEST.tsv`` (each file with its level, corner or mode and sha256) and
   ``NOTES.md``.
 

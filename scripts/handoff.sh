@@ -73,9 +73,11 @@ deliver() {
 # extraction otherwise. ASAP7 has one rule set, so the corners may be equal,
 # and equal files are delivered once.
 declare -A spef
+declare -A flat_source
 for level in depth_slice depth_arbiter; do
   results=$build/$level/results/asap7/$level/base
   signoff=$build/signoff/$level
+  flat_source[$level]=$results
   source_text="the flow's extraction (6_final.spef) at every corner"
   for corner in ss tt ff; do
     spef[$level,$corner]=$results/6_final.spef
@@ -83,6 +85,7 @@ for level in depth_slice depth_arbiter; do
   if [ -s $signoff/layout/final.odb ] && [ -s $signoff/parasitics/SS.spef ] && [ -s $signoff/parasitics/TT.spef ] && \
      [ -s $signoff/parasitics/FF.spef ] && [ "$(sha $signoff/layout/final.odb)" = "$(sha $results/6_final.odb)" ]; then
     source_text="sign-off's extraction of the final database (parasitics/{SS,TT,FF}.spef)"
+    flat_source[$level]=$signoff
     for corner in ss tt ff; do
       spef[$level,$corner]=$signoff/parasitics/${corner^^}.spef
     done
@@ -250,6 +253,34 @@ session case_lib_slow_fast_view $python $check --case $root/tests/cases/handoff_
 names+=(case_lef_no_sensor_supply case_lib_slow_fast_view)
 sessions_passed "${names[@]}" || fail "a check failed"
 
+# FLAT TIMING
+# Timing across both levels flat, each slice placement with the slice's own
+# netlist and parasitics, in func and shift at SS and FF, by
+# scripts/flat_sta.sh on the same databases and extraction as the SPEF
+# above. Its reports go beside the views and its verdict into the notes:
+# failing timing is delivered as measured, and a run that leaves no verdict
+# fails the hand-off.
+mkdir -p $out/flat_timing
+bash $root/scripts/flat_sta.sh "${flat_source[depth_slice]}" "${flat_source[depth_arbiter]}" $work/flat \
+  > $work/flat_timing.log 2>&1
+flat_verdict=$(tail -1 $work/flat_timing.log)
+case "$flat_verdict" in
+  "FLAT TIMING PASSED"|"FLAT TIMING FAILED") ;;
+  *) cat $work/flat_timing.log; fail "flat timing gave no verdict" ;;
+esac
+deliver $work/flat_timing.log flat_timing/summary.txt depth_arbiter "flat timing" "func shift SS FF"
+for mode in func shift; do
+  for corner in slow fast; do
+    tag=SS
+    [ $corner = fast ] && tag=FF
+    for report in $work/flat/${mode}_${corner}*.rpt; do
+      [ -s "$report" ] || fail "flat timing left no report for $mode at $tag"
+      deliver "$report" flat_timing/$(basename "$report") depth_arbiter "flat timing" "$mode $tag"
+    done
+  done
+done
+echo "Flat timing: $flat_verdict"
+
 # NOTES
 commit=$(git -C $root rev-parse HEAD)
 state=clean
@@ -318,6 +349,16 @@ and its worst slacks, design-wide and at every port, match the original SDC's wi
 | level | mode | corner | clock | reference register | late (ps) | early (ps) |
 |---|---|---|---|---|---|---|
 $latencies
+
+## Flat timing
+
+flat_timing/ holds the reports of flat timing across both levels (scripts/flat_sta.sh),
+each slice placement with the slice's netlist and parasitics, in func and shift at SS and
+FF, with the databases and extraction of the SPEF above. Verdict: $flat_verdict.
+
+\`\`\`
+$(grep -E '^(== |FAIL|ok: |setup|hold)' $work/flat_timing.log)
+\`\`\`
 
 ## Limits
 

@@ -58,8 +58,8 @@ run_fails spine_overflow_bad_input env CHECK_ODB=$top_results/4_cts.odb \
   openroad -no_init -exit scripts/check_spine_overflow.tcl
 
 # HAND-OFF
-# The views for integration, with the flat timing reports beside them.
+# The views for integration; scripts/handoff.sh writes the flat timing
+# reports beside them (flat_timing/, in its manifest).
 run handoff make handoff NUM_CORES=$cores RUN=${RUN:-local}
-run handoff_flat_reports bash -c "rm -rf build/handoff/flat_timing && cp -r build/flat build/handoff/flat_timing"
 
 summary
