@@ -67,7 +67,7 @@ proc balance_slice_clock { block } {
     set location [lmap coordinate [$root getLocation] { expr { $coordinate / double([$block getDbUnitsPerMicron]) } }]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins clkroot_clk_slices/A] \
       -location $location -buffer_name $name -net_name ${name}_net
-    [[[$root findITerm A] getNet] setSigType CLOCK
+    [[$root findITerm A] getNet] setSigType CLOCK
   }
   detailed_placement
   set res_aware {}
