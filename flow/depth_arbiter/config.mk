@@ -141,6 +141,10 @@ export GRT_REPAIR_DESIGN ?= 0
 # run in the flow stopped repair_timing on EST-0104 (inconsistent
 # parasitics state); its buffers now come from insert_buffer.
 export GRT_SLICE_CLOCK ?= 1
+# The SRAM clock step at global route (grt_slice_clock_top.tcl) delays an
+# SRAM whose lead over the top's registers exceeds SRAM_CLOCK_ADVANCE_PS by
+# more than 30 ps (runs/R16).
+export GRT_SRAM_CLOCK ?= 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre_top.tcl
 # Repair at global route runs with the limits of grt_pre_top.tcl.
 # ASAP7 has no antenna rules, and sign-off judges antennas on the GDS.

@@ -38,7 +38,8 @@ if { [info commands repair_timing_helper_stock] == "" } {
 # made 188 ps at SS, and every port budget moved about 90 ps later with it
 # (setup -222.7 ps at shd_data[24] after repair). The slices' clock is then
 # balanced against the top's registers on the global routes
-# (grt_slice_clock_top.tcl), and the worst paths before repair go to
+# (grt_slice_clock_top.tcl), so are the SRAMs that lead by more than their
+# advance allows, and the worst paths before repair go to
 # 5_1_grt_before_repair.rpt.
 proc repair_timing_helper { args } {
   set block [ord::get_db_block]
@@ -49,6 +50,9 @@ proc repair_timing_helper { args } {
   estimate_parasitics -global_routing
   if { [info exists ::env(GRT_SLICE_CLOCK)] && $::env(GRT_SLICE_CLOCK) } {
     balance_slice_clock $block
+  }
+  if { [info exists ::env(GRT_SRAM_CLOCK)] && $::env(GRT_SRAM_CLOCK) } {
+    balance_sram_clocks $block
   }
   set report $::env(REPORTS_DIR)/5_1_grt_before_repair.rpt
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \

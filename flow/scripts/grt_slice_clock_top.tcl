@@ -65,8 +65,11 @@ proc balance_slice_clock { block } {
   for { set index 0 } { $index < $delays } { incr index } {
     set name clkdelay_slices_grt_$index
     set location [lmap coordinate [$root getLocation] { expr { $coordinate / double([$block getDbUnitsPerMicron]) } }]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins clkroot_clk_slices/A] \
-      -location $location -buffer_name $name -net_name ${name}_net
+    # insert_buffer appends a number to both names, so they are set again.
+    set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+      -load_pins [get_pins clkroot_clk_slices/A] -location $location -buffer_name $name -net_name ${name}_net]]
+    $delay rename $name
+    [[$delay findITerm Y] getNet] rename ${name}_net
     [[$root findITerm A] getNet] setSigType CLOCK
   }
   detailed_placement
@@ -79,4 +82,89 @@ proc balance_slice_clock { block } {
   lassign [slice_clock_means $block] slice_mean top_mean count
   puts [format "Slice clock at global route: %d delay buffers, slices at %.1f ps, top registers at %.1f ps, slices lead by %.1f ps" \
     $delays [expr { $slice_mean * 1e12 }] [expr { $top_mean * 1e12 }] [expr { ($top_mean - $slice_mean) * 1e12 }]]
+}
+
+# SRAM CLOCK AT GLOBAL ROUTE
+# The tree step hangs each SRAM's clock buffer (clkadv_*) on the tap that
+# puts it SRAM_CLOCK_ADVANCE_PS to 30 ps more ahead of the top's registers on
+# the placement estimate. Routed, R15's reorder SRAMs a and b stood 115.6 and
+# 117.6 ps ahead at SS (extracted, the mean of early and late arrival; c
+# 86 ps), and their slacks were lopsided (build/probe10, clock_groups.tcl):
+# setup into a +2.9 ps and into b -20.1 ps at SS, hold at their inputs
+# +34.2 and +58.5 ps at FF, and the read paths out of them over 589 ps. So
+# an SRAM that leads by more than its advance plus sram_lead_slack gets
+# BUFx4 delay buffers ahead of its clock buffer, one per slice_delay_step
+# of lead above the advance plus half that slack, which moves the margin
+# from its read and hold side to its write setup.
+set ::sram_lead_slack 30e-12
+
+proc balance_sram_clocks { block } {
+  set advance [expr { $::env(SRAM_CLOCK_ADVANCE_PS) * 1e-12 }]
+  lassign [::clock_arrival::measure clk] name register_pins means
+  set top_mean [dict get $means slow]
+  set plan {}
+  foreach inst [$block getInsts] {
+    if { ![string match fakeregfile* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set buffer [$block findInst clkadv_[$inst getName]]
+    if { $buffer == "NULL" } {
+      error "balance_sram_clocks: [$inst getName] has no clkadv buffer"
+    }
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" && [[$iterm getNet] getName] == "clkadv_[$inst getName]_net" } {
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        set sum [expr { $sum + [dict get $times clk slow] }]
+        incr count
+      }
+    }
+    if { $count == 0 } {
+      error "balance_sram_clocks: no clock pin of [$inst getName] on its clkadv buffer"
+    }
+    set lead [expr { $top_mean - $sum / $count }]
+    set delays 0
+    if { $lead > $advance + $::sram_lead_slack } {
+      set delays [expr { int(round(($lead - $advance - $::sram_lead_slack / 2) / $::slice_delay_step)) }]
+    }
+    puts [format "SRAM clock at global route: %s %.1f ps ahead of the top registers (%.1f ps), %d delay buffers" \
+      [$inst getName] [expr { $lead * 1e12 }] [expr { $top_mean * 1e12 }] $delays]
+    if { $delays > 0 } {
+      lappend plan [list $buffer $delays]
+    }
+  }
+  if { ![llength $plan] } {
+    return
+  }
+  global_route -start_incremental
+  foreach item $plan {
+    lassign $item buffer delays
+    for { set index 0 } { $index < $delays } { incr index } {
+      set name clkdelay_[$buffer getName]_grt_$index
+      set location [lmap coordinate [$buffer getLocation] { expr { $coordinate / double([$block getDbUnitsPerMicron]) } }]
+      set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+        -load_pins [get_pins "[$buffer getName]/A"] -location $location -buffer_name $name -net_name ${name}_net]]
+      $delay rename $name
+      [[$delay findITerm Y] getNet] rename ${name}_net
+      [[$buffer findITerm A] getNet] setSigType CLOCK
+    }
+  }
+  detailed_placement
+  set res_aware {}
+  if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) } {
+    set res_aware -resistance_aware
+  }
+  global_route -end_incremental {*}$res_aware
+  estimate_parasitics -global_routing
+  lassign [::clock_arrival::measure clk] name register_pins means
+  foreach item $plan {
+    lassign $item buffer delays
+    set inst_name [string range [$buffer getName] 7 end]
+    set pin [lindex [get_pins -of_objects [get_nets clkadv_${inst_name}_net] -filter "direction == input"] 0]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    puts [format "SRAM clock at global route: %s now %.1f ps ahead" $inst_name \
+      [expr { ([dict get $means slow] - [dict get $times clk slow]) * 1e12 }]]
+  }
 }
