@@ -17,18 +17,45 @@
 # balance_slice_clock measures both means at SS on the global routes, and
 # when the slices lead by more than slice_lead_limit it puts a chain of
 # BUFx4 delay buffers ahead of the slices' root, one per slice_delay_step,
-# legalizes them and routes their nets incrementally. The buffers are put in
-# by the resizer's insert_buffer: made by odb::dbInst_create inside the
-# incremental route (scratch run B on R15's tree), they left the parasitics
-# estimator out of step and setup repair stopped at its start on EST-0104;
-# made before the incremental route opens (run C), the router's callback
-# crashed on their nets in detailed_placement (signal 11). A probe on the
-# slice's tree (build/probe10, est.tcl) repeated EST-0104 with odb and ran
-# repair to its end with insert_buffer. It does not move the
-# top's roots when the slices lag; it reports that case. The limits are
-# global, since the flow sources this file inside a procedure.
+# legalizes them and routes their nets incrementally (delay_chain and
+# route_delay_buffers below). It does not move the top's roots when the
+# slices lag; it reports that case. The limits are global, since the flow
+# sources this file inside a procedure.
 set ::slice_lead_limit 12e-12
 set ::slice_delay_step 25e-12
+
+# delay_chain puts count BUFx4 delay buffers, named prefix_0 and on, ahead of
+# the input A of the clock buffer inst, each at the buffer's location. It
+# runs inside an incremental global route: made by odb::dbInst_create there,
+# the buffers left the parasitics estimator out of step and setup repair
+# stopped on EST-0104 (scratch run B), and made before the incremental route
+# opened, the router's callback crashed on their nets (run C); the
+# resizer's insert_buffer keeps both in step (build/probe10, est.tcl).
+proc delay_chain { block inst prefix count } {
+  set dbu [$block getDbUnitsPerMicron]
+  for { set index 0 } { $index < $count } { incr index } {
+    set name ${prefix}_$index
+    set location [lmap coordinate [$inst getLocation] { expr { $coordinate / double($dbu) } }]
+    # insert_buffer appends a number to both names, so they are set again.
+    set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+      -load_pins [get_pins "[$inst getName]/A"] -location $location -buffer_name $name -net_name ${name}_net]]
+    $delay rename $name
+    [[$delay findITerm Y] getNet] rename ${name}_net
+    [[$inst findITerm A] getNet] setSigType CLOCK
+  }
+}
+
+# route_delay_buffers legalizes the new buffers, routes their nets, closes
+# the incremental global route and estimates the parasitics again.
+proc route_delay_buffers { } {
+  detailed_placement
+  set res_aware {}
+  if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) } {
+    set res_aware -resistance_aware
+  }
+  global_route -end_incremental {*}$res_aware
+  estimate_parasitics -global_routing
+}
 
 proc slice_clock_means { block } {
   sta::worst_slack_cmd max
@@ -62,23 +89,8 @@ proc balance_slice_clock { block } {
   }
   set delays [expr { int(round($lead / $::slice_delay_step)) }]
   global_route -start_incremental
-  for { set index 0 } { $index < $delays } { incr index } {
-    set name clkdelay_slices_grt_$index
-    set location [lmap coordinate [$root getLocation] { expr { $coordinate / double([$block getDbUnitsPerMicron]) } }]
-    # insert_buffer appends a number to both names, so they are set again.
-    set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
-      -load_pins [get_pins clkroot_clk_slices/A] -location $location -buffer_name $name -net_name ${name}_net]]
-    $delay rename $name
-    [[$delay findITerm Y] getNet] rename ${name}_net
-    [[$root findITerm A] getNet] setSigType CLOCK
-  }
-  detailed_placement
-  set res_aware {}
-  if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) } {
-    set res_aware -resistance_aware
-  }
-  global_route -end_incremental {*}$res_aware
-  estimate_parasitics -global_routing
+  delay_chain $block $root clkdelay_slices_grt $delays
+  route_delay_buffers
   lassign [slice_clock_means $block] slice_mean top_mean count
   puts [format "Slice clock at global route: %d delay buffers, slices at %.1f ps, top registers at %.1f ps, slices lead by %.1f ps" \
     $delays [expr { $slice_mean * 1e12 }] [expr { $top_mean * 1e12 }] [expr { ($top_mean - $slice_mean) * 1e12 }]]
@@ -141,23 +153,9 @@ proc balance_sram_clocks { block } {
   global_route -start_incremental
   foreach item $plan {
     lassign $item buffer delays
-    for { set index 0 } { $index < $delays } { incr index } {
-      set name clkdelay_[$buffer getName]_grt_$index
-      set location [lmap coordinate [$buffer getLocation] { expr { $coordinate / double([$block getDbUnitsPerMicron]) } }]
-      set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
-        -load_pins [get_pins "[$buffer getName]/A"] -location $location -buffer_name $name -net_name ${name}_net]]
-      $delay rename $name
-      [[$delay findITerm Y] getNet] rename ${name}_net
-      [[$buffer findITerm A] getNet] setSigType CLOCK
-    }
+    delay_chain $block $buffer clkdelay_[$buffer getName]_grt $delays
   }
-  detailed_placement
-  set res_aware {}
-  if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) } {
-    set res_aware -resistance_aware
-  }
-  global_route -end_incremental {*}$res_aware
-  estimate_parasitics -global_routing
+  route_delay_buffers
   lassign [::clock_arrival::measure clk] name register_pins means
   foreach item $plan {
     lassign $item buffer delays
