@@ -208,10 +208,14 @@ proc leave_unchanged { result message } {
 if { ![llength $hold_ends] && ![dict size $drivers] && ![llength $setup_ends] } {
   leave_unchanged unchanged "nothing fails"
 }
-if { [llength $hold_ends] > $eco_limit || [dict size $drivers] > $eco_limit
-  || [llength $setup_ends] > 4 * $eco_limit } {
-  leave_unchanged "not_applied_over_limit" "more than $eco_limit failing hold endpoints or drivers,\
-    or more than [expr { 4 * $eco_limit }] setup endpoints: not an ECO's size"
+# Setup misses alone do not bound the ECO: it only sizes cells for them, and
+# every signal net is routed again from its guides below whatever it
+# changes. Until R16 more than 200 setup endpoints also left the database
+# as routed, which in R15 and R16 kept the ECO from mending 3 and 30 hold
+# endpoints and 35 drivers over their slew limit, all within its limits.
+if { [llength $hold_ends] > $eco_limit || [dict size $drivers] > $eco_limit } {
+  leave_unchanged "not_applied_over_limit" "more than $eco_limit failing hold endpoints or drivers:\
+    not an ECO's size"
 }
 
 # Every signal net is routed again below, which moved hold at untouched
