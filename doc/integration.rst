@@ -14,12 +14,14 @@ throttle flags to the GPU clock controller. It runs on ``clk`` at 1.1 GHz
 ``doc/interface.rst``, and the structure behind them in ``doc/plan.rst``.
 
 These notes precede release 1.0, which waits for a signed-off top. Figures
-marked R15 come from run R15, the last routed top (SIGNOFF OPEN,
-``runs/R13_global_route.rst``). Figures marked R10 come from run R10's
-routed top: we read the pin positions, the supply shapes and what lies over
-the sensor on that database (``6_final.odb``, the one that R10's sign-off
-read), and they have not been read again on R15. Figures marked R11 come
-from the R11 slice or the R11 top floorplan, which R15 shares.
+marked R16 come from run R16, the last routed top (SIGNOFF OPEN,
+``runs/R16_clock_steps.rst``), and figures marked R15 from run R15
+(SIGNOFF OPEN, ``runs/R13_global_route.rst``). Figures marked R10 come from
+run R10's routed top: we read the pin positions, the supply shapes and what
+lies over the sensor on that database (``6_final.odb``, the one that R10's
+sign-off read), and they have not been read again on R15 or R16. Figures
+marked R11 come from the R11 slice or the R11 top floorplan, which R15 and
+R16 share.
 
 Outline
 -------
@@ -328,14 +330,15 @@ Static drop is limited to 2% per rail, shared as 0.5% inside the slice and
      - measured
    * - ``VDD``
      - 1.5%
-     - 2.07% on R15 with the 6 um mesh, worst at a clock tree buffer in the
-       spine's centre (2.0% on R10 with its 8 um mesh)
+     - 1.22% on R16 with the 6 um mesh (2.07% on R15, worst at a clock tree
+       buffer in a channel between two reorder macros, which R16 keeps out
+       of it; 2.0% on R10 with its 8 um mesh)
    * - ``VSS``
      - 1.5%
-     - 2.19% on R15 (1.86% on R10)
+     - 1.12% on R16 (2.19% on R15, 1.86% on R10)
    * - ``VDD_SENSOR``
      - 1.5%
-     - 0.025% on R15, at the sensor
+     - 0.03% on R16 (0.025% on R15), at the sensor
 
 Clocks
 ------
@@ -370,11 +373,11 @@ layout.
      - value
      - source
    * - insertion, port to the latest sink, flat
-     - 573.9 ps at 25,407 sinks (R15)
-     - ``scripts/flat_sta.sh``, run R15
+     - 576.1 ps at 25,407 sinks (R16)
+     - ``scripts/flat_sta.sh``, run R16
    * - ``clk`` port to the slice clock pins
-     - R15: 206.2 to 210.3 ps (at most 260 ps)
-     - ``scripts/flat_sta.sh``, run R15
+     - R16: 241.7 to 251.2 ps (at most 260 ps)
+     - ``scripts/flat_sta.sh``, run R16
    * - uncertainty
      - 27 ps setup, 8 ps hold, both clocks
      - SDC
@@ -657,9 +660,9 @@ What was not checked
   empty as well (``GDS_ALLOW_EMPTY = fake.*`` in both levels' flow
   configurations), and they have a typical Liberty view only. Timing and
   power through them are estimates, and the SDC doubles their derate to 10%.
-- Sign-off has not measured the top's power or static drop with the present
-  6 um M9 mesh. The figures above for it come from a trial on R10's routed
-  top.
+- Power and static drop are sign-off's on R16 (237.8 mW at TT for the
+  block with each slice at its own run's 47.8 mW); they rest on the typical
+  SRAM models and a run without cell delays, so they are estimates.
 - The bump sites are source points for the static IR run, not a bump map.
   The two ``VDD_SENSOR`` sites stand 5.4 um apart, closer than a 16 um pad,
   and within one pad of the ``VDD`` site at (82.24, 85.02) um. The chip's
@@ -675,5 +678,5 @@ What was not checked
   is newly stated in the interface, and no recorded R10 run checks it. The
   bench checks that a temperature ramp reaches ``throttle_over_temp`` and
   the reset bounds of both flags.
-- The top did not sign off in R10. Its open items stand in ``README.md`` and
+- The top did not sign off in R16. Its open items stand in ``README.md`` and
   ``signoff/pending``.

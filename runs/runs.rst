@@ -267,6 +267,28 @@ a typical view only. Cells are standard cells without taps.
      - pass (sign-off DRC and LVS)
      - 40,354 at synthesis; 48,284 final without taps, 4,719 hold cells
      - 7,377 um2 of cells
+   * - R16
+     - top
+     - a9c82ce
+     - routed on R15's tree, ECO (left as it was), final, sign-off (SIGNOFF OPEN)
+     - -83.0 (830 endpoints); flat across both levels -82.8
+     - -14,160
+     - -5.5 at FF (30 endpoints); flat +15.8 at SS
+     - 0 after 30 passes; detailed route 0 violations
+     - pass (sign-off DRC and LVS)
+     - 40,354 at synthesis; 47,998 final without taps, 4,425 hold cells
+     - 7,355 um2 of cells
+   * - R17
+     - top
+     - 7eb86b5 (R16 + SRAM clock step), scratch folder
+     - global route and repair on R15's tree, stopped at detailed route
+     - -15.9 after 300 iterations of setup repair (global-route estimate; -60.1 before repair)
+     - -62.7 endpoint TNS at the end of repair (154 endpoints)
+     - +10.05 after hold repair (878 buffers)
+     - 0 after 30 passes
+     - not run
+     - 40,354 at synthesis
+     - not recorded
 
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
@@ -277,9 +299,10 @@ Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 ``R7_top_first_route.rst``, ``R8_spine_and_slice_grid.rst``,
 ``R9_clock_gates_and_repair.rst``, ``R10_leaf_split_and_slice_reset.rst``,
 ``R11_closure.rst`` (R11 and the ECO cases), ``R12_late_gates.rst``,
-``R13_global_route.rst`` (R13 to R15).
+``R13_global_route.rst`` (R13 to R15), ``R16_clock_steps.rst`` (R16 and
+R17).
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
 after global route), ``depth_slice_route.png`` (R11),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global
-route), ``depth_arbiter_congestion_R11.png`` (R11, the north band) and ``depth_arbiter_route.png`` (R15, routed top), drawn by
+route), ``depth_arbiter_congestion_R11.png`` (R11, the north band) and ``depth_arbiter_route.png`` (R16, routed top), drawn by
 ``scripts/layout_image.py``.

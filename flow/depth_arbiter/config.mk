@@ -143,8 +143,10 @@ export GRT_REPAIR_DESIGN ?= 0
 export GRT_SLICE_CLOCK ?= 1
 # The SRAM clock step at global route (grt_slice_clock_top.tcl) delays an
 # SRAM whose lead over the top's registers exceeds SRAM_CLOCK_ADVANCE_PS by
-# more than 30 ps (runs/R16).
-export GRT_SRAM_CLOCK ?= 1
+# more than 30 ps. It is off: in R17 it moved setup at the end of repair at
+# global route little (-15.9 ps and 154 endpoints against R16's -15.3 ps
+# and 168), and no routed run has measured it (runs/R16_clock_steps.rst).
+export GRT_SRAM_CLOCK ?= 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre_top.tcl
 # Repair at global route runs with the limits of grt_pre_top.tcl.
 # ASAP7 has no antenna rules, and sign-off judges antennas on the GDS.

@@ -18,52 +18,53 @@ the top, which holds the classifier, the late counters, the slot queues, the
 **Status: the slice signs off; the top does not, and the block is not
 signed off.** In run R11 (slice built at commit bc0a833, from an empty build
 folder) `depth_slice` gives SIGNOFF PASS with every check. The top's last
-run is R15 (commit 31b7633, on R11's placed top and slice): routed with no
-detailed-route violation, SIGNOFF OPEN on setup (-87.1 ps at SS, 923
-endpoints), hold (-2.9 ps at FF, 3 endpoints), input slew at the north
-slices' `late_data` pins (186 pins, worst 1.14 ns against 100 ps) and
-static IR drop (2.07% VDD, 2.19% VSS against 1.5%); everything else that
-sign-off judges on the top passes, DRC and LVS included. Flat timing across
-both levels fails (setup -76.3 ps, hold -4.5 ps); flat insertion is
-573.9 ps against the 595 ps cap (`runs/R13_global_route.rst`). Top figures
-below come from R15 and slice figures from R11 unless a row says otherwise.
-The simulated threshold crossing reaches both throttle outputs on R15's
-final netlists with the sensor connected, but the block is not done as the
-requirements put it, since it does not sign off flat. The slice clock step
-at global route (`flow/scripts/grt_slice_clock_top.tcl`) came after R15;
-it closes the slices' clock lead in probes, but in its first run in the
-flow the repair after it stopped on EST-0104, so it is off
-(`GRT_SLICE_CLOCK`). Release 1.0 has not been made.
+run is R16 (route stage at commit a9c82ce on R15's tree, on R11's placed
+top and slice; the ECO left the routed database as it was): routed with no
+detailed-route violation, SIGNOFF OPEN on setup (-83.0 ps at SS, 830
+endpoints), hold (-5.5 ps at FF, 30 endpoints) and input slew at the
+slices' `late_data` pins (186 pins, worst 1.21 ns against 100 ps);
+everything else that sign-off judges on the top passes, DRC, LVS and now
+static IR drop included (1.22% VDD, 1.12% VSS, 0.03% VDD_SENSOR). Flat
+timing across both levels fails (setup -82.8 ps, hold -5.5 ps at FF); flat
+insertion is 576.1 ps against the 595 ps cap (`runs/R16_clock_steps.rst`).
+Top figures below come from R16 and slice figures from R11 unless a row
+says otherwise. The simulated threshold crossing reaches both throttle
+outputs on R16's final netlists with the sensor connected, but the block is
+not done as the requirements put it, since it does not sign off flat. The
+committed flow has moved on from R16 in its route and ECO stages (the SRAM
+clock step, off by default, the delay buffers' names, and an ECO that no
+longer stops on setup misses alone), so `make` routes the top again before
+anything that reads R16's layout. Release 1.0 has not been made.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R15): setup -87.1 ps at SS (923 endpoints, mostly the top's paths into the slices), hold -2.9 ps at FF (3 endpoints); flat across both levels: setup -76.3 ps at SS (955 endpoints), hold -4.5 ps at SS and -2.9 ps at FF | R11 and R15 sign-off, `scripts/flat_sta.sh` on R15 |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R16): setup -83.0 ps at SS (830 endpoints, mostly the top's paths into the slices), hold -5.5 ps at FF (30 endpoints); flat across both levels: setup -82.8 ps at SS, hold +15.8 ps at SS and -5.5 ps at FF | R11 and R16 sign-off, `scripts/flat_sta.sh` on R16 |
 | port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11), top 42.5 ps (R15) | R11 and R15 sign-off |
-| scan shift | 100 MHz | shift setup clean on both levels; the top misses shift hold by 2.9 ps at FF (3 endpoints, the func misses); shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains, 3,115 cycles) | R15 sign-off, `scripts/scan_shift.sh` on R11 and R15 |
+| scan shift | 100 MHz | shift setup clean on both levels; the top misses shift hold by 5.5 ps at FF (30 endpoints, the func misses); shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains, 3,115 cycles) | R16 sign-off, `scripts/scan_shift.sh` on R11 and R16 |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
 | early result latency | at most 11 cycles | 10 | bench run test=workload |
-| coverage | 90% of lines and branches | 100% and 100% on both levels | R11 and R15 sign-off, `make ci` |
-| mutants | 26 of 30, 14 of 20 in control | pass on both levels | R11 and R15 sign-off |
-| reset in four states | no control output unknown after reset | passes on the RTL and on the R11 slice and R15 top final netlists | `scripts/reset_x_sim.sh` |
-| insertion, flat | at most 595 ps | 573.9 ps at 25,407 sinks; clk port to the slice clock pins 206.2 to 210.3 ps | `scripts/flat_sta.sh` on R15 |
-| insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R15 flat: 206.2 to 210.3 ps and 311.3 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R15, R11 views |
-| SRAM hold, flat (DR11) | no miss at FF | worst 34.2 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R15 |
-| SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R15): at least 69.3 ps at FF | R11, R15 |
-| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.46% VDD, 0.42% VSS (R11); top 2.07% VDD, 2.19% VSS with the 6 um M9 mesh, worst at the gates' tree branch buffer in the spine's centre (R15) | R11 and R15 sign-off |
-| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11); whole block 238.1 mW at TT (R15, each slice counted at its own run's 47.8 mW) | R11 and R15 sign-off |
-| routing, DRC, LVS | as `signoff` judges | slice pass (R11); top pass (R15) | R11 and R15 sign-off |
+| coverage | 90% of lines and branches | 100% and 100% on both levels | R11 and R16 sign-off, `make ci` |
+| mutants | 26 of 30, 14 of 20 in control | pass on both levels | R11 and R16 sign-off |
+| reset in four states | no control output unknown after reset | passes on the RTL and on the R11 slice and R16 top final netlists | `scripts/reset_x_sim.sh` |
+| insertion, flat | at most 595 ps | 576.1 ps at 25,407 sinks; clk port to the slice clock pins 241.7 to 251.2 ps | `scripts/flat_sta.sh` on R16 |
+| insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R16 flat: 241.7 to 251.2 ps and 310.8 to 311.1 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R16, R11 views |
+| SRAM hold, flat (DR11) | no miss at FF | worst 47.4 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R16 |
+| SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R16): at least 67.3 ps at FF | R11, R16 |
+| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.46% VDD, 0.42% VSS (R11); top 1.22% VDD, 1.12% VSS, 0.03% VDD_SENSOR (R16; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11 and R16 sign-off |
+| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11); whole block 237.8 mW at TT (R16, each slice counted at its own run's 47.8 mW) | R11 and R16 sign-off |
+| routing, DRC, LVS | as `signoff` judges | slice pass (R11); top pass (R16) | R11 and R16 sign-off |
 | clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 46.4 ps (R11), top 37.1 ps (R15) | R11 and R15 sign-off |
-| global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R15 |
+| global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R16 |
 | die | near square | 224.478 x 230.04 um (51,639 um2) | R10 |
 | slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2) | R10 |
 | channels between slices | at most 12 um | 10.04 um, plain (soft placement blockages); spine 58.05 um | R10 floorplan |
-| size, top | 16,000 own placed cells (estimate) | 40,354 at synthesis, 48,284 in the final netlist without taps (R15: 36,781 synthesized logic, 1,062 clock, 5,428 repair, 4,719 hold, 294 tie cells), far over the plan | R15 sign-off, `scripts/cell_classes.tcl` on R15 |
+| size, top | 16,000 own placed cells (estimate) | 40,354 at synthesis, 47,998 in the final netlist without taps (R16: 36,781 synthesized logic, 1,064 clock, 5,434 repair, 4,425 hold, 294 tie cells), far over the plan | R16 sign-off, `scripts/cell_classes.tcl` on R16 |
 | size, slice by class | (no figure) | 22,259 synthesized, 409 clock, 2,156 repair, 1,743 hold (R10: 3,470), 90 tie cells | `scripts/cell_classes.tcl` on R11 |
-| size, whole block | about 104,000 cells, 23 SRAMs | 154,912 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R15 |
-| SLVT share | at most 25% | slice 15.5%, top 10.2%, block 13.8% | `scripts/check_slvt.tcl` on R15 |
+| size, whole block | about 104,000 cells, 23 SRAMs | 154,626 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R16 |
+| SLVT share | at most 25% | slice 15.5%, top 10.6%, block 14.0% | `scripts/check_slvt.tcl` on R16 |
 
 Timing and power that rest on the fakeregfile macros are estimates, since
 they have a typical view only.
@@ -108,37 +109,47 @@ Closed:
   when nothing fails (the R11 slice), no change when too much fails, and a
   case of six failing endpoints mended with no router violation
   (`runs/R11_closure.rst`).
-- On R15's final netlists the scan shift through the top's 20 chains, the
+- On R16's final netlists the scan shift through the top's 20 chains, the
   four-state reset run and the threshold crossing with the sensor connected
-  pass (`runs/R13_global_route.rst`); the top's routing, DRC and LVS pass
-  sign-off.
+  pass (`runs/R16_clock_steps.rst`); the top's routing, DRC, LVS, power and
+  static IR drop pass sign-off.
+- Static IR drop on the top: R15's 2.07% VDD and 2.19% VSS came from the
+  gates' tree branch buffer standing in the 8 um channel between two
+  reorder macros. Branch clock buffers now move out of such channels before
+  the global route (`flow/scripts/grt_clock_channels_top.tcl`), and R16
+  drops 1.22% and 1.12% against 1.5%.
+- The slices' clock against the top's registers: balanced at global route
+  (`flow/scripts/grt_slice_clock_top.tcl`), so that R16's slices' registers
+  come 8 ps after the top's on extracted parasitics, where R15's came
+  38.6 ps before.
+- Hand-off: `scripts/handoff.sh` writes the views with the flat timing
+  reports beside them (`flat_timing/`, in the manifest).
 - Own checks with their failing inputs: scan shift, the four-state reset
   run, the threshold crossing, SLVT share, outline and channels, spine band
   overflow, flat insertion and SRAM clock, cell classes, the hand-off checks
   and the ECO cases.
 
-Open (figures in `signoff/pending` and `runs/R13_global_route.rst`):
+Open (figures in `signoff/pending` and `runs/R16_clock_steps.rst`):
 
-- The top (R15, SIGNOFF OPEN). Setup -87.1 ps at SS (923 endpoints): the
-  top's paths into the slices, whose routed clock net brings the slices'
-  registers 46.8 ps ahead of the top's (the slice clock step at global
-  route closes that gap in probes, but is off until the repair after it
-  runs), and nets that the global route detours around the crowded spine
-  centre. The same nets give the slew item: 186 pins over their limit, the
-  worst the north slices' `late_data` inputs (1.14 ns against 100 ps),
-  driven through about 400 um of wire from drivers 59 um away. Hold
-  -2.9 ps at FF on three beat data bits. The ECO stage measured these and
-  left the database as it was, since more fails than it should mend.
-- Static IR drop on the top, 2.07% VDD and 2.19% VSS with the 6 um M9
-  mesh, worst at the gates' tree branch buffer in the spine's centre, where
-  the branch repeaters added in R15 (28 `BUFx24`) stand with the other
-  tree buffers.
-- Flat timing across both levels fails with the top's misses (setup
-  -76.3 ps, hold -4.5 ps); flat insertion (573.9 ps) is within its cap.
-- Release 1.0. The hand-off views were written from R15's layouts by
-  `scripts/handoff.sh` (32 files, its checks pass), not by `make handoff`
-  from a clean checkout, and the flat timing reports are not yet among
-  them.
+- The top (R16, SIGNOFF OPEN). Setup -83.0 ps at SS (830 endpoints): the
+  top's paths into the slices, through high-fanout nets whose extracted
+  wire delay the global-route estimate did not see (the same endpoints
+  stood within 15.3 ps at the end of repair at global route), and since the
+  slice clock step also paths out of the slices (`out_valid`, -51.9 ps).
+  Slew: 186 pins over their limit, the worst the north-west slice's
+  `late_data` inputs (1.21 ns against 100 ps), nets that the global route
+  detours around the crowded spine centre. Hold -5.5 ps at FF on 30
+  endpoints. The ECO, tried on R16, mended hold (to 1 endpoint at -0.2 ps)
+  and slew (to 67 pins), but routing every signal net again cost 23.9 ps
+  of setup, so it kept the routed database.
+- Flat timing across both levels fails with the top's misses
+  (setup -82.8 ps, hold -5.5 ps at FF); flat insertion (576.1 ps) is
+  within its cap.
+- Release 1.0. The hand-off views were written by `scripts/handoff.sh`
+  from R16's layouts (`runs/R16_clock_steps.rst`), not by `make handoff`
+  from a clean checkout, which would route the top again with the committed
+  flow. A `make signoff` from an empty build folder takes about seven hours
+  on 8 cores (the stage times of R11 to R16).
 - The ECO routes every signal net again from its guides, since routing the
   changed nets alone failed here, so it costs a full detailed route and
   moves hold elsewhere by up to 1.4 ps.
@@ -191,15 +202,19 @@ runs `signoff run` on both levels, then the project's own checks: scan shift
 through every chain on the final netlists, the four-state reset run, flat
 timing across both levels in both modes at SS and FF, flat insertion delay,
 the SRAM clock offset and flat SRAM hold (DR11), the SLVT share, the outline
-and channels, and global-route overflow in the spine band (DR12). It takes
-about three hours on 8 cores.
+and channels, and global-route overflow in the spine band (DR12), and
+writes the hand-off views. From an empty build folder it takes about seven
+hours on 8 cores (estimated from the stage times of R11 to R16: about 45
+minutes for the slice, four hours for the top with its ECO, an hour and a
+half for both sign-off runs and the own checks, and the hand-off).
 
     make handoff RUN=NAME
 
 writes the views for chip integration into `build/handoff/`: GDS (the top
 with the slices merged in), LEF, Liberty at SS, TT and FF, the final
 netlists, SPEF, standalone SDC by mode and a manifest, for both levels, with
-the sensor's own views (`doc/integration.rst`).
+the sensor's own views and the reports of flat timing across both levels
+(`flat_timing/`, `doc/integration.rst`).
 
 Other targets: `make slice-final`, `make slice-views`, `make top-final`,
 `make slice-eco`, `make top-eco` (the post-route ECO, which leaves the
