@@ -320,7 +320,31 @@ Hand-off views from R16
 ``scripts/handoff.sh --run R16`` was run directly on R16's layouts (with a
 copy of R16's first sign-off output, since the second sign-off run emptied
 that folder meanwhile), since ``make handoff`` would first route the top
-again with the committed flow.
+again with the committed flow. It wrote 40 files into ``build/handoff``:
+the 32 views, notes and manifest of R15's hand-off and, new, the flat
+timing reports and summary in ``flat_timing/``. Its checks passed, each bad
+case failing as it must (``HANDOFF PASSED: 40 files``), and the manifest
+names commit cc4f1e9 with a clean working tree; R16's layouts were built at
+a9c82ce. The SPEF of each level is sign-off's one extraction, used for SS,
+TT and FF. Its flat timing summary (``flat_timing/summary.txt``, the lines
+of the eight slice clock figures left out)::
+
+    == func slow (exit 1)
+    FAIL: setup slack -82.8 ps in func at slow
+    ok:   hold slack 15.8 ps in func at slow
+    ok:   clk insertion 576.1 ps at 25407 sinks
+    == func fast (exit 1)
+    ok:   setup slack 144.0 ps in func at fast
+    FAIL: hold slack -5.5 ps in func at fast
+    ok:   SRAM clock advance at least 67.3 ps (u_reorder_buffer.u_reorder_c.u_macro/wclk)
+    ok:   hold at every SRAM input, worst 47.4 ps in func
+    == shift slow (exit 0)
+    ok:   setup slack 238.3 ps in shift at slow
+    ok:   hold slack 15.8 ps in shift at slow
+    == shift fast (exit 1)
+    ok:   setup slack 434.9 ps in shift at fast
+    FAIL: hold slack -5.5 ps in shift at fast
+    FLAT TIMING FAILED
 
 Where each item of the closure stands after R16
 -----------------------------------------------
