@@ -151,8 +151,9 @@ Open (figures in `signoff/pending` and `runs/R16_clock_steps.rst`):
   flow. A `make signoff` from an empty build folder takes about seven hours
   on 8 cores (the stage times of R11 to R16).
 - The ECO routes every signal net again from its guides, since routing the
-  changed nets alone failed here, so it costs a full detailed route and
-  moves hold elsewhere by up to 1.4 ps.
+  changed nets alone failed on the slice, so it costs a full detailed route
+  (77 minutes on the top with 4 threads) and moves timing elsewhere: hold
+  by up to 1.4 ps on the slice, setup by 23.9 ps on R16's top.
 - The top's own size (40,354 cells at synthesis against 16,000 in the plan)
   keeps the block well over about 104,000 cells.
 - The four-state reset run cannot tell pessimism of the gate models from a
