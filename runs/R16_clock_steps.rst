@@ -138,6 +138,14 @@ cut after the figures::
     fail setup/func/SS: -0.08304 ns (at least 0), u_slot_queues.g_queue[2].order_read_q[1]$_SDFF_PN0_/QN to u_slice2/in_data[178]; 830 of 20673 endpoints miss, by 14.11 ns in all
     fail hold/func/FF: -0.005542 ns (at least 0), u_rast_input.skid_data_q[437]$_DFF_P_/QN to u_rast_input.skid_data_q[409]$_DFF_P_/SI; 30 of 20666 endpoints miss, by 0.04213 ns in all
 
+The clock checks pass, as a second run with ``--only clocks -v`` printed:
+port register skew 41.7 ps at SS, 37.3 ps at TT and 34.9 ps at FF (at most
+45.45 ps, ``u_rast_input.beat_data[357]`` the furthest from the mean), and
+clock slew 38.4 ps at TT (at most 60 ps). A full second run of sign-off on
+the same database, with the IR row gone from ``signoff/pending``, gave
+``SIGNOFF OPEN depth_arbiter (not signed off): 27 passed; open: slack,
+electrical``.
+
 Flat timing on it (``scripts/flat_sta.sh``): setup -82.8 ps at SS, hold
 +15.8 ps at SS (R15: -4.5 ps) and -5.5 ps at FF, insertion 576.1 ps, the
 slice clock pins at 241.7 to 251.2 ps and 310.8 to 311.1 ps inside, SRAM

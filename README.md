@@ -41,7 +41,7 @@ anything that reads R16's layout. Release 1.0 has not been made.
 | target | specification | measured | source |
 |---|---|---|---|
 | clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R16): setup -83.0 ps at SS (830 endpoints, mostly the top's paths into the slices), hold -5.5 ps at FF (30 endpoints); flat across both levels: setup -82.8 ps at SS, hold +15.8 ps at SS and -5.5 ps at FF | R11 and R16 sign-off, `scripts/flat_sta.sh` on R16 |
-| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11), top 42.5 ps (R15) | R11 and R15 sign-off |
+| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11), top 41.7 ps at SS (R16) | R11 sign-off, R16 sign-off (`--only clocks -v`) |
 | scan shift | 100 MHz | shift setup clean on both levels; the top misses shift hold by 5.5 ps at FF (30 endpoints, the func misses); shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains, 3,115 cycles) | R16 sign-off, `scripts/scan_shift.sh` on R11 and R16 |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
@@ -56,7 +56,7 @@ anything that reads R16's layout. Release 1.0 has not been made.
 | static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.46% VDD, 0.42% VSS (R11); top 1.22% VDD, 1.12% VSS, 0.03% VDD_SENSOR (R16; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11 and R16 sign-off |
 | power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11); whole block 237.8 mW at TT (R16, each slice counted at its own run's 47.8 mW) | R11 and R16 sign-off |
 | routing, DRC, LVS | as `signoff` judges | slice pass (R11); top pass (R16) | R11 and R16 sign-off |
-| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 46.4 ps (R11), top 37.1 ps (R15) | R11 and R15 sign-off |
+| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 46.4 ps (R11), top 38.4 ps (R16) | R11 sign-off, R16 sign-off (`--only clocks -v`) |
 | global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R16 |
 | die | near square | 224.478 x 230.04 um (51,639 um2) | R10 |
 | slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2) | R10 |
