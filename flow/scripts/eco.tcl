@@ -272,6 +272,36 @@ dict for {inst_name net_name} $drivers {
   puts "ECO: $inst_name $original -> $best, worst slew on $net_name [format %.1f $worst] ps"
 }
 
+# SETUP SIZES
+# Setup misses at the slow corner are repaired by sizing, threshold voltage
+# swaps and pin swaps only: no buffer is added, cloned or removed, so every
+# net keeps its extracted parasitics, which the repair reads; every cell
+# whose master changed is moved and rerouted like the others below.
+# On R16's routed top the same repair against placement estimates saw no
+# miss on the worst path (+41.4 ps at u_slice2/in_data[178], where the
+# extracted slack is -83.0 ps), and its buffer removal stops the program on
+# extracted parasitics. ECO_SETUP_ITERATIONS bounds its run time.
+set setup_iterations [expr { [env_var_exists_and_non_empty ECO_SETUP_ITERATIONS] ?
+  $::env(ECO_SETUP_ITERATIONS) : 300 }]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set sized {}
+if { [llength $setup_ends] } {
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -max_iterations $setup_iterations -setup_margin 0 -repair_tns 100 -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $masters_before $name] && [dict exists $resized $name] == 0
+      && [dict get $masters_before $name] != [[$inst getMaster] getName] } {
+      dict set sized $name [list [dict get $masters_before $name] [[$inst getMaster] getName]]
+      dict set changed $name 1
+    }
+  }
+  puts "ECO: [dict size $sized] cells sized for setup"
+}
+
 # HOLD DELAY CELLS
 # Each failing endpoint gets a delay cell before its pin alone, the smallest
 # that brings it to the flow's hold margin (HOLD_SLACK_MARGIN) while its setup
@@ -349,31 +379,6 @@ foreach end $hold_ends {
     $name $chosen $pin_name $hold $chosen_hold $chosen_setup]
 }
 
-# SETUP SIZES
-# Setup misses at the slow corner are repaired by sizing and threshold
-# voltage swaps only: no buffer is added, cloned or removed, so the netlist
-# keeps its nets. Every cell whose master changed is moved and rerouted like
-# the others.
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-set sized {}
-if { [llength $setup_ends] } {
-  estimate_parasitics -placement
-  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
-    -max_iterations 200 -setup_margin 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $masters_before $name] && [dict exists $resized $name] == 0
-      && [dict get $masters_before $name] != [[$inst getMaster] getName] } {
-      dict set sized $name [list [dict get $masters_before $name] [[$inst getMaster] getName]]
-      dict set changed $name 1
-    }
-  }
-  puts "ECO: [dict size $sized] cells sized for setup"
-}
-
 # PLACEMENT
 # Only the new and resized cells move: every other placed cell is LOCKED
 # while they are legalized, and PLACED again after.
@@ -414,7 +419,12 @@ destroy_wires [dict values $rerouted]
 global_route -end_incremental -allow_congestion
 
 # The detailed router, run over the kept wires, reached a million violations
-# on the routed slice with six delay cells and then crashed on broken nets.
+# on the routed slice with six delay cells at R11 and then crashed on broken
+# nets (checkConnectivity). On R16's routed top with 1,221 changed nets it
+# did the same twice (958,439 violations a third of the way through its
+# first pass, 2.4 million at its end), with the incremental global route
+# closed and without it; a probe with 312 changed nets and no incremental
+# global route stood at 430 at 60% of that pass (runs/R18_post_route_eco.rst).
 # So every signal net loses its wires and is routed again from its guides,
 # which global routing kept for the nets that the ECO left alone.
 set unguided 0

@@ -23,7 +23,9 @@ proc global_route { args } {
 # test mode are now buffered after the tree (cts_post.tcl), and the top is
 # repaired here against the global routes, which see the long clock and data
 # wires that the placement estimate missed. As after the tree, the clock cells
-# are held (top_clock_cells.tcl), setup repair stops after 300 iterations,
+# are held (top_clock_cells.tcl), setup repair stops after 300 iterations
+# and works on every failing endpoint, not only on the worst tenth that
+# TNS_END_PERCENT gives the tree step (R16 left 168 endpoints failing here),
 # hold repair runs on its own, and the hold endpoints that it leaves get delay
 # cells of their own (hold_fix_top.tcl).
 source [file join [file dirname [info script]] top_clock_cells.tcl]
@@ -60,7 +62,7 @@ proc repair_timing_helper { args } {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 >> $report
   set_clock_cells_dont_touch $block 1
-  repair_timing_helper_stock {*}$args -setup -max_iterations 300
+  repair_timing_helper_stock {*}$args -setup -max_iterations 300 -repair_tns 100
   repair_timing_helper_stock {*}$args -hold -max_iterations 2000 -max_buffer_percent 30
   fix_hold_endpoints 6
   set_clock_cells_dont_touch $block 0
