@@ -37,3 +37,22 @@ summary() {
   echo "$passed passed, $failed failed"
   [ $failed -eq 0 ]
 }
+
+# A group of steps run beside other work prints its PASS and FAIL lines to a
+# result file and ends it with a line DONE. Collecting it adds its counts; a
+# file without DONE (the group stopped early) counts as a failure.
+collect() {
+  local name=$1 file=$2
+  cat "$file"
+  local p f
+  p=$(grep -c '^PASS' "$file")
+  f=$(grep -c '^FAIL' "$file")
+  passed=$((passed + p))
+  failed=$((failed + f))
+  failures="$failures $(sed -n 's/^FAIL  \([^ ]*\).*/\1/p' "$file" | tr '\n' ' ')"
+  if ! grep -q '^DONE$' "$file"; then
+    echo "FAIL  $name (the group stopped before its end, see $file)"
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+}
