@@ -69,6 +69,7 @@ set name_rules {
   clock    "macro clock buffers"       {^clkadv_}
   hold     "hold buffers"              {^hold[0-9]+$}
   hold     "hold delay cells"          {^holdfix_[0-9]+_[0-9]+$}
+  hold     "ECO delay cells"           {^eco_hold_[0-9]+$}
   repair   "port buffers"              {^(input|output)[0-9]+$}
   repair   "placement repair buffers"  {^place[0-9]+$}
   repair   "slew and load buffers"     {^load_slew[0-9]+$}
