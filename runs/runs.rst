@@ -289,6 +289,28 @@ a typical view only. Cells are standard cells without taps.
      - not run
      - 40,354 at synthesis
      - not recorded
+   * - R18
+     - top
+     - 2e27759's ECO on copies of R16's routed top, scratch folders
+     - setup sizing on extracted parasitics, then routing only the changed nets (stopped: 958,439 router violations a third through the first pass)
+     - resizer's own figure -0.02 on the extracted parasitics before routing (from -83.0)
+     - not routed
+     - not routed
+     - not run
+     - broken nets (checkConnectivity)
+     - R16's
+     - not recorded
+   * - R19
+     - top
+     - 2e27759
+     - routed again on R15's tree, ECO (applied), final, sign-off (SIGNOFF FAIL: routing, DRC, LVS; slack and electrical open)
+     - -50.0 (93 endpoints; -79.7 and 813 before the ECO); flat across both levels -42.5
+     - -1,362 (-13,059 before the ECO)
+     - -4.2 at FF (3 endpoints; 37 before the ECO); flat +12.0 at SS
+     - 0 after 30 passes; detailed route 0 violations, ECO route 0
+     - fail: 27,651 routing rule markers, GDS corner spacing and V1 enclosure, 8 wires missing from the GDS (the ECO-routed database)
+     - 40,354 at synthesis; 48,108 final without taps, 4,536 hold cells
+     - not recorded
 
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
@@ -300,9 +322,9 @@ Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 ``R9_clock_gates_and_repair.rst``, ``R10_leaf_split_and_slice_reset.rst``,
 ``R11_closure.rst`` (R11 and the ECO cases), ``R12_late_gates.rst``,
 ``R13_global_route.rst`` (R13 to R15), ``R16_clock_steps.rst`` (R16 and
-R17).
+R17), ``R18_post_route_eco.rst`` (R18 and R19).
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
 after global route), ``depth_slice_route.png`` (R11),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global
-route), ``depth_arbiter_congestion_R11.png`` (R11, the north band) and ``depth_arbiter_route.png`` (R16, routed top), drawn by
+route), ``depth_arbiter_congestion_R11.png`` (R11, the north band) and ``depth_arbiter_route.png`` (R19, routed top), drawn by
 ``scripts/layout_image.py``.

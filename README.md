@@ -18,53 +18,54 @@ the top, which holds the classifier, the late counters, the slot queues, the
 **Status: the slice signs off; the top does not, and the block is not
 signed off.** In run R11 (slice built at commit bc0a833, from an empty build
 folder) `depth_slice` gives SIGNOFF PASS with every check. The top's last
-run is R16 (route stage at commit a9c82ce on R15's tree, on R11's placed
-top and slice; the ECO left the routed database as it was): routed with no
-detailed-route violation, SIGNOFF OPEN on setup (-83.0 ps at SS, 830
-endpoints), hold (-5.5 ps at FF, 30 endpoints) and input slew at the
-slices' `late_data` pins (186 pins, worst 1.21 ns against 100 ps);
-everything else that sign-off judges on the top passes, DRC, LVS and now
-static IR drop included (1.22% VDD, 1.12% VSS, 0.03% VDD_SENSOR). Flat
-timing across both levels fails (setup -82.8 ps, hold -5.5 ps at FF); flat
-insertion is 576.1 ps against the 595 ps cap (`runs/R16_clock_steps.rst`).
-Top figures below come from R16 and slice figures from R11 unless a row
-says otherwise. The simulated threshold crossing reaches both throttle
-outputs on R16's final netlists with the sensor connected, but the block is
-not done as the requirements put it, since it does not sign off flat. The
-committed flow has moved on from R16 in its route and ECO stages (the SRAM
-clock step, off by default, the delay buffers' names, and an ECO that no
-longer stops on setup misses alone), so `make` routes the top again before
-anything that reads R16's layout. Release 1.0 has not been made.
+run is R19 (route stage, ECO and final at commit 2e27759 on R15's tree, on
+R11's placed top and slice). Its ECO, which now sizes for setup on the
+extracted parasitics, took setup from -79.7 ps (813 endpoints) to -50.0 ps
+(93), hold at FF from 37 endpoints to 3 (-4.2 ps) and the pins over their
+slew limit from 182 to 125 (worst 0.81 ns at the slices' `late_data`
+inputs against 100 ps). But the ECO routes every signal net again, and
+sign-off finds 27,651 routing rule markers, corner spacing and via
+enclosure errors in the GDS and 8 wires missing from it in that database,
+where the ECO's router reported none: the top fails routing, DRC and LVS in
+R19, which R16 (the same route without the ECO) passed. Static IR drop,
+power, the clocks and the other groups pass. Flat timing across both levels
+fails (setup -42.5 ps, hold -4.2 ps at FF); flat insertion is 578.1 ps
+against the 595 ps cap (`runs/R18_post_route_eco.rst`). Top figures below
+come from R19 and slice figures from R11 unless a row says otherwise. The
+simulated threshold crossing reaches both throttle outputs on R19's final
+netlists with the sensor connected, but the block is not done as the
+requirements put it, since it does not sign off flat. Release 1.0 has not
+been made.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R16): setup -83.0 ps at SS (830 endpoints, mostly the top's paths into the slices), hold -5.5 ps at FF (30 endpoints); flat across both levels: setup -82.8 ps at SS, hold +15.8 ps at SS and -5.5 ps at FF | R11 and R16 sign-off, `scripts/flat_sta.sh` on R16 |
-| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11), top 41.7 ps at SS (R16) | R11 sign-off, R16 sign-off (`--only clocks -v`) |
-| scan shift | 100 MHz | shift setup clean on both levels; the top misses shift hold by 5.5 ps at FF (30 endpoints, the func misses); shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains, 3,115 cycles) | R16 sign-off, `scripts/scan_shift.sh` on R11 and R16 |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R19): setup -50.0 ps at SS (93 endpoints: 52 from the slot queues' order registers into the slices, 37 from `block_busy` into the beat registers; R16 -83.0 ps at 830), hold -4.2 ps at FF (3 endpoints); flat across both levels: setup -42.5 ps at SS (99 endpoints), hold +12.0 ps at SS and -4.2 ps at FF | R11 and R19 sign-off, `scripts/flat_sta.sh` on R19 |
+| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11), top 41.7 ps at SS (R16); R19's clocks pass, figure not printed | R11 sign-off, R16 sign-off (`--only clocks -v`), R19 sign-off |
+| scan shift | 100 MHz | shift setup clean on both levels; the top misses shift hold by 4.2 ps at FF (3 endpoints, the func misses); shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains, 3,115 cycles) | R19 sign-off, `scripts/scan_shift.sh` on R11 and R19 |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
 | early result latency | at most 11 cycles | 10 | bench run test=workload |
-| coverage | 90% of lines and branches | 100% and 100% on both levels | R11 and R16 sign-off, `make ci` |
-| mutants | 26 of 30, 14 of 20 in control | pass on both levels | R11 and R16 sign-off |
-| reset in four states | no control output unknown after reset | passes on the RTL and on the R11 slice and R16 top final netlists | `scripts/reset_x_sim.sh` |
-| insertion, flat | at most 595 ps | 576.1 ps at 25,407 sinks; clk port to the slice clock pins 241.7 to 251.2 ps | `scripts/flat_sta.sh` on R16 |
-| insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R16 flat: 241.7 to 251.2 ps and 310.8 to 311.1 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R16, R11 views |
-| SRAM hold, flat (DR11) | no miss at FF | worst 47.4 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R16 |
-| SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R16): at least 67.3 ps at FF | R11, R16 |
-| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.46% VDD, 0.42% VSS (R11); top 1.22% VDD, 1.12% VSS, 0.03% VDD_SENSOR (R16; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11 and R16 sign-off |
-| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11); whole block 237.8 mW at TT (R16, each slice counted at its own run's 47.8 mW) | R11 and R16 sign-off |
-| routing, DRC, LVS | as `signoff` judges | slice pass (R11); top pass (R16) | R11 and R16 sign-off |
-| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 46.4 ps (R11), top 38.4 ps (R16) | R11 sign-off, R16 sign-off (`--only clocks -v`) |
-| global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R16 |
+| coverage | 90% of lines and branches | 100% and 100% on both levels | R11 and R19 sign-off, `make ci` |
+| mutants | 26 of 30, 14 of 20 in control | pass on both levels | R11 and R19 sign-off |
+| reset in four states | no control output unknown after reset | passes on the RTL and on the R11 slice and R19 top final netlists | `scripts/reset_x_sim.sh` |
+| insertion, flat | at most 595 ps | 578.1 ps at 25,407 sinks; clk port to the slice clock pins 245.6 to 255.6 ps | `scripts/flat_sta.sh` on R19 |
+| insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R19 flat: 245.6 to 255.6 ps and 310.8 to 311.1 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R19, R11 views |
+| SRAM hold, flat (DR11) | no miss at FF | worst 50.6 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R19 |
+| SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R19): at least 68.0 ps at FF | R11, R19 |
+| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.46% VDD, 0.42% VSS (R11); top 1.22% VDD, 1.12% VSS, 0.03% VDD_SENSOR (R16 and R19 alike; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11, R16 and R19 sign-off |
+| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11); whole block 237.8 mW at TT (R16 and R19, each slice counted at its own run's 47.8 mW) | R11, R16 and R19 sign-off |
+| routing, DRC, LVS | as `signoff` judges | slice pass (R11); top fails in R19 (27,651 routing rule markers, GDS corner spacing and V1 enclosure errors, 8 wires missing from the GDS, all in the database that the ECO routed again); top passed in R16 without the ECO | R11, R16 and R19 sign-off |
+| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 46.4 ps (R11), top 38.4 ps (R16); R19's clocks pass | R11 sign-off, R16 sign-off (`--only clocks -v`), R19 sign-off |
+| global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R19 |
 | die | near square | 224.478 x 230.04 um (51,639 um2) | R10 |
 | slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2) | R10 |
 | channels between slices | at most 12 um | 10.04 um, plain (soft placement blockages); spine 58.05 um | R10 floorplan |
-| size, top | 16,000 own placed cells (estimate) | 40,354 at synthesis, 47,998 in the final netlist without taps (R16: 36,781 synthesized logic, 1,064 clock, 5,434 repair, 4,425 hold, 294 tie cells), far over the plan | R16 sign-off, `scripts/cell_classes.tcl` on R16 |
+| size, top | 16,000 own placed cells (estimate) | 40,354 at synthesis, 48,108 in the final netlist without taps (R19: 36,781 synthesized logic, 1,064 clock, 5,433 repair, 4,536 hold cells of which 107 from the ECO, 294 tie cells), far over the plan | `scripts/cell_classes.tcl` on R19 |
 | size, slice by class | (no figure) | 22,259 synthesized, 409 clock, 2,156 repair, 1,743 hold (R10: 3,470), 90 tie cells | `scripts/cell_classes.tcl` on R11 |
-| size, whole block | about 104,000 cells, 23 SRAMs | 154,626 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R16 |
-| SLVT share | at most 25% | slice 15.5%, top 10.6%, block 14.0% | `scripts/check_slvt.tcl` on R16 |
+| size, whole block | about 104,000 cells, 23 SRAMs | 154,736 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R19 |
+| SLVT share | at most 25% | slice 15.5%, top 11.0%, block 14.1% | `scripts/check_slvt.tcl` on R19 |
 
 Timing and power that rest on the fakeregfile macros are estimates, since
 they have a typical view only.
@@ -109,10 +110,15 @@ Closed:
   when nothing fails (the R11 slice), no change when too much fails, and a
   case of six failing endpoints mended with no router violation
   (`runs/R11_closure.rst`).
-- On R16's final netlists the scan shift through the top's 20 chains, the
+- On R19's final netlists the scan shift through the top's 20 chains, the
   four-state reset run and the threshold crossing with the sensor connected
-  pass (`runs/R16_clock_steps.rst`); the top's routing, DRC, LVS, power and
-  static IR drop pass sign-off.
+  pass (`runs/R18_post_route_eco.rst`); the top's power and static IR drop
+  pass sign-off.
+- The ECO sizes for setup on the extracted parasitics
+  (`flow/scripts/eco.tcl`): on R19's routed top it took setup from
+  -79.7 ps (813 endpoints) to -50.0 ps (93), and repair at global route
+  now works on every failing endpoint (-6.4 ps and 19 endpoints at its
+  end, R16 -15.3 ps and 168).
 - Static IR drop on the top: R15's 2.07% VDD and 2.19% VSS came from the
   gates' tree branch buffer standing in the 8 um channel between two
   reorder macros. Branch clock buffers now move out of such channels before
@@ -129,31 +135,38 @@ Closed:
   overflow, flat insertion and SRAM clock, cell classes, the hand-off checks
   and the ECO cases.
 
-Open (figures in `signoff/pending` and `runs/R16_clock_steps.rst`):
+Open (figures in `signoff/pending` and `runs/R18_post_route_eco.rst`):
 
-- The top (R16, SIGNOFF OPEN). Setup -83.0 ps at SS (830 endpoints): the
-  top's paths into the slices, through high-fanout nets whose extracted
-  wire delay the global-route estimate did not see (the same endpoints
-  stood within 15.3 ps at the end of repair at global route), and since the
-  slice clock step also paths out of the slices (`out_valid`, -51.9 ps).
-  Slew: 186 pins over their limit, the worst the north-west slice's
-  `late_data` inputs (1.21 ns against 100 ps), nets that the global route
-  detours around the crowded spine centre. Hold -5.5 ps at FF on 30
-  endpoints. The ECO, tried on R16, mended hold (to 1 endpoint at -0.2 ps)
-  and slew (to 67 pins), but routing every signal net again cost 23.9 ps
-  of setup, so it kept the routed database.
+- The top (R19) fails routing, DRC and LVS in the database that the ECO
+  routed again: 27,651 routing rule markers (minimum area, corner spacing),
+  28,223 V1 enclosure and 2,890 corner spacing errors in the GDS, and 8 M2
+  wires missing from it, where the ECO's router reported no violation and
+  R16's database without the ECO passed. The cause is not found; the ECO's
+  record (`eco.rpt`) and sign-off disagree, and the next run must find why
+  before the ECO's result can be kept.
+- Top timing (R19, after the ECO): setup -50.0 ps at SS on 93 endpoints:
+  52 from the slot queues' order registers into the slices' `in_data`,
+  through high-fanout selects whose extracted wire delay the global-route
+  estimate did not see, and 37 from the block counters' `block_busy` into
+  the rasterizer beat registers (-30.0 ps); the resizer's own figure on the extracted parasitics was
+  +0.06 ps before the ECO routed every net again. Hold -4.2 ps at FF on 3
+  endpoints that the reroute moved. Slew: 125 pins over their limit, the
+  worst the slices' `late_data` inputs (0.81 ns against 100 ps), on nets
+  whose global-route guides detour around a slice on M2 and M3.
 - Flat timing across both levels fails with the top's misses
-  (setup -82.8 ps, hold -5.5 ps at FF); flat insertion (576.1 ps) is
+  (setup -42.5 ps, hold -4.2 ps at FF); flat insertion (578.1 ps) is
   within its cap.
-- Release 1.0. The hand-off views were written by `scripts/handoff.sh`
-  from R16's layouts (`runs/R16_clock_steps.rst`), not by `make handoff`
-  from a clean checkout, which would route the top again with the committed
-  flow. A `make signoff` from an empty build folder takes about seven hours
-  on 8 cores (the stage times of R11 to R16).
-- The ECO routes every signal net again from its guides, since routing the
-  changed nets alone failed on the slice, so it costs a full detailed route
-  (77 minutes on the top with 4 threads) and moves timing elsewhere: hold
-  by up to 1.4 ps on the slice, setup by 23.9 ps on R16's top.
+- The ECO routes every signal net again from its guides: routing only the
+  changed nets over the kept wires broke the router on R16's top (958,439
+  violations a third through its first pass) as on the slice at R11. It
+  takes 64 minutes on the top with 14 threads (27 minutes of routing).
+- Release 1.0. The hand-off views were last written by
+  `scripts/handoff.sh` from R16's layouts, not by `make handoff` from a
+  clean checkout. A `make signoff` from an empty build folder takes about
+  six hours from the stage times of R11 to R19 (slice about 45 minutes on
+  8 threads, top tree about an hour, route stage 112 minutes on 8 threads,
+  ECO 64 minutes on 14), more than a session leaves for a release run and
+  its record.
 - The top's own size (40,354 cells at synthesis against 16,000 in the plan)
   keeps the block well over about 104,000 cells.
 - The four-state reset run cannot tell pessimism of the gate models from a
@@ -204,10 +217,13 @@ through every chain on the final netlists, the four-state reset run, flat
 timing across both levels in both modes at SS and FF, flat insertion delay,
 the SRAM clock offset and flat SRAM hold (DR11), the SLVT share, the outline
 and channels, and global-route overflow in the spine band (DR12), and
-writes the hand-off views. From an empty build folder it takes about seven
-hours on 8 cores (estimated from the stage times of R11 to R16: about 45
-minutes for the slice, four hours for the top with its ECO, an hour and a
-half for both sign-off runs and the own checks, and the hand-off).
+writes the hand-off views. The slice's sign-off and own checks run beside
+the top's layout, the top's own checks beside its sign-off, and the
+boundary comparison beside the hand-off. From an empty build folder it
+takes about six hours (estimated, not run, from the stage times of R11 to
+R19: about 45 minutes for the slice, some four hours for the top with its
+ECO, then the top's sign-off, flat timing, the boundary comparison and the
+hand-off). `NUM_CORES` sets the threads; R19's ECO ran on 14.
 
     make handoff RUN=NAME
 
