@@ -210,7 +210,10 @@ R19 at sign-off
 ``signoff run signoff/depth_arbiter.toml --record -j 10`` on R19's final
 database: ``SIGNOFF FAIL depth_arbiter (not signed off): 24 passed;
 failed: routing, drc, lvs; open: slack, electrical``. Its figures went to
-``runs/signoff.csv`` (``--record``). Its failing lines, cut after the figures::
+``runs/signoff.csv`` (``--record``). The rows for routing, DRC and LVS were then
+added to ``signoff/pending``; a second run, ``--only lvs,drc`` with its own
+``--out``, read both groups as open under them (``SIGNOFF PARTIAL``: drc
+and lvs open). The routing row was not run again. Its failing lines, cut after the figures::
 
     fail setup/func/SS: -0.050024 ns (at least 0), u_slot_queues.g_queue[2].g_order[2].order_entry_q[1]$_SDFFE_PP1P_/QN to u_slice2/in_data[193]; 93 of 20673 endpoints miss, by 1.362 ns in all
     fail hold/func/FF: -0.004157 ns (at least 0), u_rast_input.beat_data[64]$_DFFE_PP_/QN to u_reorder_buffer.beat_copy_q[0][64]$_DFF_P_/D; 3 of 20666 endpoints miss, by 0.004973 ns in all
