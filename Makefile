@@ -111,12 +111,16 @@ slice-route: slice-cts
 
 # The post-route ECO repairs the last hold endpoints and slew drivers on the
 # routed database, and leaves it as it is when nothing fails. Its record is
-# reports/.../eco.rpt.
+# reports/.../eco.rpt. It runs in three sessions: extraction of the routed
+# database, the repair, and a measure of its result (flow/scripts/eco.tcl).
+eco_sessions = $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_extract ECO_EXTRACT=1 && \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_measure ECO_MEASURE=1
+
 slice-eco: slice-route
 	$(call stage,$(SLICE_DIR)/stamps/eco,$(SLICE_RESULTS)/5_route.odb, \
 	  cat $(SLICE_DIR)/stamps/route; sha256sum flow/scripts/eco.tcl, \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_measure ECO_MEASURE=1)
+	  $(call eco_sessions,$(SLICE_ORFS)))
 
 slice-final: slice-eco
 	$(call stage,$(SLICE_DIR)/stamps/final,$(SLICE_RESULTS)/6_final.gds, \
@@ -207,8 +211,7 @@ top-route: top-cts
 top-eco: top-route
 	$(call stage,$(TOP_DIR)/stamps/eco,$(TOP_RESULTS)/5_route.odb, \
 	  cat $(TOP_DIR)/stamps/route; sha256sum flow/scripts/eco.tcl, \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_measure ECO_MEASURE=1)
+	  $(call eco_sessions,$(TOP_ORFS)))
 
 top-final: top-eco
 	$(call stage,$(TOP_DIR)/stamps/final,$(TOP_RESULTS)/6_final.gds, \

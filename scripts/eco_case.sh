@@ -40,19 +40,18 @@ mkdir -p "$case_results"
 cp $source_odb "$case_results/5_route.odb"
 cp $results/5_route.sdc "$case_results/5_route.sdc"
 
-ECO_CASE_BASE_SDC=$PWD/constraints/depth_slice_func.sdc \
-make --no-print-directory -C ${FLOW_HOME:-/opt/orfs/flow} NUM_CORES=$cores \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*' \
-  DESIGN_CONFIG=$PWD/flow/depth_slice/config.mk WORK_HOME=$work \
-  FLOW_SDC=$PWD/$case_sdc run RUN_SCRIPT=$PWD/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || status=$?
-if [ $status -eq 0 ]; then
+eco_session() {
   ECO_CASE_BASE_SDC=$PWD/constraints/depth_slice_func.sdc \
   make --no-print-directory -C ${FLOW_HOME:-/opt/orfs/flow} NUM_CORES=$cores \
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*' \
     DESIGN_CONFIG=$PWD/flow/depth_slice/config.mk WORK_HOME=$work \
-    FLOW_SDC=$PWD/$case_sdc run RUN_SCRIPT=$PWD/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_measure \
-    ECO_MEASURE=1 || status=$?
-fi
+    FLOW_SDC=$PWD/$case_sdc run RUN_SCRIPT=$PWD/flow/scripts/eco.tcl "$@"
+}
+# The ECO's three sessions, as the Makefile runs them: extraction, repair,
+# and the measure of the result.
+eco_session RUN_LOG_NAME_STEM=5_3_eco_extract ECO_EXTRACT=1 || status=$?
+[ $status -eq 0 ] && { eco_session RUN_LOG_NAME_STEM=5_4_eco || status=$?; }
+[ $status -eq 0 ] && { eco_session RUN_LOG_NAME_STEM=5_5_eco_measure ECO_MEASURE=1 || status=$?; }
 fi
 report=$work/reports/asap7/depth_slice/base/eco.rpt
 log=$work/logs/asap7/depth_slice/base/5_4_eco.log

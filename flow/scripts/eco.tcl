@@ -7,33 +7,64 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # and every run of this step starts from it. The hash of a database that this
 # step wrote is kept in 5_route_eco.sha256, so that a rerun of this step alone
 # does not start from its own result.
+#
+# The step runs in three sessions. With ECO_EXTRACT set, the kept database is
+# extracted and its parasitics written to eco_before.spef; the repair session
+# then reads that file and never extracts before it writes its database.
+# Extraction rewrites every wire of the database in memory (R19: on 3,000
+# nets of R19's routed top, 103,225 path segments became 3,000 and all 8,680
+# patch rectangles that the detailed router had added for minimum area were
+# gone; build/probe12/ext_ops.tcl). An ECO that extracted first and then routed
+# over those wires reached 958,439 router violations (R18), and one that wrote
+# its database after extracting failed sign-off's routing, DRC and LVS (R19)
+# although its router had reported none. With ECO_MEASURE set, the step's
+# result is read back in a session of its own and its figures are added to
+# the record: in the ECO's own session the estimates made for the new cells
+# gave 3 failing hold endpoints where a new session found 8
+# (tests/cases/eco_hold_few.sdc).
 set routed $::env(RESULTS_DIR)/5_route.odb
 set kept $::env(RESULTS_DIR)/5_route_pre_eco.odb
 set written_hash $::env(RESULTS_DIR)/5_route_eco.sha256
 set report_file $::env(REPORTS_DIR)/eco.rpt
+set before_spef $::env(OBJECTS_DIR)/eco_before.spef
+set before_hash $::env(OBJECTS_DIR)/eco_before.sha256
 
 proc file_hash { path } {
   return [lindex [exec sha256sum $path] 0]
 }
 
-# With ECO_MEASURE set, the step's result is read back in a session of its
-# own and its figures are added to the record: in the ECO's own session the
-# estimates made for the new cells gave 3 failing hold endpoints where a new
-# session found 8 (tests/cases/eco_hold_few.sdc).
-set measure [expr { [info exists ::env(ECO_MEASURE)] && $::env(ECO_MEASURE) == 1 }]
-set own_result 0
-if { $measure } {
-  set kept $routed
-} elseif { [file exists $written_hash] && [file exists $routed] } {
-  set channel [open $written_hash]
-  set own_result [expr { [string trim [read $channel]] == [file_hash $routed] }]
-  close $channel
+proc env_flag { name } {
+  return [expr { [info exists ::env($name)] && $::env($name) == 1 }]
 }
-if { !$own_result && !$measure } {
-  file copy -force $routed $kept
+
+set measure [env_flag ECO_MEASURE]
+set extract_only [env_flag ECO_EXTRACT]
+if { $extract_only } {
+  set own_result 0
+  if { [file exists $written_hash] && [file exists $routed] } {
+    set channel [open $written_hash]
+    set own_result [expr { [string trim [read $channel]] == [file_hash $routed] }]
+    close $channel
+  }
+  if { !$own_result } {
+    file copy -force $routed $kept
+  }
+} elseif { $measure } {
+  set kept $routed
 }
 if { ![file exists $kept] } {
   error "ECO: 5_route.odb is this step's own result, and its input $kept is missing"
+}
+if { !$extract_only && !$measure } {
+  if { ![file exists $before_hash] } {
+    error "ECO: no parasitics of $kept; run this step with ECO_EXTRACT=1 first"
+  }
+  set channel [open $before_hash]
+  set extracted_hash [string trim [read $channel]]
+  close $channel
+  if { $extracted_hash != [file_hash $kept] } {
+    error "ECO: $before_spef was extracted from another database than $kept"
+  }
 }
 read_db $kept
 set block [ord::get_db_block]
@@ -50,15 +81,32 @@ set_dont_use $::env(DONT_USE_CELLS)
 # 5_route.sdc keeps the reference pin chosen at the tree step.
 define_process_corner -ext_model_index 0 X
 
-proc extract_corners { spef } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+proc read_corners { spef } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
 
-extract_corners $::env(OBJECTS_DIR)/eco_before.spef
+proc extract_corners { spef } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_corners $spef
+}
+
+if { $extract_only } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $before_spef
+  set channel [open $before_hash w]
+  puts $channel [file_hash $kept]
+  close $channel
+  puts "ECO: parasitics of [file tail $kept] written to [file tail $before_spef]"
+  exit
+}
+if { $measure } {
+  extract_corners $::env(OBJECTS_DIR)/eco_measure.spef
+} else {
+  read_corners $before_spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
@@ -194,10 +242,8 @@ set header [list "# ECO on the routed database, flow/scripts/eco.tcl (times in p
 # and when more fails than an ECO should mend: the record says which, and
 # sign-off then shows the misses.
 proc leave_unchanged { result message } {
-  global own_result kept routed written_hash report_file header before
-  if { $own_result } {
-    file copy -force $kept $routed
-  }
+  global kept routed written_hash report_file header before
+  file copy -force $kept $routed
   file delete $written_hash
   write_report $report_file [concat $header [figure_lines $before $before] \
     [list [join [list result - $result - -] "\t"]]]
@@ -209,19 +255,20 @@ if { ![llength $hold_ends] && ![dict size $drivers] && ![llength $setup_ends] } 
   leave_unchanged unchanged "nothing fails"
 }
 # Setup misses alone do not bound the ECO: it only sizes cells for them, and
-# every signal net is routed again from its guides below whatever it
-# changes. Until R16 more than 200 setup endpoints also left the database
-# as routed, which in R15 and R16 kept the ECO from mending 3 and 30 hold
-# endpoints and 35 drivers over their slew limit, all within its limits.
+# the nets on every cell that it sizes are routed again below. Until R16
+# more than 200 setup endpoints also left the database as routed, which in
+# R15 and R16 kept the ECO from mending 3 and 30 hold endpoints and 35
+# drivers over their slew limit, all within its limits.
 if { [llength $hold_ends] > $eco_limit || [dict size $drivers] > $eco_limit } {
   leave_unchanged "not_applied_over_limit" "more than $eco_limit failing hold endpoints or drivers:\
     not an ECO's size"
 }
 
-# Every signal net is routed again below, which moved hold at untouched
-# endpoints of the routed slice by up to 1.4 ps (tests/cases/eco_hold_few.sdc:
-# eight endpoints went from 0.2 to 1.3 ps to -0.1 to -0.7 ps). Once the ECO
-# runs, the endpoints within 3 ps of failing are mended too.
+# Routing every signal net again moved hold at untouched endpoints of the
+# routed slice by up to 1.4 ps (tests/cases/eco_hold_few.sdc: eight endpoints
+# went from 0.2 to 1.3 ps to -0.1 to -0.7 ps), and the detailed router may
+# still move wires next to the changed nets. Once the ECO runs, the
+# endpoints within 3 ps of failing are mended too.
 set reroute_reach 3.0
 set hold_ends [endpoint_slacks min fast $reroute_reach]
 puts "ECO: [llength $hold_ends] hold endpoints within $reroute_reach ps of failing at the fast corner"
@@ -418,32 +465,14 @@ foreach inst_name [dict keys $changed] {
 destroy_wires [dict values $rerouted]
 global_route -end_incremental -allow_congestion
 
-# The detailed router, run over the kept wires, reached a million violations
-# on the routed slice with six delay cells at R11 and then crashed on broken
-# nets (checkConnectivity). On R16's routed top with 1,221 changed nets it
-# did the same twice (958,439 violations a third of the way through its
-# first pass, 2.4 million at its end), with the incremental global route
-# closed and without it; a probe with 312 changed nets and no incremental
-# global route stood at 430 at 60% of that pass (runs/R18_post_route_eco.rst).
-# So every signal net loses its wires and is routed again from its guides,
-# which global routing kept for the nets that the ECO left alone.
-set unguided 0
-set signal_nets {}
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL" } {
-    continue
-  }
-  if { ![llength [$net getGuides]] } {
-    incr unguided
-    continue
-  }
-  lappend signal_nets $net
-}
-if { $unguided } {
-  error "ECO: $unguided routed nets have no guides"
-}
-destroy_wires $signal_nets
-puts "ECO: wires of [llength $signal_nets] signal nets removed, routed again from their guides"
+# Every other net keeps its wires, which the detailed router routes around.
+# Until R19 every signal net lost its wires here and was routed again from
+# its guides, because routing over the kept wires had broken the router
+# (958,439 violations a third of the way through its first pass on R16's
+# top with 1,221 changed nets); that session had extracted before its edits,
+# which had stripped the kept wires of their minimum-area patches (INPUT
+# above). The full reroute cost about 50 ps of the setup that the sizing
+# had recovered (runs/R18_post_route_eco.rst).
 
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net
@@ -503,6 +532,9 @@ global_connect
 check_placement
 
 # AFTER
+# The database is written before it is extracted, since extraction rewrites
+# its wires (INPUT above); it replaces 5_route.odb only if setup holds.
+write_db $routed.tmp
 extract_corners $::env(OBJECTS_DIR)/eco_after.spef
 set after [design_figures]
 set lines [concat $header [figure_lines $before $after]]
@@ -540,13 +572,12 @@ if { $setup_after < $setup_before - 0.5 || $tns_after < $tns_before - 1.0 } {
   lappend lines [join {result - not_applied_setup_worse - -} "\t"]
   write_report $report_file $lines
   file copy -force $kept $routed
-  file delete $written_hash
+  file delete $routed.tmp $written_hash
   puts "ECO: setup at the slow corner got worse (WNS $setup_before to $setup_after ps,\
     TNS $tns_before to $tns_after ps); 5_route.odb is the route step's database, unchanged"
   exit
 }
 
-write_db $routed.tmp
 file rename -force $routed.tmp $routed
 set channel [open $written_hash w]
 puts $channel [file_hash $routed]
