@@ -270,10 +270,32 @@ if { [llength $hold_ends] > $eco_limit || [dict size $drivers] > $eco_limit } {
 # still move wires next to the changed nets. Once the ECO runs, the
 # endpoints within 3 ps of failing are mended too.
 set reroute_reach 3.0
-set hold_ends [endpoint_slacks min fast $reroute_reach]
-puts "ECO: [llength $hold_ends] hold endpoints within $reroute_reach ps of failing at the fast corner"
 
 remove_fillers
+
+# SNAPSHOT
+# Each cell's master, place and pin connections before the edits. A net
+# loses its wires below only where a cell on it changed the shape or place
+# of its pins, or a pin changed net: a threshold voltage swap keeps the
+# cell's layout, so its nets keep their wires. In R20, which routed every
+# net on a changed cell again, the 62-load select net of place9729 was
+# routed again for a swap of that buffer alone, and its wire delay to the
+# worst path's next gate rose from 81 to 101 ps (build/probe12/cmp.tcl).
+proc cell_pins { inst } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr { $net == "NULL" ? "" : [$net getName] }]
+  }
+  return $pins
+}
+
+set snapshot {}
+foreach inst [$block getInsts] {
+  dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getOrient] [cell_pins $inst]]
+}
+
 global_route -start_incremental
 set changed {}
 
@@ -348,6 +370,13 @@ if { [llength $setup_ends] } {
   }
   puts "ECO: [dict size $sized] cells sized for setup"
 }
+
+# The hold endpoints are read after the setup sizes, which speed up paths
+# that hold also binds: in R20 they were read before, and a threshold
+# voltage swap of _37622_ for setup left u_reorder_buffer.beat_copy_q[0][64]
+# at -6.3 ps at the fast corner, the one hold miss after that ECO.
+set hold_ends [endpoint_slacks min fast $reroute_reach]
+puts "ECO: [llength $hold_ends] hold endpoints within $reroute_reach ps of failing at the fast corner"
 
 # HOLD DELAY CELLS
 # Each failing endpoint gets a delay cell before its pin alone, the smallest
@@ -426,12 +455,74 @@ foreach end $hold_ends {
     $name $chosen $pin_name $hold $chosen_hold $chosen_setup]
 }
 
+# SHAPES
+# A master's outline, pin shapes and routing obstructions; two masters with
+# the same shapes (the threshold voltage flavours of one cell) need no new placement
+# or wires.
+proc master_shapes { master } {
+  set shapes [list [list size [$master getWidth] [$master getHeight]]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [box_shape $box]]
+      }
+    }
+  }
+  # Implant obstructions, which name the threshold voltage, are no routing
+  # obstacle.
+  foreach box [$master getObstructions] {
+    if { [$box isVia] || [[$box getTechLayer] getType] in {ROUTING CUT} } {
+      lappend shapes [list obstruction [box_shape $box]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc box_shape { box } {
+  if { [$box isVia] } {
+    set layer [[$box getTechVia] getName]
+  } else {
+    set layer [[$box getTechLayer] getName]
+  }
+  return [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc same_shapes { first second } {
+  global shape_cache
+  if { ![dict exists $shape_cache $first $second] } {
+    set db [ord::get_db]
+    dict set shape_cache $first $second [expr { [master_shapes [$db findMaster $first]]
+      == [master_shapes [$db findMaster $second]] }]
+  }
+  return [dict get $shape_cache $first $second]
+}
+
+set shape_cache {}
+set reshaped {}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $snapshot $name] } {
+    dict set reshaped $name 1
+    continue
+  }
+  set master [lindex [dict get $snapshot $name] 0]
+  if { $master != [[$inst getMaster] getName] } {
+    if { [same_shapes $master [[$inst getMaster] getName]] } {
+      incr swapped
+    } else {
+      dict set reshaped $name 1
+    }
+  }
+}
+
 # PLACEMENT
-# Only the new and resized cells move: every other placed cell is LOCKED
-# while they are legalized, and PLACED again after.
+# Only the new cells and those whose outline or pins changed move: every
+# other placed cell is LOCKED while they are legalized, and PLACED again
+# after.
 set locked {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $changed [$inst getName]] } {
+  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $reshaped [$inst getName]] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -443,8 +534,10 @@ foreach inst $locked {
 check_placement
 
 # WIRES
-# Every net on a new, resized or moved cell loses its wires, and is routed
-# again by the incremental global route and the detailed router.
+# A net loses its wires, and is routed again by the incremental global
+# route and the detailed router, if a cell on it is new, moved or changed
+# the shape of its pins, or if one of its pins changed net (a buffer put
+# before it, or a pin swap of the resizer).
 proc destroy_wires { nets } {
   foreach net $nets {
     if { [$net getWire] != "NULL" } {
@@ -453,15 +546,46 @@ proc destroy_wires { nets } {
   }
 }
 
+proc add_signal_net { net } {
+  global rerouted
+  if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+    dict set rerouted [$net getName] $net
+  }
+}
+
 set rerouted {}
-foreach inst_name [dict keys $changed] {
-  foreach iterm [[$block findInst $inst_name] getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set rerouted [$net getName] $net
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $snapshot $name] } {
+    lassign [dict get $snapshot $name] master location orient pins
+    if { $location != [$inst getLocation] || $orient != [$inst getOrient] } {
+      dict set reshaped $name 1
+    }
+    if { ![dict exists $reshaped $name] } {
+      set now [cell_pins $inst]
+      foreach pin [lsort -unique [concat [dict keys $now] [dict keys $pins]]] {
+        set net_name [expr { [dict exists $now $pin] ? [dict get $now $pin] : "" }]
+        set old_net [expr { [dict exists $pins $pin] ? [dict get $pins $pin] : "" }]
+        if { $net_name != $old_net } {
+          foreach other [list $net_name $old_net] {
+            if { $other != "" } {
+              add_signal_net [$block findNet $other]
+            }
+          }
+        }
+      }
+      continue
+    }
+  }
+  if { [dict exists $reshaped $name] } {
+    foreach iterm [$inst getITerms] {
+      add_signal_net [$iterm getNet]
     }
   }
 }
+puts "ECO: [dict size $changed] cells changed, [dict size $reshaped] of them new, moved or of\
+  another outline or pins, $swapped swapped in threshold voltage alone;\
+  [dict size $rerouted] nets lose their wires"
 destroy_wires [dict values $rerouted]
 global_route -end_incremental -allow_congestion
 
