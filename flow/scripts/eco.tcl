@@ -356,10 +356,25 @@ set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+# No pin swaps, and registers and clock gates keep their masters: either
+# change takes a net's pins to other shapes, so that the net is routed again
+# below. In R21 four pin swaps among the 62 loads of the select net of
+# place9729 had that net routed again, and its wire delay to the worst
+# path's next gate rose from 81 to 103 ps; registers sized up for setup had
+# 16 leaf nets of the register clock tree routed again.
+set sequential [all_registers -cells]
+foreach cell [get_cells *] {
+  if { [string match ICG* [get_property $cell ref_name]] } {
+    lappend sequential $cell
+  }
+}
+puts "ECO: [llength $sequential] registers and clock gates keep their masters"
 set sized {}
 if { [llength $setup_ends] } {
-  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  set_dont_touch $sequential
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
     -max_iterations $setup_iterations -setup_margin 0 -repair_tns 100 -verbose
+  unset_dont_touch $sequential
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [dict exists $masters_before $name] && [dict exists $resized $name] == 0
