@@ -220,11 +220,13 @@ keep-out.
   least 76.6 ps at FF. The top's reorder SRAMs lead the register mean by
   90 to 101 ps at SS and 69 to 78 ps at FF after the tree. On R16 the same
   check finds at least 47.4 ps of hold at the SRAM inputs and an advance of
-  at least 67.3 ps at FF, and on R19 (after the top's ECO) 50.6 ps and
-  68.0 ps (``runs/R18_post_route_eco.rst``).
+  at least 67.3 ps at FF, on R19 (after the top's ECO) 50.6 ps and
+  68.0 ps (``runs/R18_post_route_eco.rst``), on R21 48.5 ps and 68.3 ps,
+  and on R22 48.6 ps and 67.0 ps (``runs/R20_eco_wires.rst``).
 - DR12: on the 58 um spine the top's global route ends with no overflow
   anywhere, and ``scripts/check_spine_overflow.tcl`` passes (R8 to R10,
-  R16 and R19). On the 48 um spine it failed (R7).
+  R16 and R19; R20 to R22 reuse R19's route). On the 48 um spine it
+  failed (R7).
 
 The review also noted that the clock insertion split of 300 ps and 250 ps
 leaves only about 17 ps of the 595 ps cap once the late derate is applied.

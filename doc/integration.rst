@@ -15,9 +15,11 @@ throttle flags to the GPU clock controller. It runs on ``clk`` at 1.1 GHz
 
 These notes precede release 1.0, which waits for a signed-off top. Figures
 marked R16 come from run R16 (SIGNOFF OPEN, ``runs/R16_clock_steps.rst``),
-the last routed top that passes sign-off's routing, DRC and LVS; run R19
-(``runs/R18_post_route_eco.rst``) is later and better on timing, but its
-ECO-routed database fails those groups, so these notes keep R16's figures.
+which passed sign-off's routing, DRC and LVS. Runs R19 to R22
+(``runs/R18_post_route_eco.rst``, ``runs/R20_eco_wires.rst``) are later
+and better on timing, and the ECO-routed databases of R20 to R22 pass
+those groups again; these notes have not been read again on them and keep
+R16's figures.
 Figures marked R15 from run R15
 (SIGNOFF OPEN, ``runs/R13_global_route.rst``). Figures marked R10 come from
 run R10's routed top: we read the pin positions, the supply shapes and what
@@ -681,5 +683,5 @@ What was not checked
   is newly stated in the interface, and no recorded R10 run checks it. The
   bench checks that a temperature ramp reaches ``throttle_over_temp`` and
   the reset bounds of both flags.
-- The top did not sign off in R16 or in R19. Its open items stand in
+- The top did not sign off in R16 or in R19 to R22. Its open items stand in
   ``README.md`` and ``signoff/pending``.

@@ -311,6 +311,39 @@ a typical view only. Cells are standard cells without taps.
      - fail: 27,651 routing rule markers, GDS corner spacing and V1 enclosure, 8 wires missing from the GDS (the ECO-routed database)
      - 40,354 at synthesis; 48,108 final without taps, 4,536 hold cells
      - not recorded
+   * - R20
+     - top
+     - 780f627
+     - ECO (three sessions, changed nets routed over the kept wires) and final on R19's route, sign-off (SIGNOFF FAIL on the stale pending rows of routing, DRC and LVS alone; slack and electrical open)
+     - -57.4 (120 endpoints; -79.7 and 813 before the ECO); flat across both levels -49.6
+     - -1,973.5
+     - -6.3 at FF (1 endpoint, made by a setup swap); flat +11.7 at SS
+     - 0; ECO route 0 (1,065 nets over the kept wires)
+     - pass (routing, DRC, LVS)
+     - 40,354 at synthesis
+     - not recorded
+   * - R21
+     - top
+     - 4584565
+     - ECO (threshold voltage swaps keep their wires, hold read after the sizing) and final on R19's route, sign-off (SIGNOFF OPEN: slack and electrical)
+     - -58.5 (131 endpoints; -79.7 and 813 before the ECO); flat across both levels -51.1
+     - -1,521.4
+     - -4.3 at FF (9 endpoints); flat +14.8 at SS
+     - 0; ECO route 0 (514 nets over the kept wires)
+     - pass (routing, DRC, LVS)
+     - 40,354 at synthesis; 48,110 final without taps, 4,538 hold cells
+     - not recorded
+   * - R22
+     - top
+     - 7b80a41, scratch work folder
+     - ECO (no pin swaps, registers and clock gates keep their masters) and final on a copy of R19's route, sign-off (SIGNOFF OPEN: slack and electrical)
+     - -31.7 (75 endpoints; -79.7 and 813 before the ECO); flat across both levels -24.4
+     - -728.2
+     - -0.4 at FF (1 endpoint); flat +13.8 at SS
+     - 0; ECO route 0 (393 nets over the kept wires)
+     - pass (routing, DRC, LVS)
+     - 40,354 at synthesis; 48,111 final without taps, 4,539 hold cells
+     - not recorded
 
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
@@ -322,9 +355,10 @@ Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 ``R9_clock_gates_and_repair.rst``, ``R10_leaf_split_and_slice_reset.rst``,
 ``R11_closure.rst`` (R11 and the ECO cases), ``R12_late_gates.rst``,
 ``R13_global_route.rst`` (R13 to R15), ``R16_clock_steps.rst`` (R16 and
-R17), ``R18_post_route_eco.rst`` (R18 and R19).
+R17), ``R18_post_route_eco.rst`` (R18 and R19), ``R20_eco_wires.rst`` (R20
+and R21).
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
 after global route), ``depth_slice_route.png`` (R11),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global
-route), ``depth_arbiter_congestion_R11.png`` (R11, the north band) and ``depth_arbiter_route.png`` (R19, routed top), drawn by
+route), ``depth_arbiter_congestion_R11.png`` (R11, the north band) and ``depth_arbiter_route.png`` (R22, routed top), drawn by
 ``scripts/layout_image.py``.

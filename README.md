@@ -18,54 +18,58 @@ the top, which holds the classifier, the late counters, the slot queues, the
 **Status: the slice signs off; the top does not, and the block is not
 signed off.** In run R11 (slice built at commit bc0a833, from an empty build
 folder) `depth_slice` gives SIGNOFF PASS with every check. The top's last
-run is R19 (route stage, ECO and final at commit 2e27759 on R15's tree, on
-R11's placed top and slice). Its ECO, which now sizes for setup on the
-extracted parasitics, took setup from -79.7 ps (813 endpoints) to -50.0 ps
-(93), hold at FF from 37 endpoints to 3 (-4.2 ps) and the pins over their
-slew limit from 182 to 125 (worst 0.81 ns at the slices' `late_data`
-inputs against 100 ps). But the ECO routes every signal net again, and
-sign-off finds 27,651 routing rule markers, corner spacing and via
-enclosure errors in the GDS and 8 wires missing from it in that database,
-where the ECO's router reported none: the top fails routing, DRC and LVS in
-R19, which R16 (the same route without the ECO) passed. Static IR drop,
-power, the clocks and the other groups pass. Flat timing across both levels
-fails (setup -42.5 ps, hold -4.2 ps at FF); flat insertion is 578.1 ps
-against the 595 ps cap (`runs/R18_post_route_eco.rst`). Top figures below
-come from R19 and slice figures from R11 unless a row says otherwise. The
-simulated threshold crossing reaches both throttle outputs on R19's final
-netlists with the sensor connected, but the block is not done as the
-requirements put it, since it does not sign off flat. Release 1.0 has not
-been made.
+and best run is R22: the ECO of commit 7b80a41 and the final stage, run as
+the Makefile runs them on a copy of R19's routed top in a scratch work
+folder (R19's route: commit 2e27759 on R15's tree, on R11's placed top and
+slice). Its ECO took setup from -79.7 ps (813 endpoints) to -31.7 ps (75),
+hold at FF from 37 endpoints to one (-0.4 ps) and the pins over their slew
+limit from 182 to 95 (worst 0.78 ns at the slices' `late_data` inputs
+against 100 ps). Routing, DRC and LVS pass on the ECO's databases again
+(R20 to R22): R19's failures there came from extraction in the ECO's own
+session, which rewrote every wire and dropped the router's minimum-area
+patches before the database was written. The ECO now extracts in a session
+of its own, routes again only the nets whose pins change shape, place or
+net, and neither swaps pins nor sizes registers, since either had
+high-fanout selects and clock leaf nets routed again
+(`runs/R20_eco_wires.rst`). R22 at sign-off: SIGNOFF OPEN (27 groups pass); setup, hold and
+slew stay open under their rows in `signoff/pending`. Static IR drop,
+power, the clocks and every other group pass. Flat timing across both levels fails (setup -24.4 ps at 80 endpoints, hold -0.4 ps at FF); flat insertion is 574.5 ps against the 595 ps cap. Top figures below
+come from R22 and slice figures from R11 unless a row says otherwise; the
+build folder's make stamps hold R21 (commit 4584565, SIGNOFF OPEN with setup
+-58.5 ps). The simulated threshold crossing reaches both throttle outputs on
+R22's final netlists with the sensor connected, but the block is not done as
+the requirements put it, since it does not sign off flat. Release 1.0 has
+not been made.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R19): setup -50.0 ps at SS (93 endpoints: 52 from the slot queues' order registers into the slices, 37 from `block_busy` into the beat registers; R16 -83.0 ps at 830), hold -4.2 ps at FF (3 endpoints); flat across both levels: setup -42.5 ps at SS (99 endpoints), hold +12.0 ps at SS and -4.2 ps at FF | R11 and R19 sign-off, `scripts/flat_sta.sh` on R19 |
-| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11), top 41.7 ps at SS (R16); R19's clocks pass, figure not printed | R11 sign-off, R16 sign-off (`--only clocks -v`), R19 sign-off |
-| scan shift | 100 MHz | shift setup clean on both levels; the top misses shift hold by 4.2 ps at FF (3 endpoints, the func misses); shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains, 3,115 cycles) | R19 sign-off, `scripts/scan_shift.sh` on R11 and R19 |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R22): setup -31.7 ps at SS (75 endpoints: 25 from the slot queues' order registers into the slices' `in_data`, 50 from `block_busy` into the rasterizer beat registers at -24.4 ps; R21 -58.5 ps at 131), hold -0.4 ps at FF (one endpoint); flat across both levels: setup -24.4 ps at SS (80 endpoints), hold +13.8 ps at SS and -0.4 ps at FF | R11 and R22 sign-off, `scripts/flat_sta.sh` on R22 |
+| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11), top 41.7 ps at SS (R16); R22's clocks pass, figure not printed | R11 sign-off, R16 sign-off (`--only clocks -v`), R22 sign-off |
+| scan shift | 100 MHz | shift setup clean on both levels; the top misses shift hold by 0.4 ps at FF (one endpoint, the func miss); shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains, 3,115 cycles) | R22 sign-off, `scripts/scan_shift.sh` on R11 and R22 |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
 | early result latency | at most 11 cycles | 10 | bench run test=workload |
-| coverage | 90% of lines and branches | 100% and 100% on both levels | R11 and R19 sign-off, `make ci` |
-| mutants | 26 of 30, 14 of 20 in control | pass on both levels | R11 and R19 sign-off |
-| reset in four states | no control output unknown after reset | passes on the RTL and on the R11 slice and R19 top final netlists | `scripts/reset_x_sim.sh` |
-| insertion, flat | at most 595 ps | 578.1 ps at 25,407 sinks; clk port to the slice clock pins 245.6 to 255.6 ps | `scripts/flat_sta.sh` on R19 |
-| insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R19 flat: 245.6 to 255.6 ps and 310.8 to 311.1 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R19, R11 views |
-| SRAM hold, flat (DR11) | no miss at FF | worst 50.6 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R19 |
-| SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R19): at least 68.0 ps at FF | R11, R19 |
-| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.46% VDD, 0.42% VSS (R11); top 1.22% VDD, 1.12% VSS, 0.03% VDD_SENSOR (R16 and R19 alike; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11, R16 and R19 sign-off |
-| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11); whole block 237.8 mW at TT (R16 and R19, each slice counted at its own run's 47.8 mW) | R11, R16 and R19 sign-off |
-| routing, DRC, LVS | as `signoff` judges | slice pass (R11); top fails in R19 (27,651 routing rule markers, GDS corner spacing and V1 enclosure errors, 8 wires missing from the GDS, all in the database that the ECO routed again); top passed in R16 without the ECO | R11, R16 and R19 sign-off |
-| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 46.4 ps (R11), top 38.4 ps (R16); R19's clocks pass | R11 sign-off, R16 sign-off (`--only clocks -v`), R19 sign-off |
-| global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R19 |
+| coverage | 90% of lines and branches | 100% and 100% on both levels | R11 and R22 sign-off, `make ci` |
+| mutants | 26 of 30, 14 of 20 in control | pass on both levels | R11 and R22 sign-off |
+| reset in four states | no control output unknown after reset | passes on the RTL and on the R11 slice and R22 top final netlists | `scripts/reset_x_sim.sh` |
+| insertion, flat | at most 595 ps | 574.5 ps at 25,407 sinks; clk port to the slice clock pins 240.7 to 249.9 ps | `scripts/flat_sta.sh` on R22 |
+| insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R22 flat: 240.7 to 249.9 ps and 310.8 to 311.1 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R22, R11 views |
+| SRAM hold, flat (DR11) | no miss at FF | worst 48.6 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R22 |
+| SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R22): at least 67.0 ps at FF | R11, R22 |
+| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.46% VDD, 0.42% VSS (R11); top 1.22% VDD, 1.13% VSS, 0.03% VDD_SENSOR (R22; R16 to R21 alike within 0.01 point; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11, R16 and R19 to R22 sign-off |
+| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11); whole block 237.8 mW at TT (R16 and R19 to R22, each slice counted at its own run's 47.8 mW) | R11, R16 and R19 to R22 sign-off |
+| routing, DRC, LVS | as `signoff` judges | slice pass (R11); top pass (R20 to R22, the ECO's databases); R19 failed them (27,651 routing markers) through the ECO's extraction, now mended | R11 and R20 to R22 sign-off |
+| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 46.4 ps (R11), top 38.4 ps (R16); R22's clocks pass | R11 sign-off, R16 sign-off (`--only clocks -v`), R22 sign-off |
+| global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R21 (R19's route, which R22 shares) |
 | die | near square | 224.478 x 230.04 um (51,639 um2) | R10 |
 | slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2) | R10 |
 | channels between slices | at most 12 um | 10.04 um, plain (soft placement blockages); spine 58.05 um | R10 floorplan |
-| size, top | 16,000 own placed cells (estimate) | 40,354 at synthesis, 48,108 in the final netlist without taps (R19: 36,781 synthesized logic, 1,064 clock, 5,433 repair, 4,536 hold cells of which 107 from the ECO, 294 tie cells), far over the plan | `scripts/cell_classes.tcl` on R19 |
+| size, top | 16,000 own placed cells (estimate) | 40,354 at synthesis, 48,111 in the final netlist without taps (R22: 36,781 synthesized logic, 1,064 clock, 5,433 repair, 4,539 hold cells of which 110 from the ECO, 294 tie cells), far over the plan | `scripts/cell_classes.tcl` on R22 |
 | size, slice by class | (no figure) | 22,259 synthesized, 409 clock, 2,156 repair, 1,743 hold (R10: 3,470), 90 tie cells | `scripts/cell_classes.tcl` on R11 |
-| size, whole block | about 104,000 cells, 23 SRAMs | 154,736 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R19 |
-| SLVT share | at most 25% | slice 15.5%, top 11.0%, block 14.1% | `scripts/check_slvt.tcl` on R19 |
+| size, whole block | about 104,000 cells, 23 SRAMs | 154,739 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R22 |
+| SLVT share | at most 25% | slice 15.5%, top 11.1%, block 14.1% | `scripts/check_slvt.tcl` on R22 |
 
 Timing and power that rest on the fakeregfile macros are estimates, since
 they have a typical view only.
@@ -110,15 +114,24 @@ Closed:
   when nothing fails (the R11 slice), no change when too much fails, and a
   case of six failing endpoints mended with no router violation
   (`runs/R11_closure.rst`).
-- On R19's final netlists the scan shift through the top's 20 chains, the
+- On R22's final netlists the scan shift through the top's 20 chains, the
   four-state reset run and the threshold crossing with the sensor connected
-  pass (`runs/R18_post_route_eco.rst`); the top's power and static IR drop
+  pass (`runs/R20_eco_wires.rst`); the top's power and static IR drop
   pass sign-off.
 - The ECO sizes for setup on the extracted parasitics
-  (`flow/scripts/eco.tcl`): on R19's routed top it took setup from
-  -79.7 ps (813 endpoints) to -50.0 ps (93), and repair at global route
-  now works on every failing endpoint (-6.4 ps and 19 endpoints at its
-  end, R16 -15.3 ps and 168).
+  (`flow/scripts/eco.tcl`), and repair at global route works on every
+  failing endpoint (-6.4 ps and 19 endpoints at its end in R19, R16
+  -15.3 ps and 168).
+- The ECO's database passes routing, DRC and LVS (R20 to R22): it extracts
+  in a session of its own, writes its database before it measures, and
+  routes again only the nets whose pins changed shape, place or net, over
+  the kept wires (393 nets in R22, no router violation). Before, extraction
+  in its session had rewritten every wire and dropped the router's
+  minimum-area patches (R19: 27,651 routing markers, 28,223 V1 enclosure
+  errors). Without pin swaps and register sizes, which had high-fanout
+  selects and clock leaf nets routed again, it took R22's setup to
+  -31.7 ps where R21's ended at -58.5 ps, and hold at FF to one endpoint at
+  -0.4 ps.
 - Static IR drop on the top: R15's 2.07% VDD and 2.19% VSS came from the
   gates' tree branch buffer standing in the 8 um channel between two
   reorder macros. Branch clock buffers now move out of such channels before
@@ -135,37 +148,28 @@ Closed:
   overflow, flat insertion and SRAM clock, cell classes, the hand-off checks
   and the ECO cases.
 
-Open (figures in `signoff/pending` and `runs/R18_post_route_eco.rst`):
+Open (figures in `signoff/pending` and `runs/R20_eco_wires.rst`):
 
-- The top (R19) fails routing, DRC and LVS in the database that the ECO
-  routed again: 27,651 routing rule markers (minimum area, corner spacing),
-  28,223 V1 enclosure and 2,890 corner spacing errors in the GDS, and 8 M2
-  wires missing from it, where the ECO's router reported no violation and
-  R16's database without the ECO passed. The cause is not found; the ECO's
-  record (`eco.rpt`) and sign-off disagree, and the next run must find why
-  before the ECO's result can be kept.
-- Top timing (R19, after the ECO): setup -50.0 ps at SS on 93 endpoints:
-  52 from the slot queues' order registers into the slices' `in_data`,
-  through high-fanout selects whose extracted wire delay the global-route
-  estimate did not see, and 37 from the block counters' `block_busy` into
-  the rasterizer beat registers (-30.0 ps); the resizer's own figure on the extracted parasitics was
-  +0.06 ps before the ECO routed every net again. Hold -4.2 ps at FF on 3
-  endpoints that the reroute moved. Slew: 125 pins over their limit, the
-  worst the slices' `late_data` inputs (0.81 ns against 100 ps), on nets
-  whose global-route guides detour around a slice on M2 and M3.
+- Top timing (R22, after the ECO): setup -31.7 ps at SS on 75 endpoints:
+  25 from the slot queues' order registers into the slices' `in_data`
+  through high-fanout selects, and 50 from `block_busy` into the
+  rasterizer beat registers (-24.4 ps), whose registers the ECO no longer
+  sizes. Hold -0.4 ps at FF on one endpoint that the ECO's routing moved.
+  Slew: 95 pins over their limit, on high-fanout select nets and on nets
+  whose global-route guides detour around the slices (in R20 the worst, to
+  slice 1's `late_data[95]`, ran along the die's east and north edges).
 - Flat timing across both levels fails with the top's misses
-  (setup -42.5 ps, hold -4.2 ps at FF); flat insertion (578.1 ps) is
+  (setup -24.4 ps, hold -0.4 ps at FF); flat insertion (574.5 ps) is
   within its cap.
-- The ECO routes every signal net again from its guides: routing only the
-  changed nets over the kept wires broke the router on R16's top (958,439
-  violations a third through its first pass) as on the slice at R11. It
-  takes 64 minutes on the top with 14 threads (27 minutes of routing).
+- R22 ran in a scratch work folder; the build folder holds R21 under the
+  make stamps, and `make top-final` at the current commit runs the ECO
+  again (not yet run).
 - Release 1.0. The hand-off views were last written by
   `scripts/handoff.sh` from R16's layouts, not by `make handoff` from a
   clean checkout. A `make signoff` from an empty build folder takes about
-  six hours from the stage times of R11 to R19 (slice about 45 minutes on
+  six hours from the stage times of R11 to R22 (slice about 45 minutes on
   8 threads, top tree about an hour, route stage 112 minutes on 8 threads,
-  ECO 64 minutes on 14), more than a session leaves for a release run and
+  ECO 64 to 72 minutes on 6 to 14), more than a session leaves for a release run and
   its record.
 - The top's own size (40,354 cells at synthesis against 16,000 in the plan)
   keeps the block well over about 104,000 cells.
@@ -221,9 +225,9 @@ writes the hand-off views. The slice's sign-off and own checks run beside
 the top's layout, the top's own checks beside its sign-off, and the
 boundary comparison beside the hand-off. From an empty build folder it
 takes about six hours (estimated, not run, from the stage times of R11 to
-R19: about 45 minutes for the slice, some four hours for the top with its
+R22: about 45 minutes for the slice, some four hours for the top with its
 ECO, then the top's sign-off, flat timing, the boundary comparison and the
-hand-off). `NUM_CORES` sets the threads; R19's ECO ran on 14.
+hand-off). `NUM_CORES` sets the threads; R22's ECO ran on 6.
 
     make handoff RUN=NAME
 
