@@ -31,12 +31,15 @@ patches before the database was written. The ECO now extracts in a session
 of its own, routes again only the nets whose pins change shape, place or
 net, and neither swaps pins nor sizes registers, since either had
 high-fanout selects and clock leaf nets routed again
-(`runs/R20_eco_wires.rst`). R22 at sign-off: SIGNOFF OPEN (27 groups pass); setup, hold and
-slew stay open under their rows in `signoff/pending`. Static IR drop,
-power, the clocks and every other group pass. Flat timing across both levels fails (setup -24.4 ps at 80 endpoints, hold -0.4 ps at FF); flat insertion is 574.5 ps against the 595 ps cap. Top figures below
-come from R22 and slice figures from R11 unless a row says otherwise; the
-build folder's make stamps hold R21 (commit 4584565, SIGNOFF OPEN with setup
--58.5 ps). The simulated threshold crossing reaches both throttle outputs on
+(`runs/R20_eco_wires.rst`). R22 at sign-off: SIGNOFF OPEN (27 groups
+pass); setup, hold and slew stay open under their rows in
+`signoff/pending`. Static IR drop, power, the clocks and every other group
+pass. Flat timing across both levels fails (setup -24.4 ps at 80
+endpoints, hold -0.4 ps at FF); flat insertion is 574.5 ps against the
+595 ps cap. Top figures below come from R22 and slice figures from R11
+unless a row says otherwise. R21 (commit 4584565, the ECO before R22's
+change, run by make) signs off OPEN with setup -58.5 ps.
+The simulated threshold crossing reaches both throttle outputs on
 R22's final netlists with the sensor connected, but the block is not done as
 the requirements put it, since it does not sign off flat. Release 1.0 has
 not been made.
@@ -161,9 +164,9 @@ Open (figures in `signoff/pending` and `runs/R20_eco_wires.rst`):
 - Flat timing across both levels fails with the top's misses
   (setup -24.4 ps, hold -0.4 ps at FF); flat insertion (574.5 ps) is
   within its cap.
-- R22 ran in a scratch work folder; the build folder holds R21 under the
-  make stamps, and `make top-final` at the current commit runs the ECO
-  again (not yet run).
+- R22 ran in a scratch work folder from a copy of R19's routed top. A
+  `make top-final` at the current commit runs the same ECO on that route;
+  it has not been run, so R22's figures are not yet reproduced by make.
 - Release 1.0. The hand-off views were last written by
   `scripts/handoff.sh` from R16's layouts, not by `make handoff` from a
   clean checkout. A `make signoff` from an empty build folder takes about
