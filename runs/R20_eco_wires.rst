@@ -401,9 +401,8 @@ four-state reset, threshold crossing, SLVT share (slice 15.5%, top 11.1%,
 block 14.1% of 154,739 cells), cell classes and outline passed on R22's
 netlists and database (``build/probe12/r22_own``); the spine band check
 reads the route stage's files, which R22 shares with R21. The boundary comparison
-(``scripts/boundary_compare.sh``) passed on R20 and R21 (largest
-difference 11.1 ps each); on R22 it had not ended when this record was
-written.
+(``scripts/boundary_compare.sh``) passed on R20, R21 and R22 (largest
+difference 11.1 ps each).
 
 Cells by class on R22's final top: 36,781 synthesized logic, 1,064 clock
 tree, 5,433 repair buffers, 4,539 hold cells (110 of them the ECO's), 294
