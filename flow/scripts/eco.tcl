@@ -136,21 +136,48 @@ proc limit_checks { check corner violators { net "" } } {
   return $rows
 }
 
+# Each endpoint once, at its worst slack over the path groups.
 proc endpoint_slacks { side corner slack_max } {
-  set ends {}
+  set worst {}
+  set pins {}
   foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $slack_max] {
-    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set slack [get_property $path slack]
+    if { ![dict exists $worst $name] || $slack < [dict get $worst $name] } {
+      dict set worst $name $slack
+      dict set pins $name $pin
+    }
   }
-  return $ends
+  set ends {}
+  foreach name [lsort [dict keys $worst]] {
+    lappend ends [list [dict get $pins $name] [dict get $worst $name]]
+  }
+  return [lsort -real -index 1 $ends]
 }
 
-proc pin_slack { pin side corner } {
-  set path [lindex [find_timing_paths -to $pin -path_delay $side -scenes $corner] 0]
-  if { $path == "" } {
-    return 1e30
+# The worst slack of the paths to a pin, over every path group: an endpoint
+# that is also the end of a path delay exception has one path in each group.
+# R22 took the first path alone, which at the rasterizer's beat registers was
+# the rst_n path delay at +123.6 ps where the clock group's path stood at
+# +36.7 ps (runs/R23_path_groups.rst), and put delay cells there that left 50
+# endpoints at -24.4 ps after the ECO.
+proc pin_slack { pin side corner { through -to } } {
+  set worst 1e30
+  foreach path [find_timing_paths $through $pin -path_delay $side -scenes $corner -group_path_count 1 \
+    -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if { $slack < $worst } {
+      set worst $slack
+    }
   }
-  return [get_property $path slack]
+  return $worst
+}
+
+# The worst slack of the paths through a pin, over every path group.
+proc through_slack { pin side corner } {
+  return [pin_slack $pin $side $corner -through]
 }
 
 proc design_figures { } {
@@ -394,48 +421,96 @@ set hold_ends [endpoint_slacks min fast $reroute_reach]
 puts "ECO: [llength $hold_ends] hold endpoints within $reroute_reach ps of failing at the fast corner"
 
 # HOLD DELAY CELLS
-# Each failing endpoint gets a delay cell before its pin alone, the smallest
-# that brings it to the flow's hold margin (HOLD_SLACK_MARGIN) while its setup
-# slack at the slow corner stays at 20 ps or more. The HB cells are kept from
-# repair by the platform's don't-use list, but here each drives a single pin.
-# A new net has no extracted parasitics, so each cell is judged by the change
-# in slack that it makes under placement estimates, added to the extracted
-# slack.
+# Each failing endpoint gets one delay cell, the smallest that brings it to
+# the flow's hold margin (HOLD_SLACK_MARGIN) while the setup slack of the
+# paths that it delays stays at 20 ps or more at the slow corner. The cell
+# goes before the endpoint's pin if that pin's setup allows; otherwise before
+# an input pin of its worst hold path, nearest the endpoint first, where the
+# setup through that pin allows and whose net has at most four loads (so that
+# no high-fanout net loses its wires). At the rasterizer's beat registers the
+# setup path and the hold path meet only at the last gate (R22). The HB
+# cells are kept from repair by the platform's don't-use list, but here each
+# drives a single pin. A new net has no extracted parasitics, so each cell
+# is judged by the change in slack that it makes under placement estimates,
+# added to the extracted slack.
 set hold_target [expr { [env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0 }]
 set setup_floor 20.0
+set branch_loads 4
+# The smallest delay cell costs about this much setup at the slow corner, so
+# a pin with less slack than the floor and this is not tried.
+set setup_reach 20.0
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set inserted {}
+
+# Candidate pins of each endpoint with their extracted setup slack: the
+# endpoint's pin, then, if that pin's setup does not leave room for a delay
+# cell, the data inputs of its worst hold path at the fast corner, from the
+# endpoint back to the startpoint.
+set sequential_names {}
+foreach cell $sequential {
+  dict set sequential_names [get_full_name $cell] 1
+}
+proc hold_candidates { end } {
+  global branch_loads sequential_names setup_floor setup_reach
+  set candidates [list [list $end [pin_slack $end max slow]]]
+  if { [lindex $candidates 0 1] >= $setup_floor + $setup_reach } {
+    return $candidates
+  }
+  set path ""
+  foreach candidate_path [find_timing_paths -to $end -path_delay min -scenes fast -group_path_count 1 \
+    -endpoint_path_count 1] {
+    if { $path == "" || [get_property $candidate_path slack] < [get_property $path slack] } {
+      set path $candidate_path
+    }
+  }
+  if { $path == "" } {
+    return $candidates
+  }
+  # A new search frees the paths of the last one, so the pins are read first.
+  set pins {}
+  foreach point [get_property $path points] {
+    lappend pins [get_property $point pin]
+  }
+  foreach pin [lreverse $pins] {
+    if { $pin == $end || [get_property $pin is_port] || [get_property $pin direction] != "input" } {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    if { [dict exists $sequential_names [get_full_name $inst]]
+      || [[[sta::sta_to_db_inst $inst] getMaster] isBlock] } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if { [llength [get_pins -of_objects $net -filter "direction == input"]] > $branch_loads } {
+      continue
+    }
+    lappend candidates [list $pin [through_slack $pin max slow]]
+  }
+  return $candidates
+}
+
 set extracted {}
 foreach end $hold_ends {
   lassign $end pin hold
-  dict set extracted [get_full_name $pin] [list $hold [pin_slack $pin max slow]]
+  dict set extracted [get_full_name $pin] [list $hold [hold_candidates $pin]]
 }
 if { [llength $hold_ends] } {
   estimate_parasitics -placement
 }
-set index 0
-foreach end $hold_ends {
-  set pin [lindex $end 0]
-  set pin_name [get_full_name $pin]
-  lassign [dict get $extracted $pin_name] hold setup
-  if { [get_property $pin is_port] } {
-    lappend left [list hold $pin_name "a port"]
-    continue
-  }
-  if { $setup < $setup_floor + 40.0 } {
-    lappend left [list hold $pin_name "setup slack [format %.1f $setup] ps"]
-    continue
-  }
-  set estimated_hold [pin_slack $pin min fast]
-  set estimated_setup [pin_slack $pin max slow]
-  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-  set name eco_hold_$index
+
+# Tries the delay cells before load_pin, smallest first; returns the chosen
+# cell with its predicted hold at end and setup through load_pin, or "".
+proc try_delay_cells { name end load_pin hold setup } {
+  global delay_cells dbu setup_floor hold_target
+  set estimated_hold [pin_slack $end min fast]
+  set estimated_setup [through_slack $load_pin max slow]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $load_pin]] getLocation] x y
   set chosen ""
   foreach cell $delay_cells {
-    if { $chosen == "" } {
+    if { $chosen == "" && [get_cells -quiet $name] == "" } {
       # insert_buffer appends a number to both names, so they are set again.
       set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] \
-        -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
+        -load_pins [list $load_pin] -buffer_name $name -net_name ${name}_net \
         -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]]]
       $buffer rename $name
       [[$buffer findITerm Y] getNet] rename ${name}_net
@@ -443,31 +518,61 @@ foreach end $hold_ends {
       replace_cell $name $cell
     }
     estimate_parasitics -placement
-    set predicted_hold [expr { $hold + [pin_slack $pin min fast] - $estimated_hold }]
-    set predicted_setup [expr { $setup + [pin_slack $pin max slow] - $estimated_setup }]
+    set predicted_hold [expr { $hold + [pin_slack $end min fast] - $estimated_hold }]
+    set predicted_setup [expr { $setup + [through_slack $load_pin max slow] - $estimated_setup }]
     if { $predicted_setup < $setup_floor } {
       if { $chosen != "" } {
         replace_cell $name $chosen
       }
       break
     }
-    set chosen $cell
-    set chosen_hold $predicted_hold
-    set chosen_setup $predicted_setup
+    set chosen [list $cell $predicted_hold $predicted_setup]
     if { $predicted_hold >= $hold_target } {
       break
     }
   }
   if { $chosen == "" } {
     remove_buffers [get_cells $name]
-    lappend left [list hold $pin_name "a delay cell costs too much setup"]
+  }
+  return $chosen
+}
+
+set index 0
+foreach end $hold_ends {
+  set pin [lindex $end 0]
+  set pin_name [get_full_name $pin]
+  lassign [dict get $extracted $pin_name] hold candidates
+  if { [get_property $pin is_port] } {
+    lappend left [list hold $pin_name "a port"]
     continue
   }
-  dict set inserted $name [list $chosen $pin [format %.1f $hold]]
+  set name eco_hold_$index
+  set result ""
+  set best_setup -1e30
+  foreach candidate $candidates {
+    lassign $candidate load_pin setup
+    if { $setup > $best_setup } {
+      set best_setup $setup
+    }
+    if { $setup < $setup_floor + $setup_reach } {
+      continue
+    }
+    set result [try_delay_cells $name $pin $load_pin $hold $setup]
+    if { $result != "" } {
+      break
+    }
+  }
+  if { $result == "" } {
+    lappend left [list hold $pin_name "a delay cell costs too much setup (best [format %.1f $best_setup] ps\
+      at [llength $candidates] pins)"]
+    continue
+  }
+  lassign $result chosen chosen_hold chosen_setup
+  dict set inserted $name [list $chosen $pin [format %.1f $hold] [get_full_name $load_pin]]
   dict set changed $name 1
   incr index
-  puts [format "ECO: %s %s before %s, hold %.1f ps, predicted %.1f ps, setup %.1f ps" \
-    $name $chosen $pin_name $hold $chosen_hold $chosen_setup]
+  puts [format "ECO: %s %s before %s for %s, hold %.1f ps, predicted %.1f ps, setup %.1f ps" \
+    $name $chosen [get_full_name $load_pin] $pin_name $hold $chosen_hold $chosen_setup]
 }
 
 # SHAPES
@@ -686,8 +791,8 @@ dict for {name values} $sized {
   lappend lines [join [list sized slow $name $original $cell] "\t"]
 }
 dict for {name values} $inserted {
-  lassign $values cell pin hold
-  lappend lines [join [list added fast $name - $cell] "\t"]
+  lassign $values cell pin hold load_pin
+  lappend lines [join [list added fast $name $load_pin $cell] "\t"]
   lappend lines [join [list hold fast [get_full_name $pin] $hold [format %.1f [pin_slack $pin min fast]]] "\t"]
 }
 foreach name [lsort [dict keys $rerouted]] {
