@@ -522,7 +522,7 @@ proc try_delay_cells { name end load_pin hold setup } {
     set predicted_setup [expr { $setup + [through_slack $load_pin max slow] - $estimated_setup }]
     if { $predicted_setup < $setup_floor } {
       if { $chosen != "" } {
-        replace_cell $name $chosen
+        replace_cell $name [lindex $chosen 0]
       }
       break
     }
