@@ -177,7 +177,11 @@ Own checks
        the routed slice
      - ``tests/cases/eco_hold_over_limit.sdc``, where 340 endpoints fail
        and the ECO must leave the database as routed. The case
-       ``eco_hold_few.sdc`` must mend every failing endpoint
+       ``eco_hold_few.sdc`` must mend every failing endpoint, and
+       ``eco_hold_path.sdc`` must put the delay cell of an endpoint whose
+       own pin has no setup to spare on that endpoint's hold path. Both
+       are run by hand; the ``hold_path`` line was seen to fail on
+       ``eco_hold_few``'s record, where that endpoint's cell drives its pin
 
 Not run yet
 -----------

@@ -4,7 +4,8 @@
 # flow's SDC and tightens hold. The case's "# expect: RESULT" line names the
 # result that the ECO's record must give, and "# hold_after: ok" asks that no
 # hold endpoint fail at the fast corner when the result is measured again in
-# a session of its own.
+# a session of its own, and "# hold_path: PIN" that the delay cell for that
+# endpoint drive another pin of its hold path.
 # With --judge, the record of an earlier run of the case is judged again
 # without running the ECO.
 #   scripts/eco_case.sh [--judge] tests/cases/eco_hold_over_limit.sdc
@@ -74,5 +75,15 @@ if grep -q '^# hold_after: ok' "$case_sdc"; then
     echo "eco_case: $name: $after hold endpoints still fail at the fast corner"
     exit 1
   fi
+fi
+target=$(sed -n 's/^# hold_path: //p' "$case_sdc")
+if [ -n "$target" ]; then
+  # Each added row is followed by the hold row of the endpoint it serves.
+  load=$(awk -F'\t' -v target="$target" '$1 == "added" { load = $4 } $1 == "hold" && $3 == target { print load }' "$report")
+  if [ -z "$load" ] || [ "$load" = "$target" ]; then
+    echo "eco_case: $name: no delay cell on the hold path of $target (before '${load}')"
+    exit 1
+  fi
+  echo "eco_case: $name: the delay cell for $target drives $load"
 fi
 echo "eco_case: $name: result $result as expected"

@@ -521,8 +521,12 @@ proc try_delay_cells { name end load_pin hold setup } {
     set predicted_hold [expr { $hold + [pin_slack $end min fast] - $estimated_hold }]
     set predicted_setup [expr { $setup + [through_slack $load_pin max slow] - $estimated_setup }]
     if { $predicted_setup < $setup_floor } {
+      # A cell put back by replace_cell leaves the estimates inconsistent
+      # until they are made again: the next insert_buffer stopped on
+      # EST-0104 in R23.
       if { $chosen != "" } {
         replace_cell $name [lindex $chosen 0]
+        estimate_parasitics -placement
       }
       break
     }
@@ -533,6 +537,7 @@ proc try_delay_cells { name end load_pin hold setup } {
   }
   if { $chosen == "" } {
     remove_buffers [get_cells $name]
+    estimate_parasitics -placement
   }
   return $chosen
 }
