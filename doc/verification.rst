@@ -345,6 +345,16 @@ resolve to 0. The order entries now take their index at reset, so the head
 bank is known while a queue is empty and the netlist run no longer depends on
 how synthesis orders the gates.
 
+Since the third change after the RTL freeze, the head bank and the bank
+after it are one-hot registers of their own (``head_bank_q`` and
+``second_bank_q``), loaded from the next order and read position and reset
+with the order entries, so the entry mux to the slices no longer reads
+``order_entry_q`` through ``order_read_q``. Two assertions in
+``slot_queues.sv`` hold each register equal to the order lookup that it
+replaces in every cycle out of reset; the bench's runs pass with them. The
+four-state reset run has not been repeated on a netlist with these
+registers.
+
 Bad inputs
 ~~~~~~~~~~
 

@@ -53,8 +53,10 @@ module slot_queues
     logic [3:0] lane_write;
     logic [1:0] offset [4];
     logic [1:0] write_next;
-    logic [1:0] head_bank;
-    logic [1:0] second_bank;
+    logic [3:0] head_bank_q;          // one-hot bank of order position order_read_q
+    logic [3:0] second_bank_q;        // one-hot bank of the position after it
+    logic [1:0] order_next [4];
+    logic [1:0] read_next;
     logic [ENTRY_W-1:0] head;
     logic [ENTRY_W-1:0] second;
     logic pair;
@@ -114,14 +116,23 @@ module slot_queues
     end
 
     // READ
-    assign head_bank = order[order_read_q];
-    assign second_bank = order[order_read_q + 2'd1];
-    assign head = bank[head_bank];
-    assign second = bank[second_bank];
+    // The banks at the read position and the one after it are kept one-hot
+    // in registers, loaded from the next order and read position, so the
+    // entry mux to the slices starts at a register and not at an order
+    // lookup (the order lookup to in_data was the worst setup path of the
+    // routed top in runs R18 to R22).
+    always_comb begin
+      head = '0;
+      second = '0;
+      for (int index = 0; index < 4; index++) begin
+        head = head | ({ENTRY_W{head_bank_q[index]}} & bank[index]);
+        second = second | ({ENTRY_W{second_bank_q[index]}} & bank[index]);
+      end
+    end
 
     // A marked bank is followed in order by its partner in the next bank,
     // which may be written a cycle later when the beat is split.
-    assign pair = bank_pair[head_bank] && occupied_q[head_bank + 2'd1];
+    assign pair = |(head_bank_q & bank_pair & {occupied_q[0], occupied_q[3:1]});
 
     assign in_valid[2*queue] = occupied_q != 4'd0;
     assign in_valid[2*queue+1] = in_valid[2*queue] && pair && in_ready[2*queue+1];
@@ -134,12 +145,8 @@ module slot_queues
 
     // in_ready arrives late, so the banks it would free are decoded from
     // registers first and in_ready only gates them.
-    always_comb begin
-      head_select = 4'd0;
-      second_select = 4'd0;
-      head_select[head_bank] = in_valid[2*queue];
-      second_select[second_bank] = pair;
-    end
+    assign head_select = {4{in_valid[2*queue]}} & head_bank_q;
+    assign second_select = {4{pair}} & second_bank_q;
 
     assign popped = ({4{in_ready[2*queue]}} & head_select)
                   | ({4{in_ready[2*queue] && in_ready[2*queue+1]}} & second_select);
@@ -151,15 +158,21 @@ module slot_queues
     assign bank_next[4*queue +: 4] = second_select;
 
     // ORDER
+    assign read_next = order_read_q + pops;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         occupied_q <= 4'd0;
         order_write_q <= 2'd0;
         order_read_q <= 2'd0;
+        head_bank_q <= 4'b0001;
+        second_bank_q <= 4'b0010;
       end else begin
         occupied_q <= (occupied_q & ~popped) | lane_write;
         order_write_q <= write_next;
-        order_read_q <= order_read_q + pops;
+        order_read_q <= read_next;
+        head_bank_q <= 4'd1 << order_next[read_next];
+        second_bank_q <= 4'd1 << order_next[read_next + 2'd1];
       end
     end
 
@@ -169,15 +182,20 @@ module slot_queues
       // The reset keeps the head bank known while the queue is empty: in the
       // gate netlist an unknown head bank made in_valid of the second lane
       // unknown, though every value of it gave 0.
+      always_comb begin
+        order_next[index] = order_entry_q;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane_write[lane] && order_write_q + offset[lane] == 2'(index)) begin
+            order_next[index] = 2'(lane);
+          end
+        end
+      end
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           order_entry_q <= 2'(index);
         end else begin
-          for (int lane = 0; lane < 4; lane++) begin
-            if (lane_write[lane] && order_write_q + offset[lane] == 2'(index)) begin
-              order_entry_q <= 2'(lane);
-            end
-          end
+          order_entry_q <= order_next[index];
         end
       end
 
@@ -188,6 +206,8 @@ module slot_queues
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert ((lane_write & occupied_q & ~popped) == 4'd0);
+        assert (head_bank_q == 4'd1 << order[order_read_q]);
+        assert (second_bank_q == 4'd1 << order[order_read_q + 2'd1]);
       end
     end
   end

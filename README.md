@@ -87,7 +87,7 @@ the rasterizer beat and skid clock gates, which no longer take `rast_valid`
 224.478 x 230.04 um (51,639 um2). Later RTL changes need a reason from a
 report, a review or a failing test.
 
-Two changes have been made since. At commit 1b11452 the order entries of the
+Three changes have been made since. At commit 1b11452 the order entries of the
 slot queues take their index at reset: the four-state reset run failed on
 the routed netlists of R8 and R9, because the gate models could not resolve
 an unknown head bank in queue 2's `in_valid` (`doc/verification.rst`). At
@@ -96,6 +96,13 @@ registers' data instead of gating their clock, and the skid gate opens on
 every ready cycle: in R10 the release reached the gates' enables from
 registers behind those gates and missed setup by 33.6 ps
 (`runs/R11_closure.rst`).
+
+A third change makes the slot queues' head bank and the bank after it
+one-hot registers, loaded from the next order and read position, so that
+the entry mux to the slices starts at a register: from R18 to R22 the
+order lookup (`order_read_q` to `order_entry_q` to the 130-bit bank mux)
+into the slices' `in_data` was the worst setup path of the routed top
+(`runs/R20_eco_wires.rst`).
 
 ## Closed and open
 
