@@ -3,7 +3,7 @@
 # routed database, under a case SDC from tests/cases/eco_*.sdc that reads the
 # flow's SDC and tightens hold. The case's "# expect: RESULT" line names the
 # result that the ECO's record must give, and "# hold_after: ok" asks that no
-# hold endpoint fail at the fast corner when the result is measured again in
+# hold endpoint fail at any corner when the result is measured again in
 # a session of its own, and "# hold_path: PIN" that the delay cell for that
 # endpoint drive another pin of its hold path.
 # With --judge, the record of an earlier run of the case is judged again
@@ -70,9 +70,9 @@ if [ "$result" != "$expect" ]; then
   exit 1
 fi
 if grep -q '^# hold_after: ok' "$case_sdc"; then
-  after=$(awk -F'\t' '$1 == "measured" && $2 == "fast" && $3 == "hold_endpoints" { print $5 }' "$report")
+  after=$(awk -F'\t' '$1 == "measured" && $3 == "hold_endpoints" { n++; sum += $5 } END { print n ? sum : "none" }' "$report")
   if [ "$after" != "0" ]; then
-    echo "eco_case: $name: $after hold endpoints still fail at the fast corner"
+    echo "eco_case: $name: $after hold endpoints still fail (over every corner)"
     exit 1
   fi
 fi

@@ -136,11 +136,16 @@ proc limit_checks { check corner violators { net "" } } {
   return $rows
 }
 
+# A corner of "all" times every corner at once.
+proc scene_args { corner } {
+  return [expr { $corner == "all" ? {} : [list -scenes $corner] }]
+}
+
 # Each endpoint once, at its worst slack over the path groups.
 proc endpoint_slacks { side corner slack_max } {
   set worst {}
   set pins {}
-  foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+  foreach path [find_timing_paths -path_delay $side {*}[scene_args $corner] -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $slack_max] {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
@@ -165,7 +170,7 @@ proc endpoint_slacks { side corner slack_max } {
 # endpoints at -24.4 ps after the ECO.
 proc pin_slack { pin side corner { through -to } } {
   set worst 1e30
-  foreach path [find_timing_paths $through $pin -path_delay $side -scenes $corner -group_path_count 1 \
+  foreach path [find_timing_paths $through $pin -path_delay $side {*}[scene_args $corner] -group_path_count 1 \
     -endpoint_path_count 1] {
     set slack [get_property $path slack]
     if { $slack < $worst } {
@@ -217,11 +222,11 @@ if { $measure } {
 }
 
 # FAILING ENDPOINTS AND NETS
-# Hold is repaired where it fails at the fast corner, and slew and
+# Hold is repaired where it fails at any corner, and slew and
 # capacitance where they fail at the slow one. More than a few dozen of
 # either is no case for an ECO on the routed database: the step then stops.
 set eco_limit 50
-set hold_ends [endpoint_slacks min fast 0]
+set hold_ends [endpoint_slacks min all 0]
 set limit_pins {}
 foreach check {max_slew max_capacitance} {
   foreach row [limit_checks $check slow 1] {
@@ -241,7 +246,7 @@ foreach pin_name $limit_pins {
   dict set drivers [get_full_name $inst] [get_full_name $net]
 }
 set setup_ends [endpoint_slacks max slow 0]
-puts "ECO: [llength $hold_ends] hold endpoints at the fast corner,\
+puts "ECO: [llength $hold_ends] hold endpoints,\
   [dict size $drivers] drivers over the slew or capacitance limit at the slow corner,\
   [llength $setup_ends] setup endpoints at the slow corner"
 
@@ -396,11 +401,14 @@ foreach cell [get_cells *] {
   }
 }
 puts "ECO: [llength $sequential] registers and clock gates keep their masters"
+# The sizing aims 5 ps above zero, for the nets that it has routed again: R24
+# ended at +0.02 ps on the kept wires and at -2.3 ps (two endpoints) after.
+set setup_margin [expr { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 5 }]
 set sized {}
 if { [llength $setup_ends] } {
   set_dont_touch $sequential
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
-    -max_iterations $setup_iterations -setup_margin 0 -repair_tns 100 -verbose
+    -max_iterations $setup_iterations -setup_margin $setup_margin -repair_tns 100 -verbose
   unset_dont_touch $sequential
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -416,9 +424,12 @@ if { [llength $setup_ends] } {
 # The hold endpoints are read after the setup sizes, which speed up paths
 # that hold also binds: in R20 they were read before, and a threshold
 # voltage swap of _37622_ for setup left u_reorder_buffer.beat_copy_q[0][64]
-# at -6.3 ps at the fast corner, the one hold miss after that ECO.
-set hold_ends [endpoint_slacks min fast $reroute_reach]
-puts "ECO: [llength $hold_ends] hold endpoints within $reroute_reach ps of failing at the fast corner"
+# at -6.3 ps at the fast corner, the one hold miss after that ECO. They are
+# read at every corner: in R24 the sizing sped up the skid-to-beat paths,
+# whose capture clock comes 127 ps later at SS, and five of them failed hold
+# at SS alone (-4.3 ps) while the fast corner stood at +3.3 ps.
+set hold_ends [endpoint_slacks min all $reroute_reach]
+puts "ECO: [llength $hold_ends] hold endpoints within $reroute_reach ps of failing"
 
 # HOLD DELAY CELLS
 # Each failing endpoint gets one delay cell, the smallest that brings it to
@@ -444,7 +455,7 @@ set inserted {}
 
 # Candidate pins of each endpoint with their extracted setup slack: the
 # endpoint's pin, then, if that pin's setup does not leave room for a delay
-# cell, the data inputs of its worst hold path at the fast corner, from the
+# cell, the data inputs of its worst hold path, from the
 # endpoint back to the startpoint.
 set sequential_names {}
 foreach cell $sequential {
@@ -457,7 +468,7 @@ proc hold_candidates { end } {
     return $candidates
   }
   set path ""
-  foreach candidate_path [find_timing_paths -to $end -path_delay min -scenes fast -group_path_count 1 \
+  foreach candidate_path [find_timing_paths -to $end -path_delay min -group_path_count 1 \
     -endpoint_path_count 1] {
     if { $path == "" || [get_property $candidate_path slack] < [get_property $path slack] } {
       set path $candidate_path
@@ -502,7 +513,7 @@ if { [llength $hold_ends] } {
 # cell with its predicted hold at end and setup through load_pin, or "".
 proc try_delay_cells { name end load_pin hold setup } {
   global delay_cells dbu setup_floor hold_target
-  set estimated_hold [pin_slack $end min fast]
+  set estimated_hold [pin_slack $end min all]
   set estimated_setup [through_slack $load_pin max slow]
   lassign [[sta::sta_to_db_inst [get_cells -of_objects $load_pin]] getLocation] x y
   set chosen ""
@@ -518,7 +529,7 @@ proc try_delay_cells { name end load_pin hold setup } {
       replace_cell $name $cell
     }
     estimate_parasitics -placement
-    set predicted_hold [expr { $hold + [pin_slack $end min fast] - $estimated_hold }]
+    set predicted_hold [expr { $hold + [pin_slack $end min all] - $estimated_hold }]
     set predicted_setup [expr { $setup + [through_slack $load_pin max slow] - $estimated_setup }]
     if { $predicted_setup < $setup_floor } {
       # A cell put back by replace_cell leaves the estimates inconsistent
@@ -797,8 +808,8 @@ dict for {name values} $sized {
 }
 dict for {name values} $inserted {
   lassign $values cell pin hold load_pin
-  lappend lines [join [list added fast $name $load_pin $cell] "\t"]
-  lappend lines [join [list hold fast [get_full_name $pin] $hold [format %.1f [pin_slack $pin min fast]]] "\t"]
+  lappend lines [join [list added all $name $load_pin $cell] "\t"]
+  lappend lines [join [list hold all [get_full_name $pin] $hold [format %.1f [pin_slack $pin min all]]] "\t"]
 }
 foreach name [lsort [dict keys $rerouted]] {
   lappend lines [join [list rerouted - $name - -] "\t"]
