@@ -223,14 +223,19 @@ if { $measure } {
 
 # FAILING ENDPOINTS AND NETS
 # Hold is repaired where it fails at any corner, and slew and
-# capacitance where they fail at the slow one. More than a few dozen of
+# capacitance where they fail at either. More than a few dozen of
 # either is no case for an ECO on the routed database: the step then stops.
 set eco_limit 50
 set hold_ends [endpoint_slacks min all 0]
+# Both corners: the slices' views allow 100 ps at their inputs at SS and
+# 55 ps at FF, and R24 passed the first at five pins where it missed the
+# second.
 set limit_pins {}
-foreach check {max_slew max_capacitance} {
-  foreach row [limit_checks $check slow 1] {
-    lappend limit_pins [lindex $row 0]
+foreach corner {slow fast} {
+  foreach check {max_slew max_capacitance} {
+    foreach row [limit_checks $check $corner 1] {
+      lappend limit_pins [lindex $row 0]
+    }
   }
 }
 set drivers {}
@@ -336,6 +341,19 @@ set changed {}
 # voltage that brings every pin of its net within the slew margin of the
 # flow (SLEW_MARGIN) and the capacitance limit. The net keeps its extracted
 # parasitics while sizes are tried.
+proc net_within_limits { net_name margin } {
+  foreach corner {slow fast} {
+    lassign [lindex [limit_checks max_slew $corner 0 $net_name] 0] pin limit worst
+    if { $worst != "" && $worst > $limit * (1.0 - $margin / 100.0) } {
+      return 0
+    }
+    if { [llength [limit_checks max_capacitance $corner 1 $net_name]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 set slew_margin [expr { [env_var_exists_and_non_empty SLEW_MARGIN] ? $::env(SLEW_MARGIN) : 0 }]
 set resized {}
 dict for {inst_name net_name} $drivers {
@@ -358,9 +376,7 @@ dict for {inst_name net_name} $drivers {
   foreach {name cell_area} [lsort -stride 2 -index 1 -real $candidates] {
     replace_cell $inst_name $name
     set best $name
-    lassign [lindex [limit_checks max_slew slow 0 $net_name] 0] pin limit worst
-    if { $worst <= $limit * (1.0 - $slew_margin / 100.0)
-      && ![llength [limit_checks max_capacitance slow 1 $net_name]] } {
+    if { [net_within_limits $net_name $slew_margin] } {
       break
     }
   }
@@ -368,9 +384,16 @@ dict for {inst_name net_name} $drivers {
     lappend left [list slew $inst_name "no stronger $family cell"]
     continue
   }
-  dict set resized $inst_name [list $original $best [format %.1f $worst]]
+  set worst ""
+  foreach corner {slow fast} {
+    set row [lindex [limit_checks max_slew $corner 0 $net_name] 0]
+    if { $row != "" } {
+      append worst " $corner [format %.1f [lindex $row 2]]"
+    }
+  }
+  dict set resized $inst_name [list $original $best $worst]
   dict set changed [[sta::sta_to_db_inst $inst] getName] 1
-  puts "ECO: $inst_name $original -> $best, worst slew on $net_name [format %.1f $worst] ps"
+  puts "ECO: $inst_name $original -> $best, worst slew on $net_name:$worst ps"
 }
 
 # SETUP SIZES
