@@ -222,11 +222,13 @@ keep-out.
   check finds at least 47.4 ps of hold at the SRAM inputs and an advance of
   at least 67.3 ps at FF, on R19 (after the top's ECO) 50.6 ps and
   68.0 ps (``runs/R18_post_route_eco.rst``), on R21 48.5 ps and 68.3 ps,
-  and on R22 48.6 ps and 67.0 ps (``runs/R20_eco_wires.rst``).
+  on R22 48.6 ps and 67.0 ps (``runs/R20_eco_wires.rst``), and on R25,
+  with the registered bank selects and a new tree, 16.8 ps and 60.8 ps
+  (``runs/R25_eco_corners.rst``).
 - DR12: on the 58 um spine the top's global route ends with no overflow
   anywhere, and ``scripts/check_spine_overflow.tcl`` passes (R8 to R10,
-  R16 and R19; R20 to R22 reuse R19's route). On the 48 um spine it
-  failed (R7).
+  R16, R19 and R24; R20 to R22 reuse R19's route and R25 R24's). On the
+  48 um spine it failed (R7).
 
 The review also noted that the clock insertion split of 300 ps and 250 ps
 leaves only about 17 ps of the 595 ps cap once the late derate is applied.

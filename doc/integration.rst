@@ -13,14 +13,20 @@ throttle flags to the GPU clock controller. It runs on ``clk`` at 1.1 GHz
 (909 ps) in ASAP7. Every word and rule seen at the ports is specified in
 ``doc/interface.rst``, and the structure behind them in ``doc/plan.rst``.
 
-These notes precede release 1.0, which waits for a signed-off top. Figures
-marked R16 come from run R16 (SIGNOFF OPEN, ``runs/R16_clock_steps.rst``),
-which passed sign-off's routing, DRC and LVS. Runs R19 to R22
-(``runs/R18_post_route_eco.rst``, ``runs/R20_eco_wires.rst``) are later
-and better on timing, and the ECO-routed databases of R20 to R22 pass
-those groups again; these notes have not been read again on them and keep
-R16's figures.
-Figures marked R15 from run R15
+These notes precede release 1.0, which waits for a signed-off top. The
+hand-off views of this version come from run R25 (SIGNOFF OPEN,
+``runs/R25_eco_corners.rst``): the top of commit 1e6f384 with the ECO of
+commit 7671e44, which passes sign-off's slack, routing, DRC and LVS and
+leaves one slice input pin over its slew limit at FF and the port
+registers' clock skew open. The figures in these notes were not read again
+on R25. R25's top was synthesized, placed and routed anew, and the pin
+placer, which works within the edges that ``flow/scripts/top_pins.tcl``
+gives, put 794 of its 818 pins elsewhere than in R16's LEF (the two
+hand-off LEFs compared pin by pin). The pin tables below are therefore
+stale for R25, and the LEF of the hand-off folder is the reference until
+the pins are fixed for release. Figures marked R16 come from run
+R16 (SIGNOFF OPEN, ``runs/R16_clock_steps.rst``), which passed sign-off's
+routing, DRC and LVS. Figures marked R15 from run R15
 (SIGNOFF OPEN, ``runs/R13_global_route.rst``). Figures marked R10 come from
 run R10's routed top: we read the pin positions, the supply shapes and what
 lies over the sensor on that database (``6_final.odb``, the one that R10's

@@ -344,6 +344,39 @@ a typical view only. Cells are standard cells without taps.
      - pass (routing, DRC, LVS)
      - 40,354 at synthesis; 48,111 final without taps, 4,539 hold cells
      - not recorded
+   * - R23
+     - top
+     - dd58656, 173dbd5, 64fb08f
+     - ECO with the worst path group per endpoint and delay cells on the hold path, on R19's route; stopped twice on faults of the new code, then ended in its setup sizing (``R23_path_groups.rst``)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
+   * - R24
+     - top
+     - 1e6f384, scratch work folder
+     - synthesis to final with registered bank selects in the slot queues (the top's placement, tree and route settings of R19), ECO of 64fb08f, sign-off (SIGNOFF OPEN: slack and electrical)
+     - -2.3 (2 endpoints; -38.8 and 213 before the ECO); flat across both levels -4.2
+     - -3.3
+     - -4.3 at SS (5 endpoints), +3.3 at FF; flat -7.6 at FF (29 endpoints at the slices' queue registers)
+     - 0; ECO route 0 (66 nets over the kept wires)
+     - pass (routing, DRC, LVS)
+     - 37,897 at synthesis; 45,408 final without taps, 4,362 hold cells (4 from the ECO)
+     - not recorded
+   * - R25
+     - top
+     - 7671e44 (ECO), scratch work folder
+     - ECO reading hold, slew and capacitance at every corner and sizing to 5 ps, and final, on R24's route; sign-off (SIGNOFF OPEN: electrical and clocks)
+     - +4.0 (-38.8 and 213 before the ECO); flat across both levels -4.0 (2 endpoints from ``rast_data`` ports)
+     - 0
+     - +5.4 at SS, +4.1 at FF; flat -7.6 at FF (29 endpoints at the slices' queue registers)
+     - 0; ECO route 0 (81 nets over the kept wires)
+     - pass (routing, DRC, LVS)
+     - 37,897 at synthesis; 45,406 final without taps, 4,360 hold cells (2 from the ECO)
+     - not recorded
 
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
@@ -356,9 +389,10 @@ Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 ``R11_closure.rst`` (R11 and the ECO cases), ``R12_late_gates.rst``,
 ``R13_global_route.rst`` (R13 to R15), ``R16_clock_steps.rst`` (R16 and
 R17), ``R18_post_route_eco.rst`` (R18 and R19), ``R20_eco_wires.rst`` (R20
-and R21).
+to R22), ``R23_path_groups.rst``, ``R24_bank_select.rst``,
+``R25_eco_corners.rst``.
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
 after global route), ``depth_slice_route.png`` (R11),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global
-route), ``depth_arbiter_congestion_R11.png`` (R11, the north band) and ``depth_arbiter_route.png`` (R22, routed top), drawn by
+route), ``depth_arbiter_congestion_R11.png`` (R11, the north band) and ``depth_arbiter_route.png`` (R25, routed top), drawn by
 ``scripts/layout_image.py``.

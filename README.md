@@ -16,63 +16,55 @@ the top, which holds the classifier, the late counters, the slot queues, the
 ![routed top](runs/depth_arbiter_route.png)
 
 **Status: the slice signs off; the top does not, and the block is not
-signed off.** In run R11 (slice built at commit bc0a833, from an empty build
-folder) `depth_slice` gives SIGNOFF PASS with every check. The top's last
-and best run is R22: the ECO of commit 7b80a41 and the final stage, run as
-the Makefile runs them on a copy of R19's routed top in a scratch work
-folder (R19's route: commit 2e27759 on R15's tree, on R11's placed top and
-slice). Its ECO took setup from -79.7 ps (813 endpoints) to -31.7 ps (75),
-hold at FF from 37 endpoints to one (-0.4 ps) and the pins over their slew
-limit from 182 to 95 (worst 0.78 ns at the slices' `late_data` inputs
-against 100 ps). Routing, DRC and LVS pass on the ECO's databases again
-(R20 to R22): R19's failures there came from extraction in the ECO's own
-session, which rewrote every wire and dropped the router's minimum-area
-patches before the database was written. The ECO now extracts in a session
-of its own, routes again only the nets whose pins change shape, place or
-net, and neither swaps pins nor sizes registers, since either had
-high-fanout selects and clock leaf nets routed again
-(`runs/R20_eco_wires.rst`). R22 at sign-off: SIGNOFF OPEN (27 groups
-pass); setup, hold and slew stay open under their rows in
-`signoff/pending`. Static IR drop, power, the clocks and every other group
-pass. Flat timing across both levels fails (setup -24.4 ps at 80
-endpoints, hold -0.4 ps at FF); flat insertion is 574.5 ps against the
-595 ps cap. Top figures below come from R22 and slice figures from R11
-unless a row says otherwise. R21 (commit 4584565, the ECO before R22's
-change, run by make) signs off OPEN with setup -58.5 ps.
-The simulated threshold crossing reaches both throttle outputs on
-R22's final netlists with the sensor connected, but the block is not done as
-the requirements put it, since it does not sign off flat. Release 1.0 has
-not been made.
+signed off.** `depth_slice` gives SIGNOFF PASS with every check on the
+layout of run R11 (built at commit bc0a833 from an empty build folder),
+signed off again at commit 7671e44. The top's last and best run is R25, in
+a scratch work folder: the top of commit 1e6f384 (registered bank selects
+in the slot queues) from synthesis to route (R24), then the ECO of commit
+7671e44 and the final stage. R25's sign-off passes slack in both modes at
+every corner (setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF,
+as its ECO measured), routing, DRC, LVS, static IR drop and power. Two
+items stay open under their rows in `signoff/pending`: one slice input pin
+(`u_slice2/in_data[33]`) at 65.7 ps of slew at FF against the slice's
+55 ps, whose drivers are already the strongest of their families, and the
+port registers' clock skew of R24's tree (up to 48.2 ps from their mean at
+SS against 45.45 ps, at the rasterizer skid registers). Flat timing across
+both levels fails on hold at the slices' queue registers (R24: -7.6 ps at
+FF at 29 endpoints), which the top, reading the slices' views, sees with
+at least 3.3 ps to spare (`runs/R24_bank_select.rst`). R24 and R25 have not
+been reproduced by make in the build folder; the build folder holds R22
+(commit bba6a8a), which make did reproduce exactly. Release 1.0 has not
+been made.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R22): setup -31.7 ps at SS (75 endpoints: 25 from the slot queues' order registers into the slices' `in_data`, 50 from `block_busy` into the rasterizer beat registers at -24.4 ps; R21 -58.5 ps at 131), hold -0.4 ps at FF (one endpoint); flat across both levels: setup -24.4 ps at SS (80 endpoints), hold +13.8 ps at SS and -0.4 ps at FF | R11 and R22 sign-off, `scripts/flat_sta.sh` on R22 |
-| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11), top 41.7 ps at SS (R16); R22's clocks pass, figure not printed | R11 sign-off, R16 sign-off (`--only clocks -v`), R22 sign-off |
-| scan shift | 100 MHz | shift setup clean on both levels; the top misses shift hold by 0.4 ps at FF (one endpoint, the func miss); shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains, 3,115 cycles) | R22 sign-off, `scripts/scan_shift.sh` on R11 and R22 |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels: setup -4.0 ps at SS (two `rast_data` port paths, see open items), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers) | R11 and R25 sign-off, `scripts/flat_sta.sh` on R25 |
+| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11); top 48.2 ps at SS on R24's tree, which R25 shares (27 of 1,478 port registers over, open); 41.5 ps on R15's tree (R22) | R11, R24 and R22 sign-off |
+| scan shift | 100 MHz | shift setup and hold clean on both levels; shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains) | R25 sign-off, `scripts/scan_shift.sh` on R11 and R25 |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
 | early result latency | at most 11 cycles | 10 | bench run test=workload |
-| coverage | 90% of lines and branches | 100% and 100% on both levels | R11 and R22 sign-off, `make ci` |
-| mutants | 26 of 30, 14 of 20 in control | pass on both levels | R11 and R22 sign-off |
-| reset in four states | no control output unknown after reset | passes on the RTL and on the R11 slice and R22 top final netlists | `scripts/reset_x_sim.sh` |
-| insertion, flat | at most 595 ps | 574.5 ps at 25,407 sinks; clk port to the slice clock pins 240.7 to 249.9 ps | `scripts/flat_sta.sh` on R22 |
-| insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R22 flat: 240.7 to 249.9 ps and 310.8 to 311.1 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R22, R11 views |
-| SRAM hold, flat (DR11) | no miss at FF | worst 48.6 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R22 |
-| SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R22): at least 67.0 ps at FF | R11, R22 |
+| coverage | 90% of lines and branches | 100% and 100% on both levels | R11 and R25 sign-off, `make ci` |
+| mutants | 26 of 30, 14 of 20 in control | pass on both levels | R11 and R25 sign-off |
+| reset in four states | no control output unknown after reset | passes on the RTL and on the R11 slice and R25 top final netlists | `scripts/reset_x_sim.sh` |
+| insertion, flat | at most 595 ps | 562.8 ps at 25,487 sinks; clk port to the slice clock pins 249.2 to 251.7 ps | `scripts/flat_sta.sh` on R25 |
+| insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R25 flat: 249.2 to 251.7 ps and 311.0 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R25, R11 views |
+| SRAM hold, flat (DR11) | no miss at FF | worst 16.8 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R25 |
+| SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R25): at least 60.8 ps at FF | R11, R25 |
 | static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.46% VDD, 0.42% VSS (R11); top 1.22% VDD, 1.13% VSS, 0.03% VDD_SENSOR (R22; R16 to R21 alike within 0.01 point; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11, R16 and R19 to R22 sign-off |
 | power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11); whole block 237.8 mW at TT (R16 and R19 to R22, each slice counted at its own run's 47.8 mW) | R11, R16 and R19 to R22 sign-off |
 | routing, DRC, LVS | as `signoff` judges | slice pass (R11); top pass (R20 to R22, the ECO's databases); R19 failed them (27,651 routing markers) through the ECO's extraction, now mended | R11 and R20 to R22 sign-off |
 | clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 46.4 ps (R11), top 38.4 ps (R16); R22's clocks pass | R11 sign-off, R16 sign-off (`--only clocks -v`), R22 sign-off |
-| global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R21 (R19's route, which R22 shares) |
+| global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R25 (R24's route) |
 | die | near square | 224.478 x 230.04 um (51,639 um2) | R10 |
 | slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2) | R10 |
 | channels between slices | at most 12 um | 10.04 um, plain (soft placement blockages); spine 58.05 um | R10 floorplan |
-| size, top | 16,000 own placed cells (estimate) | 40,354 at synthesis, 48,111 in the final netlist without taps (R22: 36,781 synthesized logic, 1,064 clock, 5,433 repair, 4,539 hold cells of which 110 from the ECO, 294 tie cells), far over the plan | `scripts/cell_classes.tcl` on R22 |
+| size, top | 16,000 own placed cells (estimate) | 37,897 at synthesis, 45,406 in the final netlist without taps (R25: 34,546 synthesized logic, 1,177 clock, 5,029 repair, 4,360 hold cells of which 2 from the ECO, 294 tie cells), far over the plan | `scripts/cell_classes.tcl` on R25 |
 | size, slice by class | (no figure) | 22,259 synthesized, 409 clock, 2,156 repair, 1,743 hold (R10: 3,470), 90 tie cells | `scripts/cell_classes.tcl` on R11 |
-| size, whole block | about 104,000 cells, 23 SRAMs | 154,739 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R22 |
-| SLVT share | at most 25% | slice 15.5%, top 11.1%, block 14.1% | `scripts/check_slvt.tcl` on R22 |
+| size, whole block | about 104,000 cells, 23 SRAMs | 152,034 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R25 |
+| SLVT share | at most 25% | slice 15.5%, top 13.1%, block 14.7% | `scripts/check_slvt.tcl` on R25 |
 
 Timing and power that rest on the fakeregfile macros are estimates, since
 they have a typical view only.
@@ -115,7 +107,8 @@ Closed:
   coverage at 100% of lines and branches on both levels, mutant bars (the
   R11 RTL change included).
 - `depth_slice` signs off: SIGNOFF PASS with every check, static IR drop
-  0.46%, written to `runs/signoff.csv` (R11).
+  0.46%, written to `runs/signoff.csv` (R11's layout, signed off again at
+  commit 7671e44).
 - Slice boundary budgets: minimum input delays from the top's fastest
   arrivals and a 100 ps input slew budget carried in the slice's views as
   `max_transition` (`doc/plan.rst`). The slice's hold cells halved (1,743
@@ -124,24 +117,23 @@ Closed:
   when nothing fails (the R11 slice), no change when too much fails, and a
   case of six failing endpoints mended with no router violation
   (`runs/R11_closure.rst`).
-- On R22's final netlists the scan shift through the top's 20 chains, the
-  four-state reset run and the threshold crossing with the sensor connected
-  pass (`runs/R20_eco_wires.rst`); the top's power and static IR drop
-  pass sign-off.
-- The ECO sizes for setup on the extracted parasitics
-  (`flow/scripts/eco.tcl`), and repair at global route works on every
-  failing endpoint (-6.4 ps and 19 endpoints at its end in R19, R16
-  -15.3 ps and 168).
-- The ECO's database passes routing, DRC and LVS (R20 to R22): it extracts
+- Top slack: R25 passes setup and hold in both modes at every corner at
+  sign-off. The registered bank selects (commit 1e6f384) took the order
+  lookup off the slices' `in_data` paths, and with them the select nets and
+  detoured wires that had held R20 to R22 at -24 to -58 ps and 95 or more
+  slew misses (`runs/R24_bank_select.rst`). The ECO now reads each
+  endpoint's worst path group (R22 had read the reset path delay's and
+  delayed 50 `block_busy` paths into failing), puts a hold delay cell on
+  the hold path where the endpoint's own pin has no setup to spare, reads
+  hold, slew and capacitance at every corner, and sizes for setup to 5 ps
+  above zero (`runs/R23_path_groups.rst`, `runs/R25_eco_corners.rst`).
+- The ECO's database passes routing, DRC and LVS (R20 to R25): it extracts
   in a session of its own, writes its database before it measures, and
   routes again only the nets whose pins changed shape, place or net, over
-  the kept wires (393 nets in R22, no router violation). Before, extraction
+  the kept wires (81 nets in R25, no router violation). Before, extraction
   in its session had rewritten every wire and dropped the router's
   minimum-area patches (R19: 27,651 routing markers, 28,223 V1 enclosure
-  errors). Without pin swaps and register sizes, which had high-fanout
-  selects and clock leaf nets routed again, it took R22's setup to
-  -31.7 ps where R21's ended at -58.5 ps, and hold at FF to one endpoint at
-  -0.4 ps.
+  errors).
 - Static IR drop on the top: R15's 2.07% VDD and 2.19% VSS came from the
   gates' tree branch buffer standing in the 8 um channel between two
   reorder macros. Branch clock buffers now move out of such channels before
@@ -152,37 +144,44 @@ Closed:
   come 8 ps after the top's on extracted parasitics, where R15's came
   38.6 ps before.
 - Hand-off: `scripts/handoff.sh` writes the views with the flat timing
-  reports beside them (`flat_timing/`, in the manifest).
+  reports beside them (`flat_timing/`, in the manifest). It passed its own
+  checks on R25's layouts (40 files), run by hand on the scratch folder,
+  not by `make handoff`.
 - Own checks with their failing inputs: scan shift, the four-state reset
   run, the threshold crossing, SLVT share, outline and channels, spine band
   overflow, flat insertion and SRAM clock, cell classes, the hand-off checks
   and the ECO cases.
 
-Open (figures in `signoff/pending` and `runs/R20_eco_wires.rst`):
+Open (figures in `signoff/pending`, `runs/R24_bank_select.rst` and
+`runs/R25_eco_corners.rst`):
 
-- Top timing (R22, after the ECO): setup -31.7 ps at SS on 75 endpoints:
-  25 from the slot queues' order registers into the slices' `in_data`
-  through high-fanout selects, and 50 from `block_busy` into the
-  rasterizer beat registers (-24.4 ps), whose registers the ECO no longer
-  sizes. Hold -0.4 ps at FF on one endpoint that the ECO's routing moved.
-  Slew: 95 pins over their limit, on high-fanout select nets and on nets
-  whose global-route guides detour around the slices (in R20 the worst, to
-  slice 1's `late_data[95]`, ran along the die's east and north edges).
-- Flat timing across both levels fails with the top's misses
-  (setup -24.4 ps, hold -0.4 ps at FF); flat insertion (574.5 ps) is
-  within its cap.
-- R22 ran in a scratch work folder from a copy of R19's routed top. A
-  `make top-final` at the current commit runs the same ECO on that route;
-  it has not been run, so R22's figures are not yet reproduced by make.
-- Release 1.0. The hand-off views were last written by
-  `scripts/handoff.sh` from R16's layouts, not by `make handoff` from a
-  clean checkout. A `make signoff` from an empty build folder takes about
-  six hours from the stage times of R11 to R22 (slice about 45 minutes on
-  8 threads, top tree about an hour, route stage 112 minutes on 8 threads,
-  ECO 64 to 72 minutes on 6 to 14), more than a session leaves for a release run and
+- Slew at FF: `u_slice2/in_data[33]` at 65.7 ps against the slice view's
+  55 ps (R25). Its drivers are the strongest of their families, so the
+  wire needs a buffer, which the ECO does not add.
+- Port register skew of R24's tree: up to 48.2 ps from the mean at SS
+  against 45.45 ps, at the rasterizer skid registers (27 of 1,478). R15's
+  tree, built by the same scripts on the netlist before the bank selects,
+  passed; the cause has not been read.
+- Flat timing across both levels fails on hold at FF at the slices' queue
+  registers, from the slot queues' bank registers through the new bank mux
+  (R24: -7.6 ps at 29 endpoints), where the top sees at least +3.3 ps
+  through the slices' views. The top's ECO needs a hold margin at the slice
+  pins of at least the views' difference, or the views' hold arcs need the
+  fast input slews; neither is done.
+- Pin positions of the top are not fixed: the pin placer works within the
+  edges of `flow/scripts/top_pins.tcl`, and R25's LEF has 794 of 818 pins
+  elsewhere than R16's. The pin tables of `doc/integration.rst` (read on
+  R10) are stale until the pins are fixed for release.
+- R24 and R25 ran in scratch work folders. `make top-final` at the current
+  commit runs the whole top again (RTL change); it has not been run, so
+  their figures are not yet reproduced by make.
+- Release 1.0. A `make signoff` from an empty build folder takes about six
+  hours from the stage times of R11 to R25 (slice about 45 minutes on 8
+  threads, top tree about an hour, route stage 112 minutes on 8 threads,
+  ECO 33 to 72 minutes), more than a session leaves for a release run and
   its record.
-- The top's own size (40,354 cells at synthesis against 16,000 in the plan)
-  keeps the block well over about 104,000 cells.
+- The top's own size (37,897 cells at synthesis in R24 against 16,000 in
+  the plan) keeps the block well over about 104,000 cells.
 - The four-state reset run cannot tell pessimism of the gate models from a
   real unknown (`doc/verification.rst`).
 
@@ -235,9 +234,9 @@ writes the hand-off views. The slice's sign-off and own checks run beside
 the top's layout, the top's own checks beside its sign-off, and the
 boundary comparison beside the hand-off. From an empty build folder it
 takes about six hours (estimated, not run, from the stage times of R11 to
-R22: about 45 minutes for the slice, some four hours for the top with its
+R25: about 45 minutes for the slice, some four hours for the top with its
 ECO, then the top's sign-off, flat timing, the boundary comparison and the
-hand-off). `NUM_CORES` sets the threads; R22's ECO ran on 6.
+hand-off). `NUM_CORES` sets the threads; R25's ECO ran on 6.
 
     make handoff RUN=NAME
 
