@@ -162,3 +162,32 @@ of the boundary comparisons of R20 to R22 (11.1 ps).
 
 Flat insertion: 562.8 ps at 25,487 sinks, clk to the slice clock pins 249.2
 to 251.7 ps and 311.0 ps inside.
+
+Boundary comparison (``scripts/boundary_compare.sh``, the 20 worst slice
+pins each way in the top's view, timed again flat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - largest difference, flat minus top (ps)
+     - R20 to R22
+   * - setup at SS into the slices
+     - +17.1 (flat better at every pin, +3.7 to +17.1)
+     - within 11.1
+   * - setup at SS out of the slices
+     - -5.3 to +21.3
+     - within 11.1
+   * - hold at FF into the slices
+     - -26.7 (flat worse at every pin, -23.1 to -26.7)
+     - within 11.1
+   * - hold at FF out of the slices
+     - -10.7
+     - within 11.1
+
+Into the slices the views are pessimistic for setup and optimistic for
+hold at every one of the 20 pins, which is what input pins timed at a
+slower edge than they get would show: the slices' views carry the 100 ps
+input slew budget, and the slot queues' new AND-OR drivers deliver far
+sharper edges at FF. That reading has not been checked against the views'
+tables. Either way the views do not let the top see these hold misses.

@@ -4,7 +4,11 @@ design = "designs/depth_slice.json"
 [files]
 synth = "build/depth_slice/results/asap7/depth_slice/base/1_2_yosys.v"
 odb = "build/depth_slice/results/asap7/depth_slice/base/6_final.odb"
-gds = "build/depth_slice/results/asap7/depth_slice/base/6_final.gds"
+# The slice's GDS view, which the top reads and the hand-off delivers. A
+# final stage run again writes 6_final.gds anew with other header dates, and
+# scripts/keep_views.py then keeps the view as it was, so the top's levels
+# check found no slice run that had judged its GDS (R25).
+gds = "build/depth_slice/out/depth_slice.gds"
 
 # MODES
 [[mode]]
