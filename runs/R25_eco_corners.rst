@@ -79,10 +79,13 @@ in their dates alone (``keep_views.py --same`` passes on them). The
 slice's configuration now names the view as its GDS, and the slice was
 signed off again on it (SIGNOFF PASS, 28 groups); ``signoff run --only
 levels`` on R25 (own output folder) then passed: ``PASS  levels  1 of 1
-items passed``. The whole top has not been signed off again since. With the levels group failed, sign-off left the
-slices out of the top's power (``power_mw`` 46.8 mW in
-``runs/signoff.csv``, against 237.8 mW for the block when R22's levels
-passed).
+items passed``. A second full sign-off of R25 (``--record``) then ended::
+
+    SIGNOFF OPEN depth_arbiter (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+with the same slack, slew and skew figures, the block's power at 237.8 mW
+with the slices counted, and ``runs/signoff.csv`` written from it. With the levels group failed, sign-off left the
+slices out of the top's power (46.8 mW).
 
 Own checks on R25's final netlists and database: scan shift through the
 top's 20 chains, the four-state reset run, the threshold crossing with the

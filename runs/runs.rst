@@ -369,7 +369,7 @@ a typical view only. Cells are standard cells without taps.
    * - R25
      - top
      - 7671e44 (ECO), scratch work folder
-     - ECO reading hold, slew and capacitance at every corner and sizing to 5 ps, and final, on R24's route; sign-off (SIGNOFF OPEN: electrical and clocks)
+     - ECO reading hold, slew and capacitance at every corner and sizing to 5 ps, and final, on R24's route; sign-off (first run FAIL on levels, the slice's GDS view; second SIGNOFF OPEN: electrical and clocks)
      - +4.0 (-38.8 and 213 before the ECO); flat across both levels -4.0 (2 endpoints from ``rast_data`` ports)
      - 0
      - +5.4 at SS, +4.1 at FF; flat -7.6 at FF (29 endpoints at the slices' queue registers)

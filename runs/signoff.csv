@@ -11,7 +11,7 @@ depth_arbiter,exceptions,15
 depth_arbiter,hold_slack_ns,0.003545
 depth_arbiter,max_delays_ns,0.909
 depth_arbiter,period_ns,0.909
-depth_arbiter,power_mw,46.759
+depth_arbiter,power_mw,237.804
 depth_arbiter,setup_slack_ns,0.004026
 depth_arbiter,synth_cells,37889
 depth_arbiter,timed_endpoints,41968

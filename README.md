@@ -21,15 +21,15 @@ layout of run R11 (built at commit bc0a833 from an empty build folder),
 signed off again at commit 7671e44. The top's last and best run is R25, in
 a scratch work folder: the top of commit 1e6f384 (registered bank selects
 in the slot queues) from synthesis to route (R24), then the ECO of commit
-7671e44 and the final stage. R25's sign-off ends SIGNOFF FAIL with 26
+7671e44 and the final stage. R25's sign-off ends SIGNOFF OPEN with 27
 groups passing: slack passes in both modes at every corner (setup +4.0 ps
 at SS, hold +5.4 ps at SS and +4.1 ps at FF, as its ECO measured), and so
-do routing, DRC, LVS, static IR drop and power. The levels group failed,
-because the slice's GDS view that the top reads kept its old header dates
-when the slice's final stage ran again, so no slice run had judged that
-file; the slice's sign-off now judges the view itself
-(`signoff/depth_slice.toml`); signed off again on it the slice gives
-SIGNOFF PASS, and `signoff run --only levels` on R25 then passes. Two items stay open under their
+do routing, DRC, LVS, static IR drop, power and levels. Its first full run
+had failed levels, because the slice's GDS view that the top reads kept
+its old header dates when the slice's final stage ran again, so no slice
+run had judged that file; the slice's sign-off now judges the view itself
+(`signoff/depth_slice.toml`), and the slice, signed off again on it, gives
+SIGNOFF PASS. Two items stay open under their
 rows in `signoff/pending`: one slice input pin
 (`u_slice2/in_data[33]`) at 65.7 ps of slew at FF against the slice's
 55 ps, whose drivers are already the strongest of their families, and the
@@ -60,7 +60,7 @@ been made.
 | SRAM hold, flat (DR11) | no miss at FF | worst 16.8 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R25 |
 | SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R25): at least 60.8 ps at FF | R11, R25 |
 | static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.46% VDD, 0.42% VSS (R11); top 1.10% VDD, 1.03% VSS, 0.03% VDD_SENSOR (R25; R16 to R22 1.22% and 1.13%; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11, R16 to R22 and R25 sign-off |
-| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11); top alone 46.8 mW at TT (R25, whose sign-off left the slices out since its levels check failed); with four slices at their own run's 47.8 mW the block comes to 237.8 mW, as sign-off gave for R16 and R19 to R22 | R11, R16, R19 to R22 and R25 sign-off |
+| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11); whole block 237.8 mW at TT (R25, each slice counted at its own run's 47.8 mW; R16 and R19 to R22 alike) | R11, R16, R19 to R22 and R25 sign-off |
 | routing, DRC, LVS | as `signoff` judges | slice pass (R11); top pass (R20 to R25, the ECO's databases); R19 failed them (27,651 routing markers) through the ECO's extraction, now mended | R11, R20 to R22, R24 and R25 sign-off |
 | clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 46.4 ps (R11), top 37.1 ps (R25) | R11 and R25 sign-off |
 | global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R25 (R24's route) |
