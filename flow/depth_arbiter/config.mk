@@ -102,13 +102,16 @@ export SLICE_CLOCK_LATENCY_PS = $(shell cat $(SLICE_VIEWS)/depth_slice_latency_s
 # (cts_tree_top.tcl).
 export FREE_TREE_LEAD_PS = 0
 export CTS_TREE_TCL = $(FLOW_SCRIPTS)/cts_tree_top.tcl
-# The gates whose registers capture a data input port are clocked 25 ps
-# ahead of the register mean at the slow corner, where their group would
-# otherwise be late (cts_gates_top.tcl): in runs/R11 the port reference
-# register stood 25 ps before the register mean at FF, and the skid
-# registers behind their gates 28 to 41 ps after it. 25 ps keeps them inside
-# the port register window of 45 ps.
-export PORT_GATE_LEAD_PS = 25
+# The gates whose registers capture a data input port are clocked ahead of
+# the register mean at the slow corner, where their group would otherwise be
+# late (cts_gates_top.tcl): in runs/R11 the port reference register stood 25
+# ps before the register mean at FF, and the skid registers behind their
+# gates 28 to 41 ps after it. In runs/R24 the groups hung 25 ps ahead moved
+# by -13 to +20 ps from the tree step to the routed database, and the port
+# registers spread from 48 ps before their mean to 40 ps after it, against
+# a window of 45.45 ps each way. The lead is now 15 ps, with the port gates
+# kept within 10 ps of it at the tree step.
+export PORT_GATE_LEAD_PS = 15
 # Scan enable and test mode are buffered after the tree, once the SDC's case
 # analysis is lifted: in runs/R8 scan enable drove 9,188 pins unbuffered.
 export REPAIR_DESIGN_AFTER_TREE = 1

@@ -17,12 +17,24 @@
 # late_limit after its target is taken off its net. The target is the
 # register mean, or port_lead ahead of it for a gate whose registers capture
 # a data input port (PORT_GATE_LEAD_PS), so that those registers are clocked
-# no later than the port reference at FF. The late gates are split in
+# no later than the port reference at FF. A port gate is also taken off its
+# net when its registers are more than port_limit from its target on either
+# side, since its registers count in the port register window of 45 ps: in
+# runs/R24 the rasterizer skid gate, left on a leaf of the gates' tree, was
+# 51 ps before the port register mean at the end of the tree step (48.2 ps
+# once routed, against 45.45). The moved gates are split in
 # clusters of at most 20 gates within 30 um (half perimeter), each with its
 # own buffer at its centre, hung on the tree tap that brings the cluster's
 # registers nearest to their target, no more than window ps late where a tap
 # allows; if that leaves them over window + 10 ps ahead, delay buffers of
 # about 20 ps each go ahead of the cluster's buffer.
+#
+# No cluster hangs on a delay buffer's net. In runs/R24 eight clusters hung
+# on the net of a cluster's delay buffer, a BUFx4, which then drove nine
+# loads: the registers behind that buffer came 31 to 33 ps after the port
+# register mean at the end of the tree step (the first cluster there had
+# been hung 35.6 ps ahead of the register mean), and the beat registers 40
+# ps after it once routed.
 #
 # Gates behind delay buffers of the gated groups' balancing are moved too: in
 # runs/R12 the rasterizer beat gate, left in place behind its delay buffer,
@@ -30,6 +42,7 @@
 # moved to a cluster at 404 ps (-104 ps at global route). Delay buffers and
 # leaf buffers left without a load are removed, up the tree.
 set late_limit 15e-12
+set port_limit 10e-12
 set window 5e-12
 set port_lead 0.0
 if { [info exists ::env(PORT_GATE_LEAD_PS)] && $::env(PORT_GATE_LEAD_PS) != "" } {
@@ -164,7 +177,12 @@ proc hang_cluster { block name gates pins lead } {
   set mean [dict get [register_mean] slow]
   set target_mean [expr { $mean - $lead }]
 
-  set taps [tree_taps $block]
+  set taps {}
+  foreach tap [tree_taps $block] {
+    if { ![string match clkdelay_* [[[lindex $tap 0] getFirstOutput] getInst] getName]] } {
+      lappend taps $tap
+    }
+  }
   set target [expr { $target_mean - $below }]
   set tried {}
   for { set attempt 0 } { $attempt < 6 } { incr attempt } {
@@ -231,7 +249,8 @@ foreach inst [$block getInsts] {
   }
   set lead [expr { $kind == "port" ? $port_lead : 0.0 }]
   set slow [lindex [pins_mean $pins] 0]
-  if { $slow - ([dict get $means slow] - $lead) > $late_limit } {
+  set offset [expr { $slow - ([dict get $means slow] - $lead) }]
+  if { $offset > $late_limit || ($kind == "port" && abs($offset) > $port_limit) } {
     dict lappend late $kind $inst
     dict set late_pins $kind [$inst getName] $pins
   }
@@ -243,7 +262,7 @@ set emptied {}
 foreach kind {port other} {
   set lead [expr { $kind == "port" ? $port_lead : 0.0 }]
   set gates [dict get $late $kind]
-  puts "Late $kind gates: [llength $gates]"
+  puts "Moved $kind gates: [llength $gates]"
   if { ![llength $gates] } {
     continue
   }
