@@ -164,7 +164,7 @@ endif
 
 slice-views: $(VIEW_SOURCE)
 	$(call stage,$(SLICE_DIR)/stamps/views,$(SLICE_VIEWS)/depth_slice_ff.lib, \
-	  cat $(SLICE_DIR)/stamps/$(subst slice-,,$(VIEW_SOURCE)); sha256sum flow/scripts/write_slice_views.tcl scripts/keep_views.py, \
+	  cat $(SLICE_DIR)/stamps/$(subst slice-,,$(VIEW_SOURCE)); sha256sum flow/scripts/write_slice_views.tcl flow/scripts/view_hold.tcl scripts/keep_views.py, \
 	  rm -rf $(SLICE_VIEWS).new && mkdir -p $(SLICE_VIEWS).new && \
 	  for corner in ss tt ff; do \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_slice_views.tcl RUN_LOG_NAME_STEM=views_$$corner \

@@ -804,6 +804,18 @@ neither level's own sign-off saw.
   unbuffered, 137 pins over the slew limit. The fast view is written at
   55 ps and the typical view at 75 ps, since the same drivers gave 0.55 times their SS slew at FF
   in R10 (the typical figure is taken midway and was not measured).
+- Each input's hold constraint in the views is the larger of the model's and
+  the one that the view session's own timing measures at a sharp edge: 10 ps
+  at FF, 14 ps at TT and 18 ps at SS (``flow/scripts/view_hold.tcl``). On the
+  slice of R11, ``write_timing_model`` gave hold constraints 12 to 14 ps below
+  the session's own timing at the same slew (``in_data[233]`` falling at FF,
+  55 ps: 136.2 ps against 148.8 ps), and the top drives the slice pins with
+  sharper edges than the budget (12.1 ps at FF at the worst flat hold pin of
+  R25), which the hold buffers behind the pins turn into about 10 ps more. In
+  R25 the top's sign-off saw hold into the slices 21 to 27 ps better than
+  flat timing did; on R25's database with the new views the 20 worst slice
+  pins agree with flat timing within 0.2 to 5.8 ps (flat the worse). The
+  budgets' slews stay the pins' ``max_transition``.
 - The minimum input delays are the top's fastest arrivals at the slice pins at
   FF in R10, counted from the slice's mean register arrival as the maximum
   budgets are, rounded down to 5 ps and never below 0. The top holds them by
@@ -928,8 +940,14 @@ mean insertion at SS. The structure is now as follows.
   buffers ahead of them instead.
 - At the top, each clock gate whose registers come more than 15 ps after
   their target at SS is taken off its net (``flow/scripts/cts_gates_top.tcl``).
-  The target is the register mean, or 25 ps ahead of it for a gate whose
-  registers capture a data input port. The late gates are split in clusters
+  The target is the register mean, or 15 ps ahead of it for a gate whose
+  registers capture a data input port (25 ps until R25), and a port gate is
+  also moved when its registers stand more than 10 ps from that target on
+  either side, since they count in the port register window. No cluster
+  hangs on a delay buffer's net: in R24 eight clusters hung on one
+  ``BUFx4``, whose registers then came 31 to 33 ps after the port register
+  mean, while the rasterizer skid gate, not moved, came 51 ps before it (port
+  register skew 48.2 ps once routed, against 45.45). The moved gates are split in clusters
   of at most 20 within 30 um, and each cluster gets a ``BUFx16f`` at its
   centre, hung on the tree tap that brings its registers nearest to the
   target. In R11 the gates at the spine's north end (rasterizer skid and

@@ -313,9 +313,46 @@ puts "Parasitics from $spef, $unannotated drivers without loads left out"
 
 # CONSTRAINTS
 # The tree is built, so the SDC's port budgets count from the mean arrival.
+#
+# The top's SDC counts them from the register nearest the mean clock
+# arrival of the design's registers (at_mean_arrival of the sign-off helper
+# that its first line sources). Flat, that mean took in the slices'
+# registers, which come about 78 ps after the top's, and R25's flat timing
+# counted the rasterizer's budgets from u_slice0/u_states.g_entry[3].data[19]
+# at 531.7 ps where the top's sign-off counts them from a top register near
+# 484 ps: two rast_data paths failed setup flat (-4.0 ps) that the top's
+# sign-off passes. The top's sign-off and its Liberty views count from the
+# top's own registers, so flat timing leaves the slices' registers out of
+# that mean while the SDC is read, and counts every other figure, the flat
+# insertion among them, over all registers.
 set ::clock_tree_built 1
 set sdc $::flat_root/constraints/$::flat_design\_$::flat_mode.sdc
-if { [catch { source $sdc } message] } {
+set stream [open $sdc]
+set sdc_text [read $stream]
+close $stream
+set helper_line "source /opt/signoff/sdc.tcl\n"
+if { [string first $helper_line $sdc_text] != 0 } {
+  flat_abort "$sdc does not start with '[string trim $helper_line]'"
+}
+if { [catch { uplevel #0 [list source /opt/signoff/sdc.tcl] } message] } {
+  flat_abort "source /opt/signoff/sdc.tcl: $message"
+}
+rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+proc ::clock_arrival::latencies { { skip {} } } {
+  set found {}
+  dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+    dict for {pin corners} $pins {
+      if { ![regexp {^u_slice[0-9]+/} [sta::get_full_name $pin]] } {
+        dict set found $clock $pin $corners
+      }
+    }
+  }
+  return $found
+}
+set sdc_status [catch { uplevel #0 [string range $sdc_text [string length $helper_line] end] } message]
+rename ::clock_arrival::latencies {}
+rename ::clock_arrival::all_latencies ::clock_arrival::latencies
+if { $sdc_status } {
   flat_abort "source $sdc: $message"
 }
 set_propagated_clock [all_clocks]

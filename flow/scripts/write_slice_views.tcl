@@ -38,69 +38,22 @@ set lib_file $::env(VIEW_DIR)/depth_slice_$corner.lib
 write_timing_model -library_name depth_slice_$corner -cell_name depth_slice $lib_file
 
 # HOLD CONSTRAINTS
-# write_timing_model gave hold constraints 12 to 14 ps below what this
-# session's own timing gives for the same pins at the same slew (FF, 55 ps:
-# in_data[233] falling 136.2 ps against 148.8), and the top drives the slice
-# pins with sharper edges than the budget (12.1 ps at FF at the worst hold
-# pin of runs/R25's flat timing), which the hold buffers behind the pins
-# turn into another 10 ps. Together they made flat hold at FF 21 to 27 ps
-# worse than the top's sign-off at the slice pins (runs/R25: -7.6 ps flat at
-# 29 endpoints). Each data input's hold constraint, for a rising and a
-# falling edge, is therefore measured here at a sharp edge (hold_slew: 10 ps
-# at FF, scaled by the same 0.55 as the budget to 18 ps at SS) as the
-# latest required time less the pin's arrival over the worst hold or removal
-# path from it, without the hold uncertainty, which the top adds itself. The
-# view keeps the larger of the model's value and the measured one.
-set hold_slew [dict get {ss 18 tt 14 ff 10} $corner]
-set_clock_uncertainty -hold 0 [all_clocks]
-set_input_transition $hold_slew [all_inputs -no_clocks]
-set hold_need {}
-foreach port [all_inputs -no_clocks] {
-  foreach edge {rise fall} {
-    foreach path [find_timing_paths -${edge}_from $port -path_delay min -group_path_count 1] {
-      set at_pin [get_property [lindex [get_property $path points] 0] arrival]
-      set need [expr { $at_pin - [get_property $path slack] }]
-      set key [list [get_full_name $port] $edge]
-      if { ![dict exists $hold_need $key] || $need > [dict get $hold_need $key] } {
-        dict set hold_need $key $need
-      }
-    }
-  }
-}
-puts "Hold constraints measured at $hold_slew ps: [dict size $hold_need] pin edges"
+# Measured at a sharp edge and raised in the model where it falls short
+# (view_hold.tcl): 10 ps at FF, scaled by the same 0.55 as the budget to 18
+# ps at SS.
+source [file join [file dirname [info script]] view_hold.tcl]
+set hold_need [measure_hold_needs [dict get {ss 18 tt 14 ff 10} $corner]]
 
 # The model's setup and hold values hold only up to the budgeted slew, so
 # every data input carries it as max_transition, which binds the top's repair
 # and its sign-off.
 set stream [open $lib_file]
-set text [read $stream]
+set text [raise_hold_constraints [read $stream] $hold_need $lib_file]
 close $stream
 set limited 0
-set raised 0
-set kept 0
 set patched {}
 set pin_name ""
-set check ""
-set edge ""
 foreach line [split $text "\n"] {
-  if { [regexp {^\s*timing\(\)} $line] } {
-    set check ""
-  }
-  regexp {^\s*timing_type : (\w+);} $line -> check
-  regexp {^\s*(rise|fall)_constraint\(} $line -> edge
-  if { [regexp {^(\s*)values\("([-0-9.eE]+)"\);} $line -> indent value] && $check in {hold_rising removal_rising} } {
-    set key [list $pin_name $edge]
-    if { ![dict exists $hold_need $key] } {
-      error "no hold path measured from $pin_name ($edge) for its $check constraint in $lib_file"
-    }
-    set need [dict get $hold_need $key]
-    if { $need > $value } {
-      set line [format {%svalues("%.5f");} $indent $need]
-      incr raised
-    } else {
-      incr kept
-    }
-  }
   lappend patched $line
   if { [regexp {^(\s*)direction : input;} $line -> indent] && $pin_name != "clk" } {
     lappend patched "${indent}max_transition : $input_slew;"
@@ -111,10 +64,6 @@ foreach line [split $text "\n"] {
 if { $limited == 0 } {
   error "no input pin found in $lib_file"
 }
-if { $raised + $kept == 0 } {
-  error "no hold constraint found in $lib_file"
-}
-puts "Hold constraints raised to the measured need: $raised, kept from the model: $kept"
 
 set stream [open $lib_file w]
 puts -nonewline $stream [join $patched "\n"]
