@@ -76,3 +76,15 @@ proc raise_hold_constraints { text hold_need lib_file } {
   puts "Hold constraints raised to the measured need: $raised, kept from the model: $kept"
   return [join $patched "\n"]
 }
+
+# Measures the needs at the given slew and raises the constraints of the
+# Liberty file in place.
+proc raise_view_hold { lib_file hold_slew } {
+  set hold_need [measure_hold_needs $hold_slew]
+  set stream [open $lib_file]
+  set text [raise_hold_constraints [read $stream] $hold_need $lib_file]
+  close $stream
+  set stream [open $lib_file w]
+  puts -nonewline $stream $text
+  close $stream
+}

@@ -42,13 +42,13 @@ write_timing_model -library_name depth_slice_$corner -cell_name depth_slice $lib
 # (view_hold.tcl): 10 ps at FF, scaled by the same 0.55 as the budget to 18
 # ps at SS.
 source [file join [file dirname [info script]] view_hold.tcl]
-set hold_need [measure_hold_needs [dict get {ss 18 tt 14 ff 10} $corner]]
+raise_view_hold $lib_file [dict get {ss 18 tt 14 ff 10} $corner]
 
 # The model's setup and hold values hold only up to the budgeted slew, so
 # every data input carries it as max_transition, which binds the top's repair
 # and its sign-off.
 set stream [open $lib_file]
-set text [raise_hold_constraints [read $stream] $hold_need $lib_file]
+set text [read $stream]
 close $stream
 set limited 0
 set patched {}

@@ -28,13 +28,7 @@ write_timing_model -library_name depth_arbiter_$corner -cell_name depth_arbiter 
 # Measured at a sharp edge and raised in the model where it falls short
 # (view_hold.tcl), at the slice views' hold slews.
 source [file join [file dirname [info script]] view_hold.tcl]
-set hold_need [measure_hold_needs [dict get {ss 18 tt 14 ff 10} $corner]]
-set stream [open $lib_file]
-set text [raise_hold_constraints [read $stream] $hold_need $lib_file]
-close $stream
-set stream [open $lib_file w]
-puts -nonewline $stream $text
-close $stream
+raise_view_hold $lib_file [dict get {ss 18 tt 14 ff 10} $corner]
 
 # ABSTRACT
 # write_abstract_lef keeps the supply pins that the grid made: VDD and VSS on
