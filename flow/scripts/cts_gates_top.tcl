@@ -179,7 +179,7 @@ proc hang_cluster { block name gates pins lead } {
 
   set taps {}
   foreach tap [tree_taps $block] {
-    if { ![string match clkdelay_* [[[lindex $tap 0] getFirstOutput] getInst] getName]] } {
+    if { ![string match clkdelay_* [[[[lindex $tap 0] getFirstOutput] getInst] getName]] } {
       lappend taps $tap
     }
   }
