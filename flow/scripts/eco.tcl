@@ -381,7 +381,7 @@ dict for {inst_name net_name} $drivers {
     }
   }
   if { $best == "" } {
-    lappend left [list slew $inst_name "no stronger $family cell"]
+    # The net's load pins over the limit get repeaters below.
     continue
   }
   set worst ""
@@ -395,6 +395,29 @@ dict for {inst_name net_name} $drivers {
   dict set changed [[sta::sta_to_db_inst $inst] getName] 1
   puts "ECO: $inst_name $original -> $best, worst slew on $net_name:$worst ps"
 }
+
+# SLEW LOADS
+# A net that its driver's strongest size leaves over a slew limit gets a
+# repeater before each load pin over the limit (SLEW REPEATERS below). R25
+# left u_slice2/in_data[33] at 65.7 ps at FF against the slice view's 55 ps,
+# its AOI21 driver already the strongest of its family. Their setup slack is
+# read here, on the extracted parasitics.
+set slew_loads {}
+foreach net_name [lsort -unique [dict values $drivers]] {
+  if { [net_within_limits $net_name $slew_margin] } {
+    continue
+  }
+  foreach corner {slow fast} {
+    foreach row [limit_checks max_slew $corner 1 $net_name] {
+      set pin [get_pins -quiet [lindex $row 0]]
+      if { $pin == "" || [get_property $pin direction] != "input" || [dict exists $slew_loads [get_full_name $pin]] } {
+        continue
+      }
+      dict set slew_loads [get_full_name $pin] [list $net_name [through_slack $pin max slow] [lindex $row 2] $corner]
+    }
+  }
+}
+puts "ECO: [dict size $slew_loads] load pins over a slew limit after the driver sizes"
 
 # SETUP SIZES
 # Setup misses at the slow corner are repaired by sizing, threshold voltage
@@ -612,6 +635,57 @@ foreach end $hold_ends {
   incr index
   puts [format "ECO: %s %s before %s for %s, hold %.1f ps, predicted %.1f ps, setup %.1f ps" \
     $name $chosen [get_full_name $load_pin] $pin_name $hold $chosen_hold $chosen_setup]
+}
+
+# SLEW REPEATERS
+# Each load pin of SLEW LOADS on a net of at most branch_loads loads gets a
+# buffer placed at the pin, so that the long wire ends at the buffer's
+# input, whose limit is the library's, and the pin is driven over a short
+# wire. Like a delay cell, the buffer is judged by the change in setup
+# slack through the pin that it makes under placement estimates, added to
+# the extracted slack, and kept only if that stays at the setup floor or
+# more.
+set repeater_cell BUFx4_ASAP7_75t_L
+set repeaters {}
+if { [dict size $slew_loads] } {
+  estimate_parasitics -placement
+}
+set index 0
+dict for {pin_name entry} $slew_loads {
+  lassign $entry net_name setup slew corner
+  set pin [get_pins $pin_name]
+  set loads [llength [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]]
+  if { $loads > $branch_loads } {
+    lappend left [list slew $pin_name [format "%.1f ps at %s; %d loads on %s, too many for a repeater a pin" \
+      $slew $corner $loads $net_name]]
+    continue
+  }
+  if { $setup < $setup_floor + $setup_reach } {
+    lappend left [list slew $pin_name [format "%.1f ps at %s; a repeater costs too much setup (%.1f ps)" $slew $corner $setup]]
+    continue
+  }
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  set name eco_slew_$index
+  set estimated_setup [through_slack $pin max slow]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex [get_lib_cells */$repeater_cell] 0] \
+    -load_pins [list $pin] -buffer_name $name -net_name ${name}_net -location [list $x $y]]]
+  $buffer rename $name
+  [[$buffer findITerm Y] getNet] rename ${name}_net
+  estimate_parasitics -placement
+  set predicted_setup [expr { $setup + [through_slack $pin max slow] - $estimated_setup }]
+  if { $predicted_setup < $setup_floor } {
+    remove_buffers [get_cells $name]
+    estimate_parasitics -placement
+    lappend left [list slew $pin_name [format "%.1f ps at %s; a repeater would leave %.1f ps of setup" $slew $corner $predicted_setup]]
+    continue
+  }
+  dict set repeaters $name [list $repeater_cell $pin_name $slew $corner]
+  dict set changed $name 1
+  incr index
+  puts [format "ECO: %s %s before %s (%.1f ps at %s), setup %.1f ps, predicted %.1f ps" \
+    $name $repeater_cell $pin_name $slew $corner $setup $predicted_setup]
 }
 
 # SHAPES
@@ -834,6 +908,10 @@ dict for {name values} $inserted {
   lappend lines [join [list added all $name $load_pin $cell] "\t"]
   lappend lines [join [list hold all [get_full_name $pin] $hold [format %.1f [pin_slack $pin min all]]] "\t"]
 }
+dict for {name values} $repeaters {
+  lassign $values cell load_pin slew corner
+  lappend lines [join [list repeater $corner $name $load_pin $cell] "\t"]
+}
 foreach name [lsort [dict keys $rerouted]] {
   lappend lines [join [list rerouted - $name - -] "\t"]
 }
@@ -867,6 +945,6 @@ puts $channel [file_hash $routed]
 close $channel
 lappend lines [join {result - changed - -} "\t"]
 write_report $report_file $lines
-puts "ECO: [dict size $inserted] delay cells, [dict size $resized] drivers resized,\
+puts "ECO: [dict size $inserted] delay cells, [dict size $repeaters] repeaters, [dict size $resized] drivers resized,\
   [dict size $sized] cells sized for setup,\
   [dict size $rerouted] nets routed again, $route_violations router violations"
