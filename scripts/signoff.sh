@@ -30,9 +30,14 @@ side=$(( cores / 4 ))
 [ $side -lt 2 ] && side=2
 
 # SLICE
+# The top's sign-off reads the slice's report (its levels group), and a
+# sign-off run empties its folder first, so the top's sign-off starts only
+# once the slice's has ended (slice_signoff.done).
 run slice_layout make slice-final slice-views NUM_CORES=$cores
+rm -f $logs/slice_signoff.done
 (
   signoff_run slice_signoff signoff/depth_slice.toml -j $side
+  touch $logs/slice_signoff.done
   run scan_shift_slice scripts/scan_shift.sh slice $slice_results/6_final.v
   run reset_x_rtl scripts/reset_x_sim.sh $slice_results/1_2_yosys.v
   run threshold_rtl scripts/threshold_crossing.sh $slice_results/1_2_yosys.v
@@ -64,6 +69,9 @@ run top_layout make top-final NUM_CORES=$cores
   echo DONE
 ) > $logs/top_group.result 2>&1 &
 top_group=$!
+while [ ! -f $logs/slice_signoff.done ] && kill -0 $slice_group 2>/dev/null; do
+  sleep 10
+done
 signoff_run top_signoff signoff/depth_arbiter.toml -j $((cores - side))
 wait $slice_group
 collect slice_group $logs/slice_group.result
