@@ -561,7 +561,17 @@ proc try_delay_cells { name end load_pin hold setup } {
   global delay_cells dbu setup_floor hold_target
   set estimated_hold [pin_slack $end min all]
   set estimated_setup [through_slack $load_pin max slow]
-  lassign [[sta::sta_to_db_inst [get_cells -of_objects $load_pin]] getLocation] x y
+  # A cell goes at its load's origin, but at a hardened block's pin itself:
+  # in R26's first ECO the cells for slice pins went to the slices' lower
+  # left corners, up to 100 um from the pins (predicted hold +99 ps).
+  set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load_pin]]
+  if { [[$load_inst getMaster] isBlock] } {
+    set box [[sta::sta_to_db_pin $load_pin] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  } else {
+    lassign [$load_inst getLocation] x y
+  }
   set chosen ""
   foreach cell $delay_cells {
     if { $chosen == "" && [get_cells -quiet $name] == "" } {
