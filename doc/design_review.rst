@@ -224,10 +224,11 @@ keep-out.
   68.0 ps (``runs/R18_post_route_eco.rst``), on R21 48.5 ps and 68.3 ps,
   on R22 48.6 ps and 67.0 ps (``runs/R20_eco_wires.rst``), and on R25,
   with the registered bank selects and a new tree, 16.8 ps and 60.8 ps
-  (``runs/R25_eco_corners.rst``).
+  (``runs/R25_eco_corners.rst``), and on R26 (no ECO applied) 19.8 ps and
+  64.7 ps (``runs/R26_views_hold.rst``).
 - DR12: on the 58 um spine the top's global route ends with no overflow
   anywhere, and ``scripts/check_spine_overflow.tcl`` passes (R8 to R10,
-  R16, R19 and R24; R20 to R22 reuse R19's route and R25 R24's). On the
+  R16, R19, R24 and R26; R20 to R22 reuse R19's route and R25 R24's). On the
   48 um spine it failed (R7).
 
 The review also noted that the clock insertion split of 300 ps and 250 ps

@@ -19,12 +19,16 @@ hand-off views of this version come from run R25 (SIGNOFF OPEN,
 commit 7671e44, which passes sign-off's slack, routing, DRC and LVS and
 leaves one slice input pin over its slew limit at FF and the port
 registers' clock skew open. The figures in these notes were not read again
-on R25. R25's top was synthesized, placed and routed anew, and the pin
-placer, which works within the edges that ``flow/scripts/top_pins.tcl``
-gives, put 794 of its 818 pins elsewhere than in R16's LEF (the two
-hand-off LEFs compared pin by pin). The pin tables below are therefore
-stale for R25, and the LEF of the hand-off folder is the reference until
-the pins are fixed for release. Figures marked R16 come from run
+on R25 unless they say so. R25's top was synthesized, placed and routed
+anew, and the pin placer, which works within the edges that
+``flow/scripts/top_pins.tcl`` gives, put 794 of its 818 pins elsewhere than
+in R16's LEF (the two hand-off LEFs compared pin by pin). The port tables
+below therefore give each port's edge alone, which those regions fix, and
+the layers and spans of the pins come from R25's hand-off LEF in a
+generated table (Pin positions). The pins are not fixed from run to run;
+the LEF of the hand-off folder is the reference. Run R26, built by
+``make`` at a later commit, did not sign off better than R25
+(``runs/R26_views_hold.rst``), so the views stay R25's. Figures marked R16 come from run
 R16 (SIGNOFF OPEN, ``runs/R16_clock_steps.rst``), which passed sign-off's
 routing, DRC and LVS. Figures marked R15 from run R15
 (SIGNOFF OPEN, ``runs/R13_global_route.rst``). Figures marked R10 come from
@@ -67,13 +71,15 @@ south of the die center, at (87.426, 89.472) um.
 Ports
 -----
 
-Pin positions were read from the block terminals of the R10 database. The
-pin placer puts them within fixed regions on every run
+The pin placer puts the pins within fixed regions on every run
 (``flow/scripts/top_pins.tcl``): the north and south ends of the spine
 (x 84.21 to 140.26 um), the west channel between ``u_slice2`` and
 ``u_slice0`` and the east channel between ``u_slice3`` and ``u_slice1``
-(y 110.91 to 118.95 um). The layer of a single bit can change from run to
-run, so the hand-off LEF of the release run is the reference for positions.
+(y 110.91 to 118.95 um). The edge of each port, in the tables below, is
+fixed by those regions; the place and layer of a single bit can change
+from run to run. The layers and spans of each port, as the hand-off LEF
+gives them, are in the generated table under Pin positions, and the
+hand-off LEF of the run is the reference for positions.
 
 Budgets come from ``constraints/depth_arbiter_func.sdc``. Every input and
 output delay is counted from the ``clk`` edge at the mean clock arrival of
@@ -94,25 +100,23 @@ Rasterizer
    * - port
      - dir
      - width
-     - edge and layer (R10)
+     - edge
      - budget against ``clk``
    * - ``rast_valid``
      - in
      - 4
-     - north, M7
+     - north
      - input 410 ps
    * - ``rast_data``
      - in
      - 512
-     - north, M5 (293 bits) and M7 (219 bits)
+     - north
      - input 410 ps
    * - ``rast_ready``
      - out
      - 1
-     - north, M7
+     - north
      - output 455 ps
-
-The rasterizer pins span x 84.24 to 140.23 um.
 
 Shader return
 ~~~~~~~~~~~~~
@@ -123,25 +127,23 @@ Shader return
    * - port
      - dir
      - width
-     - edge and layer (R10)
+     - edge
      - budget against ``clk``
    * - ``shd_valid``
      - in
      - 1
-     - south, M7
+     - south
      - input 500 ps
    * - ``shd_data``
      - in
      - 112
-     - south, M5 (53 bits) and M7 (59 bits)
+     - south
      - input 500 ps
    * - ``shd_ready``
      - out
      - 1
-     - south, M7
+     - south
      - output 455 ps
-
-The shader return pins span x 84.34 to 135.52 um.
 
 Dispatch
 ~~~~~~~~
@@ -152,26 +154,26 @@ Dispatch
    * - port
      - dir
      - width
-     - edge and layer (R10)
+     - edge
      - budget against ``clk``
    * - ``disp_valid``
      - out
      - 4
-     - south, M5
+     - south
      - output 455 ps
    * - ``disp_data``
      - out
      - 128
-     - south, M5 (125 bits) and M7 (3 bits)
+     - south
      - output 455 ps
    * - ``disp_ready``
      - in
      - 4
-     - south, M5
+     - south
      - input 500 ps
 
-The dispatch pins span x 84.24 to 140.26 um and share the south end of the
-spine with the shader return pins.
+The dispatch pins share the south end of the spine with the shader return
+pins.
 
 Throttle flags
 ~~~~~~~~~~~~~~
@@ -182,17 +184,17 @@ Throttle flags
    * - port
      - dir
      - width
-     - edge and layer (R10)
+     - edge
      - budget against ``clk``
    * - ``throttle_over_temp``
      - out
      - 1
-     - west, M6, y 110.91 um
+     - west
      - output 365 ps
    * - ``throttle_droop``
      - out
      - 1
-     - west, M6, y 111.04 um
+     - west
      - output 365 ps
 
 Clocks and resets
@@ -204,27 +206,27 @@ Clocks and resets
    * - port
      - dir
      - width
-     - edge and layer (R10)
+     - edge
      - constraint
    * - ``clk``
      - in
      - 1
-     - north, M5, x 140.11 um
+     - north
      - 909 ps, uncertainty 27 ps setup and 8 ps hold
    * - ``rst_n``
      - in
      - 1
-     - north, M7, x 106.05 um
+     - north
      - asynchronous, at most 909 ps to the synchronizers, no hold check
    * - ``sensor_clk``
      - in
      - 1
-     - west, M4, y 118.80 um
+     - west
      - 20 ns, asynchronous to ``clk``
    * - ``sensor_rst_n``
      - in
      - 1
-     - west, M4, y 118.90 um
+     - west
      - asynchronous, at most 909 ps to the synchronizers, no hold check
 
 Scan and test
@@ -236,27 +238,27 @@ Scan and test
    * - port
      - dir
      - width
-     - edge and layer (R10)
+     - edge
      - budget
    * - ``scan_en``
      - in
      - 1
-     - east, M4
+     - east
      - held at 0 in ``func``, 4 ns in ``shift``
    * - ``test_mode``
      - in
      - 1
-     - east, M4
+     - east
      - held at 0 in ``func``, 4 ns in ``shift``
    * - ``scan_in``
      - in
      - 20
-     - east, M4 (11 bits) and M6 (9 bits)
+     - east
      - 4 ns in ``shift``. In ``func`` 410 ps
    * - ``scan_out``
      - out
      - 20
-     - east, M4 (9 bits) and M6 (11 bits)
+     - east
      - 4 ns in ``shift``. In ``func`` 455 ps
 
 The scan ports carry nothing in function. The function SDC gives them the
@@ -286,6 +288,16 @@ Supplies
      - power
      - two M9 straps over the sensor, x 88.426 to 90.426 um and 96.426 to
        98.426 um, y 90.472 to 100.472 um
+
+Pin positions
+~~~~~~~~~~~~~
+
+Each signal port's edge, layers with their bit counts, and the span of its
+pins along the edge, as the hand-off LEF of the run named in the table's
+first line gives them (``doc/pins_depth_arbiter.rst``, written by
+``scripts/pin_table.py``; supply pins are in the table above):
+
+.. include:: pins_depth_arbiter.rst
 
 
 Supplies and bumps

@@ -377,6 +377,17 @@ a typical view only. Cells are standard cells without taps.
      - pass (routing, DRC, LVS)
      - 37,897 at synthesis; 45,406 final without taps, 4,360 hold cells (2 from the ECO)
      - not recorded
+   * - R26
+     - top
+     - 9ccd8be, build folder (``make top-route``, then ``RUN=R26 make signoff``)
+     - synthesis to final with the slice views' measured hold constraints and the tree step's port gate changes; ECO not applied (its route ended with 1,117 violations, setup worse); sign-off (SIGNOFF FAIL: slack, record; open: clocks, electrical), hand-off
+     - -38.1 (249 endpoints; no ECO); flat across both levels -42.1
+     - -3,389
+     - +18.2 at SS, +1.4 at FF; flat -1.3 at FF (4 endpoints behind ``u_slice0/in_data[5]``)
+     - 0
+     - pass (routing, DRC, LVS)
+     - 37,889 at synthesis; 45,626 final without taps, 4,598 hold cells
+     - not recorded
 
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
@@ -390,7 +401,7 @@ Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 ``R13_global_route.rst`` (R13 to R15), ``R16_clock_steps.rst`` (R16 and
 R17), ``R18_post_route_eco.rst`` (R18 and R19), ``R20_eco_wires.rst`` (R20
 to R22), ``R23_path_groups.rst``, ``R24_bank_select.rst``,
-``R25_eco_corners.rst``.
+``R25_eco_corners.rst``, ``R26_views_hold.rst``.
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
 after global route), ``depth_slice_route.png`` (R11),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global

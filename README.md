@@ -18,36 +18,42 @@ the top, which holds the classifier, the late counters, the slot queues, the
 **Status: the slice signs off; the top does not, and the block is not
 signed off.** `depth_slice` gives SIGNOFF PASS with every check on the
 layout of run R11 (built at commit bc0a833 from an empty build folder),
-signed off again at commit 7671e44. The top's last and best run is R25, in
-a scratch work folder: the top of commit 1e6f384 (registered bank selects
-in the slot queues) from synthesis to route (R24), then the ECO of commit
-7671e44 and the final stage. R25's sign-off ends SIGNOFF OPEN with 27
-groups passing: slack passes in both modes at every corner (setup +4.0 ps
-at SS, hold +5.4 ps at SS and +4.1 ps at FF, as its ECO measured), and so
-do routing, DRC, LVS, static IR drop, power and levels. Its first full run
-had failed levels, because the slice's GDS view that the top reads kept
-its old header dates when the slice's final stage ran again, so no slice
-run had judged that file; the slice's sign-off now judges the view itself
-(`signoff/depth_slice.toml`), and the slice, signed off again on it, gives
-SIGNOFF PASS. Two items stay open under their
-rows in `signoff/pending`: one slice input pin
-(`u_slice2/in_data[33]`) at 65.7 ps of slew at FF against the slice's
-55 ps, whose drivers are already the strongest of their families, and the
-port registers' clock skew of R24's tree (up to 48.2 ps from their mean at
-SS against 45.45 ps, at the rasterizer skid registers). Flat timing across
-both levels fails on hold at the slices' queue registers (R24: -7.6 ps at
-FF at 29 endpoints), which the top, reading the slices' views, sees with
-at least 3.3 ps to spare (`runs/R24_bank_select.rst`). R24 and R25 have not
-been reproduced by make in the build folder; the build folder holds R22
-(commit bba6a8a), which make did reproduce exactly. Release 1.0 has not
-been made.
+signed off again in run R26 at commit 9ccd8be. The top's best run is still
+R25, in a scratch work folder: the top of commit 1e6f384 (registered bank
+selects in the slot queues) from synthesis to route (R24), then the ECO of
+commit 7671e44 and the final stage. R25's sign-off ends SIGNOFF OPEN with
+27 groups passing: slack passes in both modes at every corner (setup
++4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF), and so do routing,
+DRC, LVS, static IR drop, power and levels. Two items stay open under their
+rows in `signoff/pending`: one slice input pin (`u_slice2/in_data[33]`) at
+65.7 ps of slew at FF against the slice's 55 ps, and the port registers'
+clock skew (48.2 ps from their mean at SS against 45.45 ps). Flat timing
+across both levels fails on R25 (hold -7.6 ps at FF at the slices' queue
+registers).
+
+The latest run, R26, was built by `make` in the build folder at commit
+9ccd8be, with three fixes read from R24 and R25 (`runs/R26_views_hold.rst`):
+the slice views now carry hold constraints measured at sharp edges, where
+`write_timing_model` had given 12 to 14 ps too little and the views' 55 ps
+input slew hid another 10 ps; the tree step keeps clock gate clusters off
+delay buffers and moves port gates that stand more than 10 ps from their
+target; and flat timing counts the top's port budgets from the top's own
+registers. R26's ECO was not applied (its route ended with 1,117 router
+violations after a pin without an access point, and setup came out worse),
+so R26 signs off at its route: SIGNOFF FAIL on slack (-38.1 ps at 249
+endpoints) and record, open clocks (49.2 ps, 4 of 1,478 port registers
+over, against R25's 27) and electrical (24 slew pins at SS). Without the
+ECO, flat hold at FF is -1.3 ps at 4 endpoints where the top's sign-off
+reads +1.4 ps: the difference between the top's view and flat timing at the
+slice pins fell from 11.7 ps (R25) to 2.7 ps. Release 1.0 has not been
+made.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels: setup -4.0 ps at SS (two `rast_data` port paths, see open items), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers) | R11 and R25 sign-off, `scripts/flat_sta.sh` on R25 |
-| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11); top 48.2 ps at SS on R24's tree, which R25 shares (27 of 1,478 port registers over, open); 41.5 ps on R15's tree (R22) | R11, R24 and R22 sign-off |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels on R25: setup -4.0 ps at SS (two `rast_data` port paths; +1.6 ps with the flat script's reference of commit 625835f), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers); R26 (make, no ECO): setup -38.1 ps at 249 endpoints, hold +1.4 ps at FF, flat hold -1.3 ps at FF (4 endpoints) | R11, R25 and R26 sign-off, `scripts/flat_sta.sh` on R25 and R26 |
+| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11); top 48.2 ps at SS on R24's tree, which R25 shares (27 of 1,478 port registers over, open); R26 49.2 ps (4 over); 41.5 ps on R15's tree (R22) | R11, R22, R24 and R26 sign-off |
 | scan shift | 100 MHz | shift setup and hold clean on both levels; shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains) | R25 sign-off, `scripts/scan_shift.sh` on R11 and R25 |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
@@ -55,7 +61,7 @@ been made.
 | coverage | 90% of lines and branches | 100% and 100% on both levels | R11 and R25 sign-off, `make ci` |
 | mutants | 26 of 30, 14 of 20 in control | pass on both levels | R11 and R25 sign-off |
 | reset in four states | no control output unknown after reset | passes on the RTL and on the R11 slice and R25 top final netlists | `scripts/reset_x_sim.sh` |
-| insertion, flat | at most 595 ps | 562.8 ps at 25,487 sinks; clk port to the slice clock pins 249.2 to 251.7 ps | `scripts/flat_sta.sh` on R25 |
+| insertion, flat | at most 595 ps | 562.8 ps at 25,487 sinks; clk port to the slice clock pins 249.2 to 251.7 ps (R25); R26 549.0 ps, 236.9 to 238.0 ps | `scripts/flat_sta.sh` on R25 and R26 |
 | insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R25 flat: 249.2 to 251.7 ps and 311.0 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R25, R11 views |
 | SRAM hold, flat (DR11) | no miss at FF | worst 16.8 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R25 |
 | SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R25): at least 60.8 ps at FF | R11, R25 |
@@ -151,8 +157,19 @@ Closed:
   38.6 ps before.
 - Hand-off: `scripts/handoff.sh` writes the views with the flat timing
   reports beside them (`flat_timing/`, in the manifest). It passed its own
-  checks on R25's layouts (40 files), run by hand on the scratch folder,
-  not by `make handoff`.
+  checks on R25's layouts (40 files), run by hand on the scratch folder;
+  R26's `make signoff` ran it through `make handoff`. The top's hand-off
+  Liberty views carry the same measured hold constraints as the slice's.
+  The pin table of `doc/integration.rst` is generated from a hand-off LEF
+  (`scripts/pin_table.py`, R25's).
+- Boundary between the levels: the slice views' hold constraints are the
+  larger of the model's and the view session's own at a sharp edge
+  (`flow/scripts/view_hold.tcl`); on R25's database the top's view and flat
+  timing then agree within 0.2 to 5.8 ps at the 20 worst slice pins (21 to
+  27 ps before), and in R26 the top's sign-off and flat timing differ by
+  2.7 ps in hold at FF.
+- Flat timing reads the top's port budgets from the top's own registers, as
+  the top's sign-off does (R25's flat setup at SS: -4.0 to +1.6 ps).
 - Own checks with their failing inputs: scan shift, the four-state reset
   run, the threshold crossing, SLVT share, outline and channels, spine band
   overflow, flat insertion and SRAM clock, cell classes, the hand-off checks
@@ -162,30 +179,30 @@ Open (figures in `signoff/pending`, `runs/R24_bank_select.rst` and
 `runs/R25_eco_corners.rst`):
 
 - Slew at FF: `u_slice2/in_data[33]` at 65.7 ps against the slice view's
-  55 ps (R25). Its drivers are the strongest of their families, so the
-  wire needs a buffer, which the ECO does not add.
-- Port register skew of R24's tree: up to 48.2 ps from the mean at SS
-  against 45.45 ps, at the rasterizer skid registers (27 of 1,478). R15's
-  tree, built by the same scripts on the netlist before the bank selects,
-  passed; the cause has not been read.
-- Flat timing across both levels fails on hold at FF at the slices' queue
-  registers, from the slot queues' bank registers through the new bank mux
-  (R24: -7.6 ps at 29 endpoints), where the top sees at least +3.3 ps
-  through the slices' views. The top's ECO needs a hold margin at the slice
-  pins of at least the views' difference, or the views' hold arcs need the
-  fast input slews; neither is done.
-- Pin positions of the top are not fixed: the pin placer works within the
-  edges of `flow/scripts/top_pins.tcl`, and R25's LEF has 794 of 818 pins
-  elsewhere than R16's. The pin tables of `doc/integration.rst` (read on
-  R10) are stale until the pins are fixed for release.
-- R24 and R25 ran in scratch work folders. `make top-final` at the current
-  commit runs the whole top again (RTL change); it has not been run, so
-  their figures are not yet reproduced by make.
-- Release 1.0. A `make signoff` from an empty build folder takes about six
-  hours from the stage times of R11 to R25 (slice about 45 minutes on 8
-  threads, top tree about an hour, route stage 112 minutes on 8 threads,
-  ECO 33 to 72 minutes), more than a session leaves for a release run and
-  its record.
+  55 ps (R25). Its drivers are the strongest of their families; the ECO
+  now puts a repeater at such a pin (one on R25's database in a probe
+  session), but no applied ECO has used it yet.
+- Port register skew: 48.2 ps from the mean at SS against 45.45 ps in R25
+  (27 of 1,478 over), 49.2 ps in R26 (4 over). In R24 eight clock gate
+  clusters hung on one delay buffer and the rasterizer skid gate was not
+  moved; R26's tree step mends both, but judges each cluster once, against
+  the register mean of that moment, so one cluster and the skid gate still
+  come early (`runs/R26_views_hold.rst`).
+- The ECO's route in R26: after a pin without an access point it destroyed
+  the wires of a scan enable net and ended with 1,117 violations, so the
+  ECO was not applied and R26 misses setup by 38.1 ps at 249 endpoints.
+- Flat timing across both levels fails: R25 on hold at FF (-7.6 ps at 29
+  endpoints, before the view fix), R26 on setup (-42.1 ps, no ECO) and on
+  hold at FF (-1.3 ps at 4 endpoints behind a slice pin that the ECO had
+  mended).
+- Pin positions of the top are not fixed from run to run: the pin placer
+  works within the edges of `flow/scripts/top_pins.tcl` (R25's LEF has 794
+  of 818 pins elsewhere than R16's). The port tables of
+  `doc/integration.rst` give edges; the generated pin table is R25's.
+- R24 and R25 ran in scratch work folders and are not reproduced by make;
+  R26, built by make at a later commit, differs from them.
+- Release 1.0: a `make signoff` from an empty build folder (about six
+  hours from the stage times of R11 to R26) with its record; not run.
 - The top's own size (37,897 cells at synthesis in R24 against 16,000 in
   the plan) keeps the block well over about 104,000 cells.
 - The four-state reset run cannot tell pessimism of the gate models from a
@@ -238,11 +255,16 @@ the SRAM clock offset and flat SRAM hold (DR11), the SLVT share, the outline
 and channels, and global-route overflow in the spine band (DR12), and
 writes the hand-off views. The slice's sign-off and own checks run beside
 the top's layout, the top's own checks beside its sign-off, and the
-boundary comparison beside the hand-off. From an empty build folder it
-takes about six hours (estimated, not run, from the stage times of R11 to
-R25: about 45 minutes for the slice, some four hours for the top with its
-ECO, then the top's sign-off, flat timing, the boundary comparison and the
-hand-off). `NUM_CORES` sets the threads; R25's ECO ran on 6.
+boundary comparison beside the hand-off; the top's sign-off starts once
+the slice's has ended, since its levels group reads the slice's report.
+From an empty build folder it takes about six hours (estimated, not run,
+from the stage times of R11 to R26: about 45 minutes for the slice; for
+the top in R26 on 10 threads, synthesis to placement 9 minutes, the tree
+step 59 minutes, the route stage 58 minutes, then in `make signoff` on 12
+threads the ECO and final stage about 40 minutes, the top's sign-off 21 minutes
+after the slice's, flat timing, the boundary comparison and the hand-off).
+`NUM_CORES` sets the threads; R26's route ran on 10 and its `make signoff`
+on 12.
 
     make handoff RUN=NAME
 
