@@ -114,9 +114,15 @@ ended with 1,117 violations (shorts on M2 and M3) after 17.4 minutes. Its
 setup check then found the worst slack at SS worse (-38.1 to -53.9 ps, the
 total better, -3,389 to -1,349 ps), so the ECO left 5_route.odb as routed:
 ``result not_applied_setup_worse``. R26's final stage and sign-off are
-therefore those of the route without the ECO. Why the router did not
-converge after the second destroy was not read; in R25 the same ECO
-routed 81 nets with no violation.
+therefore those of the route without the ECO. A probe session of the
+same ECO on a copy of the route, stopped after its placement, found no new,
+moved or resized cell within 2 um of that register, so the pin lost its
+access on a net that the ECO had not touched. Why the router did not
+converge after that net's wires were destroyed was not read; in R25 the
+same ECO routed 81 nets with no violation. The ECO's driver sizing also resized a
+register (``u_reorder_buffer.survive_q[81][2]``, ``SDFHx1`` to ``SDFHx2``),
+whose clock leaf net is then routed again: the setup sizing keeps the
+registers' masters, the driver sizing does not.
 
 Sign-off
 --------
@@ -254,11 +260,11 @@ and setup into the slices stays up to 18 ps better flat than in the views.
 Next
 ----
 
-- ECO routing: when the router stops on a pin without an access point,
-  find the ECO cell or the moved cell beside that pin and move it, rather
-  than destroying the wires of the pin's net (here a scan enable net);
-  judge the change on R26's route, whose kept database and parasitics are
-  in the build folder.
+- ECO routing: when the router stops on a pin without an access point on a
+  net that the ECO did not touch (here a scan enable net), destroying that
+  net's wires did not converge; try the route again without that remedy, or
+  with only the stuck pin's wire segment removed, on R26's route, whose kept
+  database and parasitics are in the build folder.
 - Tree step: judge the port clusters and the skid gate again after all
   clusters are hung, against the final register mean, and against the port
   registers' own mean (which sign-off uses), before the repairs.
