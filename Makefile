@@ -111,15 +111,21 @@ slice-route: slice-cts
 
 # The post-route ECO repairs the last hold endpoints and slew drivers on the
 # routed database, and leaves it as it is when nothing fails. Its record is
-# reports/.../eco.rpt. It runs in three sessions: extraction of the routed
-# database, the repair, and a measure of its result (flow/scripts/eco.tcl).
+# reports/.../eco.rpt. It runs in sessions: extraction of the routed
+# database, the repair, up to three resumed routes (each ends at once unless
+# the router stopped on a pin without an access point in the session before
+# it), and a measure of the result (flow/scripts/eco.tcl, eco_route.tcl).
+ECO_TCL := flow/scripts/eco.tcl flow/scripts/eco_route.tcl
 eco_sessions = $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_extract ECO_EXTRACT=1 && \
 	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_resume1 ECO_RESUME=1 && \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_resume2 ECO_RESUME=1 && \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_resume3 ECO_RESUME=1 && \
 	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_measure ECO_MEASURE=1
 
 slice-eco: slice-route
 	$(call stage,$(SLICE_DIR)/stamps/eco,$(SLICE_RESULTS)/5_route.odb, \
-	  cat $(SLICE_DIR)/stamps/route; sha256sum flow/scripts/eco.tcl, \
+	  cat $(SLICE_DIR)/stamps/route; sha256sum $(ECO_TCL), \
 	  $(call eco_sessions,$(SLICE_ORFS)))
 
 slice-final: slice-eco
@@ -210,7 +216,7 @@ top-route: top-cts
 
 top-eco: top-route
 	$(call stage,$(TOP_DIR)/stamps/eco,$(TOP_RESULTS)/5_route.odb, \
-	  cat $(TOP_DIR)/stamps/route; sha256sum flow/scripts/eco.tcl, \
+	  cat $(TOP_DIR)/stamps/route; sha256sum $(ECO_TCL), \
 	  $(call eco_sessions,$(TOP_ORFS)))
 
 top-final: top-eco

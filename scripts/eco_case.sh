@@ -48,10 +48,13 @@ eco_session() {
     DESIGN_CONFIG=$PWD/flow/depth_slice/config.mk WORK_HOME=$work \
     FLOW_SDC=$PWD/$case_sdc run RUN_SCRIPT=$PWD/flow/scripts/eco.tcl "$@"
 }
-# The ECO's three sessions, as the Makefile runs them: extraction, repair,
-# and the measure of the result.
+# The ECO's sessions, as the Makefile runs them: extraction, repair, up to
+# three resumed routes, and the measure of the result.
 eco_session RUN_LOG_NAME_STEM=5_3_eco_extract ECO_EXTRACT=1 || status=$?
 [ $status -eq 0 ] && { eco_session RUN_LOG_NAME_STEM=5_4_eco || status=$?; }
+for resume in 1 2 3; do
+  [ $status -eq 0 ] && { eco_session RUN_LOG_NAME_STEM=5_4_eco_resume$resume ECO_RESUME=1 || status=$?; }
+done
 [ $status -eq 0 ] && { eco_session RUN_LOG_NAME_STEM=5_5_eco_measure ECO_MEASURE=1 || status=$?; }
 fi
 report=$work/reports/asap7/depth_slice/base/eco.rpt

@@ -39,6 +39,19 @@ proc env_flag { name } {
 
 set measure [env_flag ECO_MEASURE]
 set extract_only [env_flag ECO_EXTRACT]
+# With ECO_RESUME set, a repair session's database is routed in a session of
+# its own (DETAILED ROUTE in eco_route.tcl); with nothing to resume the
+# session ends at once.
+set resume [env_flag ECO_RESUME]
+set resume_odb $::env(RESULTS_DIR)/5_4_eco_resume.odb
+set resume_state $::env(RESULTS_DIR)/5_4_eco_resume.tcl
+if { $resume && ![file exists $resume_state] } {
+  puts "ECO: no route to resume"
+  exit
+}
+if { !$resume } {
+  file delete $resume_odb $resume_state
+}
 if { $extract_only } {
   set own_result 0
   if { [file exists $written_hash] && [file exists $routed] } {
@@ -51,11 +64,13 @@ if { $extract_only } {
   }
 } elseif { $measure } {
   set kept $routed
+} elseif { $resume } {
+  set kept $resume_odb
 }
 if { ![file exists $kept] } {
   error "ECO: 5_route.odb is this step's own result, and its input $kept is missing"
 }
-if { !$extract_only && !$measure } {
+if { !$extract_only && !$measure && !$resume } {
   if { ![file exists $before_hash] } {
     error "ECO: no parasitics of $kept; run this step with ECO_EXTRACT=1 first"
   }
@@ -104,11 +119,13 @@ if { $extract_only } {
 }
 if { $measure } {
   extract_corners $::env(OBJECTS_DIR)/eco_measure.spef
-} else {
+} elseif { !$resume } {
   read_corners $before_spef
 }
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+if { !$resume } {
+  read_sdc $::env(FLOW_SDC)
+}
 
 # FIGURES
 # Limit checks are read from the timer's report. A line that names a
@@ -185,6 +202,69 @@ proc through_slack { pin side corner } {
   return [pin_slack $pin $side $corner -through]
 }
 
+# PORT REGISTERS
+# Sign-off holds the registers on port paths within 5% of the period of
+# their clock's mean register arrival, at every corner. They are the
+# registers whose data pins a data input port reaches through logic, and
+# those whose outputs reach a data output port; clocks, resets, the scan
+# enable, test mode and the scan chains' ports are left out.
+set register_names {}
+foreach cell [all_registers -cells] {
+  dict set register_names [get_full_name $cell] 1
+}
+
+proc port_register_names { } {
+  global register_names
+  set skip {rst_n sensor_rst_n scan_en test_mode}
+  set names {}
+  foreach ports [list [all_inputs -no_clocks] [all_outputs]] {
+    set chosen {}
+    foreach port $ports {
+      set name [get_full_name $port]
+      if { $name ni $skip && ![string match scan_* $name] } {
+        lappend chosen $port
+      }
+    }
+    if { ![llength $chosen] } {
+      continue
+    }
+    if { [get_property [lindex $chosen 0] direction] == "input" } {
+      set pins [get_fanout -from $chosen -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $chosen -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set split [string last / $name]
+      if { $split > 0 && [dict exists $register_names [string range $name 0 [expr { $split - 1 }]]] } {
+        dict set names [string range $name 0 [expr { $split - 1 }]] 1
+      }
+    }
+  }
+  return $names
+}
+
+# {clock {register clock pin {corner seconds}}}: each register's arrival
+# less its clock's mean register arrival at that corner, as sign-off's
+# helper measures both; and {clock limit}, 5% of each clock's period.
+proc register_offsets { } {
+  set offsets {}
+  set limits {}
+  foreach clock [all_clocks] {
+    if { [$clock is_virtual] } {
+      continue
+    }
+    lassign [::clock_arrival::measure [get_name $clock]] name pins means
+    dict set limits $name [expr { 0.05 * [$clock period] }]
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict set offsets $name [get_full_name $pin] $corner [expr { $time - [dict get $means $corner] }]
+      }
+    }
+  }
+  return [list $offsets $limits]
+}
+
 proc design_figures { } {
   set figures {}
   foreach corner $::env(CORNERS) {
@@ -202,7 +282,64 @@ proc design_figures { } {
       dict set figures $corner ${name}_pins [llength [limit_checks $check $corner 1]]
     }
   }
+  # The port register farthest from its clock's mean, and the number over
+  # the limit, at each corner; every clock of the design counts.
+  set ports [port_register_names]
+  lassign [register_offsets] offsets limits
+  foreach corner $::env(CORNERS) {
+    set worst 0.0
+    set over 0
+    dict for {clock pins} $offsets {
+      dict for {pin corners} $pins {
+        if { ![dict exists $ports [file dirname $pin]] } {
+          continue
+        }
+        set offset [dict get $corners $corner]
+        if { abs($offset) > abs($worst) } {
+          set worst $offset
+        }
+        if { abs($offset) > [dict get $limits $clock] } {
+          incr over
+        }
+      }
+    }
+    dict set figures $corner port_skew_worst [format %.1f [expr { $worst * 1e12 }]]
+    dict set figures $corner port_skew_registers $over
+  }
   return $figures
+}
+
+# The given nets lose their wires; the detailed router routes them again.
+proc destroy_wires { nets } {
+  foreach net $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc write_report { path lines } {
+  set channel [open $path w]
+  puts $channel [join $lines "\n"]
+  close $channel
+}
+
+proc figure_lines { before after } {
+  set lines {}
+  dict for {corner values} $before {
+    dict for {name value} $values {
+      lappend lines [join [list figure $corner $name $value [dict get $after $corner $name]] "\t"]
+    }
+  }
+  return $lines
+}
+
+# A resumed session takes the repair session's record and routes its
+# database; the SDC is read once the routed database is extracted.
+if { $resume } {
+  source $resume_state
+  source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
+  exit
 }
 
 set before [design_figures]
@@ -255,21 +392,7 @@ puts "ECO: [llength $hold_ends] hold endpoints,\
   [dict size $drivers] drivers over the slew or capacitance limit at the slow corner,\
   [llength $setup_ends] setup endpoints at the slow corner"
 
-proc write_report { path lines } {
-  set channel [open $path w]
-  puts $channel [join $lines "\n"]
-  close $channel
-}
 
-proc figure_lines { before after } {
-  set lines {}
-  dict for {corner values} $before {
-    dict for {name value} $values {
-      lappend lines [join [list figure $corner $name $value [dict get $after $corner $name]] "\t"]
-    }
-  }
-  return $lines
-}
 
 set header [list "# ECO on the routed database, flow/scripts/eco.tcl (times in ps, capacitance in fF)" \
   [join {item corner name before after} "\t"] \
@@ -288,7 +411,11 @@ proc leave_unchanged { result message } {
   exit
 }
 
-if { ![llength $hold_ends] && ![dict size $drivers] && ![llength $setup_ends] } {
+set port_over 0
+dict for {corner values} $before {
+  incr port_over [dict get $values port_skew_registers]
+}
+if { ![llength $hold_ends] && ![dict size $drivers] && ![llength $setup_ends] && !$port_over } {
   leave_unchanged unchanged "nothing fails"
 }
 # Setup misses alone do not bound the ECO: it only sizes cells for them, and
@@ -307,6 +434,88 @@ if { [llength $hold_ends] > $eco_limit || [dict size $drivers] > $eco_limit } {
 # still move wires next to the changed nets. Once the ECO runs, the
 # endpoints within 3 ps of failing are mended too.
 set reroute_reach 3.0
+
+# PORT REGISTER GROUPS
+# In R26 four beat registers of the rasterizer input came 47.4 and 49.2 ps
+# before the clock's mean at SS against sign-off's 45.45 ps, each clone of
+# the beat gate that clocks them (u_rast_input.u_beat_gate.u_cell_clone23
+# and clone24) driving three registers and one alone (runs/R27_eco_route.rst).
+# A port register more than port_reach inside the limit early is mended at
+# the cell that drives its clock net, which gets delay buffers before its
+# clock input below (PORT REGISTER CLOCKS), if that net drives registers
+# alone.
+set port_reach 5e-12
+set ports [port_register_names]
+lassign [register_offsets] offsets port_limits
+set clock_groups {}
+dict for {clock pins} $offsets {
+  set limit [expr { [dict get $port_limits $clock] - $port_reach }]
+  dict for {pin corners} $pins {
+    if { ![dict exists $ports [file dirname $pin]] } {
+      continue
+    }
+    set early 0
+    set late 0
+    dict for {corner offset} $corners {
+      set early [expr { $early || $offset < -$limit }]
+      set late [expr { $late || $offset > $limit }]
+    }
+    if { $late } {
+      lappend left [list port_skew $pin "late; a delay buffer does not mend it"]
+      continue
+    }
+    if { !$early } {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $pin]]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if { $driver == "" } {
+      lappend left [list port_skew $pin "its clock net has no driving cell"]
+      continue
+    }
+    dict set clock_groups [get_full_name $driver] $clock
+  }
+}
+dict for {driver_name clock} $clock_groups {
+  set driver_inst [get_cells -of_objects [get_pins $driver_name]]
+  set net [get_nets -of_objects [get_pins $driver_name]]
+  set input ""
+  foreach pin_name {CLK A} {
+    set input [get_pins -quiet [get_full_name $driver_inst]/$pin_name]
+    if { $input != "" } {
+      break
+    }
+  }
+  set pins {}
+  set others 0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if { [dict exists $offsets $clock [get_full_name $load]] } {
+      lappend pins [get_full_name $load]
+    } else {
+      incr others
+    }
+  }
+  if { $input == "" || $others } {
+    lappend left [list port_skew $driver_name "drives more than registers, or has no clock input"]
+    dict unset clock_groups $driver_name
+    continue
+  }
+  set low {}
+  set high {}
+  foreach pin $pins {
+    dict for {corner offset} [dict get $offsets $clock $pin] {
+      if { ![dict exists $low $corner] || $offset < [dict get $low $corner] } {
+        dict set low $corner $offset
+      }
+      if { ![dict exists $high $corner] || $offset > [dict get $high $corner] } {
+        dict set high $corner $offset
+      }
+    }
+  }
+  dict set clock_groups $driver_name [list $clock [get_full_name $input] $pins $low $high]
+}
+puts "ECO: [dict size $clock_groups] clock drivers of port registers more than\
+  [format %.1f [expr { $port_reach * 1e12 }]] ps inside the limit early"
 
 remove_fillers
 
@@ -354,9 +563,26 @@ proc net_within_limits { net_name margin } {
   return 1
 }
 
+# Registers and clock gates keep their masters here too (SETUP SIZES below
+# gives the reasons); a register over a limit gets repeaters at its load
+# pins instead. In R26 the sizing took u_reorder_buffer.survive_q[81][2]
+# from SDFHx1 to SDFHx2, which routed its clock leaf net again.
+set sequential [all_registers -cells]
+foreach cell [get_cells *] {
+  if { [string match ICG* [get_property $cell ref_name]] } {
+    lappend sequential $cell
+  }
+}
+set sequential_names {}
+foreach cell $sequential {
+  dict set sequential_names [get_full_name $cell] 1
+}
 set slew_margin [expr { [env_var_exists_and_non_empty SLEW_MARGIN] ? $::env(SLEW_MARGIN) : 0 }]
 set resized {}
 dict for {inst_name net_name} $drivers {
+  if { [dict exists $sequential_names $inst_name] } {
+    continue
+  }
   set inst [get_cells $inst_name]
   set original [get_property $inst ref_name]
   if { ![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?f?)_ASAP7_75t_([A-Z]+)$} $original -> family drive vt] } {
@@ -440,12 +666,6 @@ foreach inst [$block getInsts] {
 # place9729 had that net routed again, and its wire delay to the worst
 # path's next gate rose from 81 to 103 ps; registers sized up for setup had
 # 16 leaf nets of the register clock tree routed again.
-set sequential [all_registers -cells]
-foreach cell [get_cells *] {
-  if { [string match ICG* [get_property $cell ref_name]] } {
-    lappend sequential $cell
-  }
-}
 puts "ECO: [llength $sequential] registers and clock gates keep their masters"
 # The sizing aims 5 ps above zero, for the nets that it has routed again: R24
 # ended at +0.02 ps on the kept wires and at -2.3 ps (two endpoints) after.
@@ -477,6 +697,15 @@ if { [llength $setup_ends] } {
 set hold_ends [endpoint_slacks min all $reroute_reach]
 puts "ECO: [llength $hold_ends] hold endpoints within $reroute_reach ps of failing"
 
+# The setup slack of the paths that each group of PORT REGISTER GROUPS
+# launches, at the slow corner, and the hold slack of those that it
+# captures, at every corner, read after the setup sizes on the extracted
+# parasitics (PORT REGISTER CLOCKS below).
+dict for {driver_name group} $clock_groups {
+  set cells [lmap pin [lindex $group 2] { get_cells -of_objects [get_pins $pin] }]
+  dict set clock_groups $driver_name [concat $group [list [pin_slack $cells max slow -from] [pin_slack $cells min all]]]
+}
+
 # HOLD DELAY CELLS
 # Each failing endpoint gets one delay cell, the smallest that brings it to
 # the flow's hold margin (HOLD_SLACK_MARGIN) while the setup slack of the
@@ -503,10 +732,6 @@ set inserted {}
 # endpoint's pin, then, if that pin's setup does not leave room for a delay
 # cell, the data inputs of its worst hold path, from the
 # endpoint back to the startpoint.
-set sequential_names {}
-foreach cell $sequential {
-  dict set sequential_names [get_full_name $cell] 1
-}
 proc hold_candidates { end } {
   global branch_loads sequential_names setup_floor setup_reach
   set candidates [list [list $end [pin_slack $end max slow]]]
@@ -640,7 +865,7 @@ foreach end $hold_ends {
     continue
   }
   lassign $result chosen chosen_hold chosen_setup
-  dict set inserted $name [list $chosen $pin [format %.1f $hold] [get_full_name $load_pin]]
+  dict set inserted $name [list $chosen $pin_name [format %.1f $hold] [get_full_name $load_pin]]
   dict set changed $name 1
   incr index
   puts [format "ECO: %s %s before %s for %s, hold %.1f ps, predicted %.1f ps, setup %.1f ps" \
@@ -696,6 +921,200 @@ dict for {pin_name entry} $slew_loads {
   incr index
   puts [format "ECO: %s %s before %s (%.1f ps at %s), setup %.1f ps, predicted %.1f ps" \
     $name $repeater_cell $pin_name $slew $corner $setup $predicted_setup]
+}
+
+# PORT REGISTER CLOCKS
+# Each group of PORT REGISTER GROUPS gets delay buffers, up to three, before
+# its driver's clock input, until its registers come within port_aim of the
+# limit at every corner; each is the first of clock_delay_cells that fits.
+# A buffer is kept only if no register of the group
+# then comes later than that, the paths that the group launches keep the
+# setup margin of the sizing at the slow corner, and those that it captures
+# keep the hold margin at every corner, each judged by the clock shift that
+# placement estimates give, taken off the extracted slack. The buffers are
+# made in the database, as the tree step makes its delay buffers, so that
+# one can be taken out again.
+set port_aim 15e-12
+set clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_delays {}
+
+proc clock_times { pin_name clock } {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  return [dict get [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]] $clock]
+}
+
+# Where a delay buffer shifts a group too far, the driver's clock input
+# moves instead to another net of the clock tree, within move_reach (half
+# perimeter) of the driver, whose buffer's output arrives later by no more
+# than the group allows: its registers at least port_reach inside the limit,
+# none later than port_aim inside it, and the setup and hold margins kept
+# as for a delay buffer. On R26's route a BUFx4 before the beat gate's
+# clone23 shifted its three registers by about 27 ps at SS and left the
+# paths that they capture 0.7 ps of hold. Nets of delay buffers, of this ECO's own
+# buffers, and nets with a hardened block or a macro on them are left
+# alone.
+set move_reach 60.0
+set clock_moves {}
+
+proc move_clock_input { iterm clock pins low high setup hold } {
+  global block dbu port_limits port_reach port_aim setup_margin hold_target move_reach
+  set limit [dict get $port_limits $clock]
+  set old_net [$iterm getNet]
+  set old_driver [$old_net getFirstOutput]
+  lassign [[$iterm getInst] getLocation] x y
+  sta::worst_slack_cmd max
+  set old_times [dict get [::clock_arrival::at_vertex [lindex [[get_pins [[$old_driver getInst] getName]/[[$old_driver getMTerm] getName]] vertices] 0] rise] $clock]
+  # The shift that the group allows at the slow corner, in seconds.
+  set lowest [expr { -($limit - $port_reach) - [dict get $low slow] }]
+  set highest [expr { min($limit - $port_aim - [dict get $high slow], ($setup - $setup_margin) * 1e-12, ($hold - $hold_target) * 1e-12) }]
+  if { $highest < $lowest } {
+    return ""
+  }
+  set candidates {}
+  foreach net [$block getNets] {
+    if { $net == $old_net || [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] || [regexp {^(clkdelay|eco_clock)_} [$inst getName]] } {
+      continue
+    }
+    set blocked 0
+    foreach load [$net getITerms] {
+      if { [[[$load getInst] getMaster] isBlock] } {
+        set blocked 1
+        break
+      }
+    }
+    lassign [$inst getLocation] bx by
+    set distance [expr { (abs($bx - $x) + abs($by - $y)) / double($dbu) }]
+    if { $blocked || $distance > $move_reach } {
+      continue
+    }
+    set times [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise]
+    if { ![dict exists $times $clock slow] } {
+      continue
+    }
+    set shift [expr { [dict get $times $clock slow] - [dict get $old_times slow] }]
+    if { $shift >= $lowest && $shift <= $highest } {
+      lappend candidates [list $net [expr { abs($shift - ($lowest + $highest) / 2) }] $distance]
+    }
+  }
+  puts [format "ECO: %d clock nets within %.0f um of %s arrive %.1f to %.1f ps after its own" \
+    [llength $candidates] $move_reach [[$iterm getInst] getName] [expr { $lowest * 1e12 }] [expr { $highest * 1e12 }]]
+  set base [clock_times [lindex $pins 0] $clock]
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 4] {
+    set net [lindex $candidate 0]
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set now [clock_times [lindex $pins 0] $clock]
+    set fits 1
+    set shift_max 0.0
+    dict for {corner time} $now {
+      set shift [expr { $time - [dict get $base $corner] }]
+      set shift_max [expr { max($shift_max, $shift) }]
+      set fits [expr { $fits && [dict get $low $corner] + $shift >= -($limit - $port_reach)
+        && [dict get $high $corner] + $shift <= $limit - $port_aim }]
+    }
+    set predicted_setup [expr { $setup - ([dict get $now slow] - [dict get $base slow]) * 1e12 }]
+    set predicted_hold [expr { $hold - $shift_max * 1e12 }]
+    if { $fits && $predicted_setup >= $setup_margin && $predicted_hold >= $hold_target } {
+      return [list [$old_net getName] [$net getName] \
+        [format %.1f [expr { ([dict get $low slow] + [dict get $now slow] - [dict get $base slow]) * 1e12 }]] \
+        [format %.1f $predicted_setup] [format %.1f $predicted_hold]]
+    }
+    $iterm disconnect
+    $iterm connect $old_net
+    estimate_parasitics -placement
+  }
+  return ""
+}
+
+if { [dict size $clock_groups] } {
+  estimate_parasitics -placement
+}
+set index 0
+dict for {driver_name group} $clock_groups {
+  lassign $group clock input_name pins low high setup hold
+  set limit [expr { [dict get $port_limits $clock] - $port_aim }]
+  set iterm [sta::sta_to_db_pin [get_pins $input_name]]
+  set base [clock_times [lindex $pins 0] $clock]
+  set added 0
+  set reason ""
+  while { $added < 3 } {
+    set name eco_clock_$index
+    set kept_cell ""
+    foreach cell $clock_delay_cells {
+      set upstream [$iterm getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      set delayed [odb::dbNet_create $block ${name}_net]
+      $delayed setSigType CLOCK
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $delayed
+      $iterm disconnect
+      $iterm connect $delayed
+      estimate_parasitics -placement
+      set now [clock_times [lindex $pins 0] $clock]
+      set late 0
+      set within 1
+      set shift_max 0.0
+      set latest -1e30
+      dict for {corner time} $now {
+        set shift [expr { $time - [dict get $base $corner] }]
+        set shift_max [expr { max($shift_max, $shift) }]
+        set latest [expr { max($latest, [dict get $high $corner] + $shift) }]
+        set late [expr { $late || [dict get $high $corner] + $shift > $limit }]
+        set within [expr { $within && [dict get $low $corner] + $shift >= -$limit }]
+      }
+      set predicted_setup [expr { $setup - ([dict get $now slow] - [dict get $base slow]) * 1e12 }]
+      set predicted_hold [expr { $hold - $shift_max * 1e12 }]
+      if { !$late && $predicted_setup >= $setup_margin && $predicted_hold >= $hold_target } {
+        set kept_cell $cell
+        break
+      }
+      $iterm disconnect
+      $iterm connect $upstream
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed
+      estimate_parasitics -placement
+      append reason [format "%s%s would leave its registers up to %.1f ps late at some corner, setup %.1f ps, hold %.1f ps" \
+        [expr { $reason == "" ? "" : "; " }] $cell [expr { $latest * 1e12 }] $predicted_setup $predicted_hold]
+    }
+    if { $kept_cell == "" } {
+      break
+    }
+    dict set clock_delays $name [list $kept_cell $input_name \
+      [format %.1f [expr { ([dict get $low slow] + [dict get $now slow] - [dict get $base slow]) * 1e12 }]] \
+      [format %.1f $predicted_setup] [format %.1f $predicted_hold]]
+    dict set changed $name 1
+    incr index
+    incr added
+    puts [format "ECO: %s %s before %s (%d registers, earliest %.1f ps at SS, predicted %.1f ps), setup %.1f ps, hold %.1f ps" \
+      $name $kept_cell $input_name [llength $pins] [expr { [dict get $low slow] * 1e12 }] \
+      [expr { ([dict get $low slow] + [dict get $now slow] - [dict get $base slow]) * 1e12 }] $predicted_setup $predicted_hold]
+    if { $within } {
+      break
+    }
+  }
+  if { !$added } {
+    set moved [move_clock_input $iterm $clock $pins $low $high $setup $hold]
+    if { $moved != "" } {
+      lassign $moved old_net new_net earliest predicted_setup predicted_hold
+      dict set clock_moves $input_name [list $old_net $new_net $earliest $predicted_setup $predicted_hold]
+      puts [format "ECO: %s moved from %s to %s (%d registers, earliest %.1f ps at SS, predicted %.1f ps), setup %.1f ps, hold %.1f ps" \
+        $input_name $old_net $new_net [llength $pins] [expr { [dict get $low slow] * 1e12 }] $earliest $predicted_setup $predicted_hold]
+    } else {
+      lappend left [list port_skew $driver_name "$reason; no nearby clock net arrives in the window"]
+    }
+  }
 }
 
 # SHAPES
@@ -781,13 +1200,6 @@ check_placement
 # route and the detailed router, if a cell on it is new, moved or changed
 # the shape of its pins, or if one of its pins changed net (a buffer put
 # before it, or a pin swap of the resizer).
-proc destroy_wires { nets } {
-  foreach net $nets {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
 
 proc add_signal_net { net } {
   global rerouted
@@ -841,120 +1253,9 @@ global_route -end_incremental -allow_congestion
 # above). The full reroute cost about 50 ps of the setup that the sizing
 # had recovered (runs/R18_post_route_eco.rst).
 
-# DETAILED ROUTE
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. That net's wires are then destroyed too, and
-# the route is run again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set route_start [clock seconds]
-for { set attempt 0 } { 1 } { incr attempt } {
-  if { ![catch { tee -variable route_log [list detailed_route {*}$route_args] } message] } {
-    break
-  }
-  set stuck {}
-  foreach line [split $route_log "\n"] {
-    if { ![string match *DRT-1231* $line] } {
-      continue
-    }
-    foreach token [split $line " "] {
-      set token [string trimright [string trim $token "()'\""] ".,:;"]
-      set net [$block findNet $token]
-      set split [string last / $token]
-      if { $net == "NULL" && $split > 0 } {
-        set inst [$block findInst [string range $token 0 [expr { $split - 1 }]]]
-        if { $inst != "NULL" } {
-          set iterm [$inst findITerm [string range $token [expr { $split + 1 }] end]]
-          set net [expr { $iterm == "NULL" ? "NULL" : [$iterm getNet] }]
-        }
-      }
-      if { $net != "NULL" } {
-        dict set stuck [$net getName] $net
-      }
-    }
-  }
-  if { $attempt >= 2 || ![dict size $stuck] } {
-    error "ECO: detailed route stopped: $message"
-  }
-  puts "ECO: pins without access on [join [dict keys $stuck] {, }]; their wires are routed again"
-  destroy_wires [dict values $stuck]
-  set rerouted [dict merge $rerouted $stuck]
-}
-set route_minutes [format %.1f [expr { ([clock seconds] - $route_start) / 60.0 }]]
-set route_violations [drt::detailed_route_num_drvs]
-if { ![design_is_routed] } {
-  error "ECO: nets are left unrouted"
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# AFTER
-# The database is written before it is extracted, since extraction rewrites
-# its wires (INPUT above); it replaces 5_route.odb only if setup holds.
-write_db $routed.tmp
-extract_corners $::env(OBJECTS_DIR)/eco_after.spef
-set after [design_figures]
-set lines [concat $header [figure_lines $before $after]]
-dict for {name values} $resized {
-  lassign $values original cell slew
-  lappend lines [join [list resized slow $name $original $cell] "\t"]
-}
-dict for {name values} $sized {
-  lassign $values original cell
-  lappend lines [join [list sized slow $name $original $cell] "\t"]
-}
-dict for {name values} $inserted {
-  lassign $values cell pin hold load_pin
-  lappend lines [join [list added all $name $load_pin $cell] "\t"]
-  lappend lines [join [list hold all [get_full_name $pin] $hold [format %.1f [pin_slack $pin min all]]] "\t"]
-}
-dict for {name values} $repeaters {
-  lassign $values cell load_pin slew corner
-  lappend lines [join [list repeater $corner $name $load_pin $cell] "\t"]
-}
-foreach name [lsort [dict keys $rerouted]] {
-  lappend lines [join [list rerouted - $name - -] "\t"]
-}
-foreach row $left {
-  lassign $row check name reason
-  lappend lines [join [list left - $name $check $reason] "\t"]
-}
-lappend lines [join [list router_violations - - - $route_violations] "\t"]
-lappend lines [join [list router_minutes - - - $route_minutes] "\t"]
-
-# SETUP
-# The ECO must not cost setup at the slow corner. If it does, the step stops
-# and leaves the route step's database in place.
-set setup_before [expr { min(0.0, [dict get $before slow setup_worst]) }]
-set setup_after [expr { min(0.0, [dict get $after slow setup_worst]) }]
-set tns_before [dict get $before slow setup_tns]
-set tns_after [dict get $after slow setup_tns]
-if { $setup_after < $setup_before - 0.5 || $tns_after < $tns_before - 1.0 } {
-  lappend lines [join {result - not_applied_setup_worse - -} "\t"]
-  write_report $report_file $lines
-  file copy -force $kept $routed
-  file delete $routed.tmp $written_hash
-  puts "ECO: setup at the slow corner got worse (WNS $setup_before to $setup_after ps,\
-    TNS $tns_before to $tns_after ps); 5_route.odb is the route step's database, unchanged"
-  exit
-}
-
-file rename -force $routed.tmp $routed
-set channel [open $written_hash w]
-puts $channel [file_hash $routed]
-close $channel
-lappend lines [join {result - changed - -} "\t"]
-write_report $report_file $lines
-puts "ECO: [dict size $inserted] delay cells, [dict size $repeaters] repeaters, [dict size $resized] drivers resized,\
-  [dict size $sized] cells sized for setup,\
-  [dict size $rerouted] nets routed again, $route_violations router violations"
+# The record of the repair, for the route (eco_route.tcl), which a resumed
+# session also reads.
+set rerouted_names [lsort [dict keys $rerouted]]
+set route_remedy none
+set stuck_pins {}
+source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
