@@ -36,11 +36,12 @@ if { [catch { tee -variable route_log [list detailed_route {*}$route_args] } mes
       # The router prints the database's name, whose brackets are escaped.
       set split [string last / $pin_name]
       set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
+      set terminal [string range $pin_name [expr { $split + 1 }] end]
       set pin_name [string map {\\ ""} $pin_name]
       if { $split < 0 || $inst == "NULL" } {
         error "ECO: detailed route stopped on a pin that is not in the database: $pin_name"
       }
-      set iterm [$inst findITerm [string range $pin_name [expr { $split + 1 }] end]]
+      set iterm [$inst findITerm $terminal]
       if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
         error "ECO: detailed route stopped on a pin without a net: $pin_name"
       }
