@@ -181,7 +181,13 @@ Own checks
        ``eco_hold_path.sdc`` must put the delay cell of an endpoint whose
        own pin has no setup to spare on that endpoint's hold path. Both
        are run by hand; the ``hold_path`` line was seen to fail on
-       ``eco_hold_few``'s record, where that endpoint's cell drives its pin
+       ``eco_hold_few``'s record, where that endpoint's cell drives its pin.
+       ``eco_hold_few`` passed again at commit 65f4883, with the route
+       split into ``eco_route.tcl`` (three resumed sessions, each with
+       nothing to resume; 3b4ae82 changes only a part that the case does
+       not reach). No case on the slice makes the router stop on a
+       pin without an access point; the resumed route was run on the top
+       (R27) alone
 
 Not run yet
 -----------

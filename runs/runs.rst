@@ -389,6 +389,18 @@ a typical view only. Cells are standard cells without taps.
      - 37,889 at synthesis; 45,626 final without taps, 4,598 hold cells
      - not recorded
 
+   * - R27
+     - top
+     - 65f4883 and 3b4ae82 (ECO), scratch work folders and the build folder (``RUN=R27 make signoff``, stopped after the top's ECO stage)
+     - ECO on R26's route, six tries: the route after a pin without access point resumed in a session of its own (no violation); with the clock repair not applied (setup 0.7 ps worse), without it applied in a scratch copy; slice SIGNOFF PASS; top not signed off
+     - -32.0 (38 endpoints) without the clock repair, -38.8 (46) with it; R26's route -38.1 (249)
+     - -418 without the clock repair, -423 with it
+     - +18.3 at SS, +2.5 at FF (ECO's own extraction)
+     - 0; ECO route 0 in a resumed session (134 to 140 nets)
+     - not run
+     - R26's plus 23 to 24 ECO cells
+     - not recorded
+
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
 hold buffers included, without taps and fill.
@@ -401,7 +413,7 @@ Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 ``R13_global_route.rst`` (R13 to R15), ``R16_clock_steps.rst`` (R16 and
 R17), ``R18_post_route_eco.rst`` (R18 and R19), ``R20_eco_wires.rst`` (R20
 to R22), ``R23_path_groups.rst``, ``R24_bank_select.rst``,
-``R25_eco_corners.rst``, ``R26_views_hold.rst``.
+``R25_eco_corners.rst``, ``R26_views_hold.rst``, ``R27_eco_route.rst``.
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
 after global route), ``depth_slice_route.png`` (R11),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global

@@ -934,106 +934,31 @@ dict for {pin_name entry} $slew_loads {
 # placement estimates give, taken off the extracted slack. The buffers are
 # made in the database, as the tree step makes its delay buffers, so that
 # one can be taken out again.
+#
+# This repair runs only with ECO_PORT_CLOCKS set. On R26's route it made
+# setup worse at the very registers that it mends, through the clock net
+# that they share: without it the ECO ended at -32.0 ps at SS; with one
+# BUFx2 before u_cell_clone24 alone at -35.8 ps, that clone's register no
+# longer among the misses but the registers of the other beat clones on
+# clknet_leaf_9, which was routed again, 7 to 10 ps worse; with that
+# buffer and five clones moved to other leaves of the gates' tree at
+# -38.8 ps and 20 port registers over the limit instead of 4
+# (runs/R27_eco_route.rst). The estimates judge each group alone and do
+# not see the shared net routed again.
 set port_aim 15e-12
 set clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_delays {}
+if { ![env_flag ECO_PORT_CLOCKS] } {
+  dict for {driver_name group} $clock_groups {
+    lappend left [list port_skew $driver_name "early; the clock repair runs only with ECO_PORT_CLOCKS"]
+  }
+  set clock_groups {}
+}
 
 proc clock_times { pin_name clock } {
   sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   return [dict get [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]] $clock]
-}
-
-# Where a delay buffer shifts a group too far, the driver's clock input
-# moves instead to another net of the clock tree, within move_reach (half
-# perimeter) of the driver, whose buffer's output arrives later by no more
-# than the group allows: its registers at least port_reach inside the limit,
-# none later than port_aim inside it, and the setup and hold margins kept
-# as for a delay buffer. On R26's route a BUFx4 before the beat gate's
-# clone23 shifted its three registers by about 27 ps at SS and left the
-# paths that they capture 0.7 ps of hold. Nets of delay buffers, of this ECO's own
-# buffers, and nets with a hardened block or a macro on them are left
-# alone.
-set move_reach 60.0
-set clock_moves {}
-
-proc move_clock_input { iterm clock pins low high setup hold } {
-  global block dbu port_limits port_reach port_aim setup_margin hold_target move_reach
-  set limit [dict get $port_limits $clock]
-  set old_net [$iterm getNet]
-  set old_driver [$old_net getFirstOutput]
-  lassign [[$iterm getInst] getLocation] x y
-  sta::worst_slack_cmd max
-  set old_times [dict get [::clock_arrival::at_vertex [lindex [[get_pins [[$old_driver getInst] getName]/[[$old_driver getMTerm] getName]] vertices] 0] rise] $clock]
-  # The shift that the group allows at the slow corner, in seconds.
-  set lowest [expr { -($limit - $port_reach) - [dict get $low slow] }]
-  set highest [expr { min($limit - $port_aim - [dict get $high slow], ($setup - $setup_margin) * 1e-12, ($hold - $hold_target) * 1e-12) }]
-  if { $highest < $lowest } {
-    return ""
-  }
-  set candidates {}
-  foreach net [$block getNets] {
-    if { $net == $old_net || [$net getSigType] != "CLOCK" } {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" } {
-      continue
-    }
-    set inst [$driver getInst]
-    if { ![string match BUF* [[$inst getMaster] getName]] || [regexp {^(clkdelay|eco_clock)_} [$inst getName]] } {
-      continue
-    }
-    set blocked 0
-    foreach load [$net getITerms] {
-      if { [[[$load getInst] getMaster] isBlock] } {
-        set blocked 1
-        break
-      }
-    }
-    lassign [$inst getLocation] bx by
-    set distance [expr { (abs($bx - $x) + abs($by - $y)) / double($dbu) }]
-    if { $blocked || $distance > $move_reach } {
-      continue
-    }
-    set times [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise]
-    if { ![dict exists $times $clock slow] } {
-      continue
-    }
-    set shift [expr { [dict get $times $clock slow] - [dict get $old_times slow] }]
-    if { $shift >= $lowest && $shift <= $highest } {
-      lappend candidates [list $net [expr { abs($shift - ($lowest + $highest) / 2) }] $distance]
-    }
-  }
-  puts [format "ECO: %d clock nets within %.0f um of %s arrive %.1f to %.1f ps after its own" \
-    [llength $candidates] $move_reach [[$iterm getInst] getName] [expr { $lowest * 1e12 }] [expr { $highest * 1e12 }]]
-  set base [clock_times [lindex $pins 0] $clock]
-  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 4] {
-    set net [lindex $candidate 0]
-    $iterm disconnect
-    $iterm connect $net
-    estimate_parasitics -placement
-    set now [clock_times [lindex $pins 0] $clock]
-    set fits 1
-    set shift_max 0.0
-    dict for {corner time} $now {
-      set shift [expr { $time - [dict get $base $corner] }]
-      set shift_max [expr { max($shift_max, $shift) }]
-      set fits [expr { $fits && [dict get $low $corner] + $shift >= -($limit - $port_reach)
-        && [dict get $high $corner] + $shift <= $limit - $port_aim }]
-    }
-    set predicted_setup [expr { $setup - ([dict get $now slow] - [dict get $base slow]) * 1e12 }]
-    set predicted_hold [expr { $hold - $shift_max * 1e12 }]
-    if { $fits && $predicted_setup >= $setup_margin && $predicted_hold >= $hold_target } {
-      return [list [$old_net getName] [$net getName] \
-        [format %.1f [expr { ([dict get $low slow] + [dict get $now slow] - [dict get $base slow]) * 1e12 }]] \
-        [format %.1f $predicted_setup] [format %.1f $predicted_hold]]
-    }
-    $iterm disconnect
-    $iterm connect $old_net
-    estimate_parasitics -placement
-  }
-  return ""
 }
 
 if { [dict size $clock_groups] } {
@@ -1105,15 +1030,7 @@ dict for {driver_name group} $clock_groups {
     }
   }
   if { !$added } {
-    set moved [move_clock_input $iterm $clock $pins $low $high $setup $hold]
-    if { $moved != "" } {
-      lassign $moved old_net new_net earliest predicted_setup predicted_hold
-      dict set clock_moves $input_name [list $old_net $new_net $earliest $predicted_setup $predicted_hold]
-      puts [format "ECO: %s moved from %s to %s (%d registers, earliest %.1f ps at SS, predicted %.1f ps), setup %.1f ps, hold %.1f ps" \
-        $input_name $old_net $new_net [llength $pins] [expr { [dict get $low slow] * 1e12 }] $earliest $predicted_setup $predicted_hold]
-    } else {
-      lappend left [list port_skew $driver_name "$reason; no nearby clock net arrives in the window"]
-    }
+    lappend left [list port_skew $driver_name $reason]
   }
 }
 

@@ -58,7 +58,7 @@ if { [catch { tee -variable route_log [list detailed_route {*}$route_args] } mes
   incr route_seconds [expr { [clock seconds] - $route_start }]
   write_db $resume_odb
   set channel [open $resume_state w]
-  foreach name {kept header before resized sized inserted repeaters clock_delays clock_moves rerouted_names left
+  foreach name {kept header before resized sized inserted repeaters clock_delays rerouted_names left
     stuck_pins route_remedy route_sessions route_seconds} {
     puts $channel [list set $name [set $name]]
   }
@@ -105,11 +105,6 @@ dict for {name values} $inserted {
 dict for {name values} $repeaters {
   lassign $values cell load_pin slew corner
   lappend lines [join [list repeater $corner $name $load_pin $cell] "\t"]
-}
-dict for {input_name values} $clock_moves {
-  lassign $values old_net new_net earliest setup hold
-  lappend lines [join [list clock_moved slow $input_name $old_net $new_net] "\t"]
-  lappend lines [join [list clock_predicted slow $input_name $earliest "setup $setup hold $hold"] "\t"]
 }
 dict for {name values} $clock_delays {
   lassign $values cell input_name earliest setup hold
@@ -164,7 +159,6 @@ close $channel
 lappend lines [join {result - changed - -} "\t"]
 write_report $report_file $lines
 puts "ECO: [dict size $inserted] delay cells, [dict size $repeaters] repeaters, [dict size $clock_delays] clock delay buffers,\
-  [dict size $clock_moves] clock inputs moved,\
   [dict size $resized] drivers resized,\
   [dict size $sized] cells sized for setup,\
   [llength $rerouted_names] nets routed again, $route_violations router violations"

@@ -18,7 +18,7 @@ the top, which holds the classifier, the late counters, the slot queues, the
 **Status: the slice signs off; the top does not, and the block is not
 signed off.** `depth_slice` gives SIGNOFF PASS with every check on the
 layout of run R11 (built at commit bc0a833 from an empty build folder),
-signed off again in run R26 at commit 9ccd8be. The top's best run is still
+signed off again in run R27 at commit 3b4ae82. The top's best run is still
 R25, in a scratch work folder: the top of commit 1e6f384 (registered bank
 selects in the slot queues) from synthesis to route (R24), then the ECO of
 commit 7671e44 and the final stage. R25's sign-off ends SIGNOFF OPEN with
@@ -27,33 +27,43 @@ commit 7671e44 and the final stage. R25's sign-off ends SIGNOFF OPEN with
 DRC, LVS, static IR drop, power and levels. Two items stay open under their
 rows in `signoff/pending`: one slice input pin (`u_slice2/in_data[33]`) at
 65.7 ps of slew at FF against the slice's 55 ps, and the port registers'
-clock skew (48.2 ps from their mean at SS against 45.45 ps). Flat timing
+clock skew (48.2 ps from the mean at SS against 45.45 ps). Flat timing
 across both levels fails on R25 (hold -7.6 ps at FF at the slices' queue
 registers).
 
-The latest run, R26, was built by `make` in the build folder at commit
-9ccd8be, with three fixes read from R24 and R25 (`runs/R26_views_hold.rst`):
-the slice views now carry hold constraints measured at sharp edges, where
-`write_timing_model` had given 12 to 14 ps too little and the views' 55 ps
-input slew hid another 10 ps; the tree step keeps clock gate clusters off
-delay buffers and moves port gates that stand more than 10 ps from their
-target; and flat timing counts the top's port budgets from the top's own
-registers. R26's ECO was not applied (its route ended with 1,117 router
-violations after a pin without an access point, and setup came out worse),
-so R26 signs off at its route: SIGNOFF FAIL on slack (-38.1 ps at 249
-endpoints) and record, open clocks (49.2 ps, 4 of 1,478 port registers
-over, against R25's 27) and electrical (24 slew pins at SS). Without the
-ECO, flat hold at FF is -1.3 ps at 4 endpoints where the top's sign-off
-reads +1.4 ps: the difference between the top's view and flat timing at the
-slice pins fell from 11.7 ps (R25) to 2.7 ps. Release 1.0 has not been
-made.
+R26 was built by `make` in the build folder at commit 9ccd8be
+(`runs/R26_views_hold.rst`): slice views with hold constraints measured at
+sharp edges, a tree step that keeps clock gate clusters off delay buffers,
+and flat timing that counts the top's port budgets from the top's own
+registers. Its ECO was not applied, so R26 signs off at its route: SIGNOFF
+FAIL on slack (-38.1 ps at 249 endpoints) and record, open clocks (49.2 ps,
+4 of 1,478 port registers over) and electrical (24 slew pins at SS).
+
+R27 is the ECO on R26's route (`runs/R27_eco_route.rst`). The detailed
+router stops on a pin without an access point on that route whatever the
+ECO changes, and a second route in the same session never converged; the
+ECO now routes in a session of its own after such a stop, which routed
+R26's ECO to no violation in 8 minutes (`make signoff` at commit 3b4ae82).
+Its result was not applied: setup at SS came out 0.7 ps worse (-38.8 ps;
+the total -3,389 to -423 ps), and clock moves that the ECO made for early
+port registers left 20 of them over the limit instead of 4. That
+`make signoff` was stopped after the slice's sign-off (PASS) and the top's
+ECO stage, since the top's final stage would have been R26's again.
+Two more tries of the same ECO in scratch folders, one without the clock
+repair and one with a single delay buffer, were applied: setup at SS
+-32.0 ps (38 endpoints) and -35.8 ps, slew 2 pins over at SS and none at
+FF. The setup misses left are the early port registers of the beat gate's
+clones themselves, so the cause lies in the tree step; the clock repair is
+now off unless asked for (`ECO_PORT_CLOCKS`), and the next run starts from
+the tree step.
+Release 1.0 has not been made.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels on R25: setup -4.0 ps at SS (two `rast_data` port paths; +1.6 ps with the flat script's reference of commit 625835f), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers); R26 (make, no ECO): setup -38.1 ps at 249 endpoints, hold +1.4 ps at FF, flat hold -1.3 ps at FF (4 endpoints) | R11, R25 and R26 sign-off, `scripts/flat_sta.sh` on R25 and R26 |
-| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11); top 48.2 ps at SS on R24's tree, which R25 shares (27 of 1,478 port registers over, open); R26 49.2 ps (4 over); 41.5 ps on R15's tree (R22) | R11, R22, R24 and R26 sign-off |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels on R25: setup -4.0 ps at SS (two `rast_data` port paths; +1.6 ps with the flat script's reference of commit 625835f), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers); R26 (make, no ECO): setup -38.1 ps at 249 endpoints, hold +1.4 ps at FF, flat hold -1.3 ps at FF (4 endpoints); R27's ECO on R26's route without the clock repair (scratch, ECO's own extraction): setup -32.0 ps at 38 endpoints | R11, R25 and R26 sign-off, `scripts/flat_sta.sh` on R25 and R26, R27 ECO record |
+| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11); top 48.2 ps at SS on R24's tree, which R25 shares (27 of 1,478 port registers over, open); R26 49.2 ps (4 over); R27's ECO tries 48.3 to 49.4 ps (3 to 20 over, ECO's own figure); 41.5 ps on R15's tree (R22) | R11, R22, R24 and R26 sign-off, R27 ECO record |
 | scan shift | 100 MHz | shift setup and hold clean on both levels; shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains) | R25 sign-off, `scripts/scan_shift.sh` on R11 and R25 |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
@@ -125,6 +135,11 @@ Closed:
   arrivals and a 100 ps input slew budget carried in the slice's views as
   `max_transition` (`doc/plan.rst`). The slice's hold cells halved (1,743
   against 3,470).
+- The ECO's route after a pin without an access point (DRT-1231): the
+  stuck nets lose their wires and the database is routed in a session of
+  its own; on R26's route that took 8 minutes to no violation, where a
+  second route in the same session had stopped at 1,117 and 1,193
+  (`flow/scripts/eco_route.tcl`, `runs/R27_eco_route.rst`).
 - A post-route ECO stage on both levels (`flow/scripts/eco.tcl`): no change
   when nothing fails (the R11 slice), no change when too much fails, and a
   case of six failing endpoints mended with no router violation
@@ -180,17 +195,21 @@ Open (figures in `signoff/pending`, `runs/R24_bank_select.rst` and
 
 - Slew at FF: `u_slice2/in_data[33]` at 65.7 ps against the slice view's
   55 ps (R25). Its drivers are the strongest of their families; the ECO
-  now puts a repeater at such a pin (one on R25's database in a probe
-  session), but no applied ECO has used it yet.
+  now puts a repeater at such a pin (five in R27's try, which left 2 pins
+  over at SS and none at FF on its own extraction), but no applied ECO has
+  used it yet.
 - Port register skew: 48.2 ps from the mean at SS against 45.45 ps in R25
-  (27 of 1,478 over), 49.2 ps in R26 (4 over). In R24 eight clock gate
-  clusters hung on one delay buffer and the rasterizer skid gate was not
-  moved; R26's tree step mends both, but judges each cluster once, against
-  the register mean of that moment, so one cluster and the skid gate still
-  come early (`runs/R26_views_hold.rst`).
-- The ECO's route in R26: after a pin without an access point it destroyed
-  the wires of a scan enable net and ended with 1,117 violations, so the
-  ECO was not applied and R26 misses setup by 38.1 ps at 249 endpoints.
+  (27 of 1,478 over), 49.2 ps in R26 (4 over, the registers of two beat
+  gate clones on one leaf of the gates' tree). The ECO now puts a delay
+  buffer before such a clone's clock input (one clone mended in R27's
+  tries: 4 to 3 over); the other clone's registers would keep 4.6 ps of
+  hold, under the 10 ps margin, and the clock moves that R27 also tried
+  left 20 over (`runs/R27_eco_route.rst`).
+- The ECO's setup sizing on R26's route: at the end of the sizing, on the
+  extracted parasitics, setup at SS stood at +5.0 ps; after the route and
+  a new extraction it stood at -38.8 ps (46 endpoints), so the ECO was not
+  applied and the top misses setup by 38.1 ps at 249 endpoints
+  (`runs/R27_eco_route.rst`).
 - Flat timing across both levels fails: R25 on hold at FF (-7.6 ps at 29
   endpoints, before the view fix), R26 on setup (-42.1 ps, no ECO) and on
   hold at FF (-1.3 ps at 4 endpoints behind a slice pin that the ECO had
@@ -262,7 +281,9 @@ from the stage times of R11 to R26: about 45 minutes for the slice; for
 the top in R26 on 10 threads, synthesis to placement 9 minutes, the tree
 step 59 minutes, the route stage 58 minutes, then in `make signoff` on 12
 threads the ECO and final stage about 40 minutes, the top's sign-off 21 minutes
-after the slice's, flat timing, the boundary comparison and the hand-off).
+after the slice's, flat timing, the boundary comparison and the hand-off;
+in R27 on 14 threads the top's ECO stage took 44 minutes with a resumed
+route).
 `NUM_CORES` sets the threads; R26's route ran on 10 and its `make signoff`
 on 12.
 
