@@ -26,8 +26,9 @@
 # clusters of at most 20 gates within 30 um (half perimeter), each with its
 # own buffer at its centre, hung on the tree tap that brings the cluster's
 # registers nearest to their target, no more than window ps late where a tap
-# allows; if that leaves them over window + 10 ps ahead, delay buffers of
-# about 20 ps each go ahead of the cluster's buffer.
+# allows; if that leaves them over window + 10 ps ahead (port_limit for a
+# port cluster), delay buffers of about 20 ps each go ahead of the
+# cluster's buffer.
 #
 # No cluster hangs on a delay buffer's net. In runs/R24 eight clusters hung
 # on the net of a cluster's delay buffer, a BUFx4, which then drove nine
@@ -41,6 +42,22 @@
 # launched the beat release at 578 ps while the clone that captures it had
 # moved to a cluster at 404 ps (-104 ps at global route). Delay buffers and
 # leaf buffers left without a load are removed, up the tree.
+#
+# The gates and the clusters are judged again once every cluster hangs, up
+# to three passes in all: a cluster off its target (port_limit either side
+# for a port cluster, late_limit late for another) is hung again, and a gate
+# off its target that is in no cluster is moved into a new one. In runs/R26
+# they were judged once, each cluster as it was hung. Every cluster hung
+# later on the same tap loaded it: eight clusters hung on one first-level
+# buffer of the register tree, and the first port cluster there, timed at
+# 28.4 ps before the register mean, stood 2 to 8 ps after it at the end of
+# the tree stage. The beat gate's clones and the skid gate left on two
+# leaves of the gates' tree, judged before any gate moved, came 32 to 40 ps
+# before the mean at the end of the tree stage and 40 to 49 ps before it
+# once routed: four port registers over the window and the top's worst
+# setup endpoints. No cluster hangs on another cluster's net either: in
+# runs/R26 two clusters of other gates hung on the net of a port cluster
+# after that cluster had been timed.
 set late_limit 15e-12
 set port_limit 10e-12
 set window 5e-12
@@ -141,10 +158,9 @@ proc gate_location_sinks { gates } {
   return $sinks
 }
 
-# One cluster: its buffer, hung on the tap that brings its registers' mean
-# to at most lead ahead of the register mean at the slow corner and nearest
-# to it.
-proc hang_cluster { block name gates pins lead } {
+# One cluster: its buffer at the gates' centre, and the gates moved onto its
+# net. The cluster is recorded with its register pins and lead, and hung.
+proc hang_cluster { block name gates pins lead kind } {
   set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
   set buffer [odb::dbInst_create $block $master $name]
   set x 0
@@ -174,12 +190,22 @@ proc hang_cluster { block name gates pins lead } {
     $clock_pin disconnect
     $clock_pin connect $net
   }
+  dict set ::gate_clusters $name [list $pins $lead [llength $gates] $kind]
+  hang_buffer $block $name $buffer $pins $lead $below
+}
+
+# A cluster's buffer, hung on the tap that brings its registers' mean to at
+# most lead ahead of the register mean at the slow corner and nearest to it;
+# below is the delay from the buffer's input to its registers.
+proc hang_buffer { block name buffer pins lead below } {
+  lassign [$buffer getLocation] x y
   set mean [dict get [register_mean] slow]
   set target_mean [expr { $mean - $lead }]
 
   set taps {}
   foreach tap [tree_taps $block] {
-    if { ![string match clkdelay_* [[[[lindex $tap 0] getFirstOutput] getInst] getName]] } {
+    set tap_driver [[[[lindex $tap 0] getFirstOutput] getInst] getName]
+    if { ![string match clkdelay_* $tap_driver] && ![string match clkearly_* $tap_driver] } {
       lappend taps $tap
     }
   }
@@ -214,8 +240,14 @@ proc hang_cluster { block name gates pins lead } {
   }
   [$buffer findITerm A] connect $best
   estimate_parasitics -placement
+  # Delay buffers of about 20 ps each while the cluster stands ahead by more
+  # than window + 10 ps, or by more than port_limit for a port cluster.
+  set threshold [expr { $::gate_window + 10e-12 }]
+  if { [lindex [dict get $::gate_clusters $name] 3] == "port" } {
+    set threshold $::port_limit
+  }
   set delays 0
-  while { $best_ahead > $::gate_window + 10e-12 && $delays < 8 } {
+  while { $best_ahead > $threshold && $delays < 8 } {
     insert_delay $block [list [$buffer findITerm A]] clkdelay_${name}_$delays
     set best_ahead [expr { $target_mean - [lindex [pins_mean $pins] 0] }]
     incr delays
@@ -223,92 +255,173 @@ proc hang_cluster { block name gates pins lead } {
   lassign [pins_mean $pins] slow fast
   set means [register_mean]
   puts [format "%s: %d gates on %s with %d delay buffers, %.1f ps slow and %.1f ps fast after the register mean (target %.1f)" \
-    $name [llength $gates] [$best getName] $delays [expr { ($slow - [dict get $means slow]) * 1e12 }] \
+    $name [lindex [dict get $::gate_clusters $name] 2] [$best getName] $delays [expr { ($slow - [dict get $means slow]) * 1e12 }] \
     [expr { ($fast - [dict get $means fast]) * 1e12 }] [expr { -$lead * 1e12 }]]
 }
 
-set ::gate_window $window
-set ports [port_registers $block]
-set means [register_mean]
-set late {port {} other {}}
-set late_pins {port {} other {}}
-foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set pins [gate_sinks $inst]
-  if { ![llength $pins] } {
-    continue
-  }
-  set kind other
-  foreach pin $pins {
-    if { [dict exists $ports [file dirname $pin]] } {
-      set kind port
+# A cluster hung again: its delay buffers go, and its buffer is hung anew
+# from the delay measured below its input.
+proc rehang_cluster { block name } {
+  lassign [dict get $::gate_clusters $name] pins lead
+  set buffer [$block findInst $name]
+  set below [expr { [lindex [pins_mean $pins] 0] - [dict get [clock_arrival_at $name/A] slow] }]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [llength [$net getITerms]] > 1 || ![string match clkdelay_${name}_* [[$driver getInst] getName]] } {
       break
     }
+    set delay [$driver getInst]
+    set upstream [[$delay findITerm A] getNet]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    set net $upstream
   }
-  set lead [expr { $kind == "port" ? $port_lead : 0.0 }]
-  set slow [lindex [pins_mean $pins] 0]
-  set offset [expr { $slow - ([dict get $means slow] - $lead) }]
-  if { $offset > $late_limit || ($kind == "port" && abs($offset) > $port_limit) } {
-    dict lappend late $kind $inst
-    dict set late_pins $kind [$inst getName] $pins
-  }
+  hang_buffer $block $name $buffer $pins $lead $below
 }
+
+# The clusters whose registers stand off their target: port clusters more
+# than port_limit from it on either side, others more than late_limit late.
+proc clusters_off { } {
+  set means [register_mean]
+  set off {}
+  dict for {name cluster} $::gate_clusters {
+    lassign $cluster pins lead count kind
+    set offset [expr { [lindex [pins_mean $pins] 0] - ([dict get $means slow] - $lead) }]
+    if { $kind == "port" ? abs($offset) > $::port_limit : $offset > $::late_limit } {
+      lappend off $name
+    }
+  }
+  return $off
+}
+
+set ::gate_window $window
+set ::late_limit $late_limit
+set ::port_limit $port_limit
+set ::port_lead $port_lead
+set ports [port_registers $block]
 puts "Registers that capture a data input port: [dict size $ports]"
 
-set cluster 0
-set emptied {}
-foreach kind {port other} {
-  set lead [expr { $kind == "port" ? $port_lead : 0.0 }]
-  set gates [dict get $late $kind]
-  puts "Moved $kind gates: [llength $gates]"
-  if { ![llength $gates] } {
-    continue
-  }
-  foreach chunk [split_sinks [gate_location_sinks $gates] 20 30.0] {
-    set chunk_gates [lmap sink $chunk { lindex $sink 2 }]
-    set pins {}
-    foreach gate $chunk_gates {
-      lappend pins {*}[dict get $late_pins $kind [$gate getName]]
-      lappend emptied [[[$gate findITerm CLK] getNet] getName]
+# The gates to move: those late against their target, and the port gates
+# more than port_limit from theirs on either side.
+proc judge_gates { block ports } {
+  set means [register_mean]
+  set late {port {} other {}}
+  set late_pins {port {} other {}}
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
     }
-    hang_cluster $block clkearly_$cluster $chunk_gates $pins $lead
-    incr cluster
+    if { [string match clkearly_* [[[$inst findITerm CLK] getNet] getName]] } {
+      continue
+    }
+    set pins [gate_sinks $inst]
+    if { ![llength $pins] } {
+      continue
+    }
+    set kind other
+    foreach pin $pins {
+      if { [dict exists $ports [file dirname $pin]] } {
+        set kind port
+        break
+      }
+    }
+    set lead [expr { $kind == "port" ? $::port_lead : 0.0 }]
+    set slow [lindex [pins_mean $pins] 0]
+    set offset [expr { $slow - ([dict get $means slow] - $lead) }]
+    if { $offset > $::late_limit || ($kind == "port" && abs($offset) > $::port_limit) } {
+      dict lappend late $kind $inst
+      dict set late_pins $kind [$inst getName] $pins
+    }
   }
+  return [list $late $late_pins]
 }
 
-# A leaf or delay buffer left without loads goes, and the buffer above it
-# when that one is left without loads in turn.
-set removed 0
-set emptied [lsort -unique $emptied]
-while { [llength $emptied] } {
-  set net_name [lindex $emptied 0]
-  set emptied [lrange $emptied 1 end]
-  set net [$block findNet $net_name]
-  if { $net == "NULL" } {
-    continue
-  }
-  set loads 0
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-    } else {
-      incr loads
+# A leaf, delay or cluster buffer left without loads goes, and the buffer
+# above it when that one is left without loads in turn.
+proc remove_empty { block emptied } {
+  set removed 0
+  set emptied [lsort -unique $emptied]
+  while { [llength $emptied] } {
+    set net_name [lindex $emptied 0]
+    set emptied [lrange $emptied 1 end]
+    set net [$block findNet $net_name]
+    if { $net == "NULL" } {
+      continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if { $loads == 0 && $driver != "" && [regexp {^clk(buf|delay|early)_} [$driver getName]] } {
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      if { $upstream != "NULL" } {
+        lappend emptied [$upstream getName]
+      }
     }
   }
-  if { $loads == 0 && $driver != "" && [regexp {^clk(buf|delay)_} [$driver getName]] } {
-    set upstream [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    incr removed
-    if { $upstream != "NULL" } {
-      lappend emptied [$upstream getName]
-    }
-  }
+  return $removed
 }
-estimate_parasitics -placement
+
+set ::gate_clusters {}
+set cluster 0
+set removed 0
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  # Clusters already hung that now stand off their target hang again.
+  set rehung 0
+  if { $pass > 0 } {
+    foreach name [clusters_off] {
+      rehang_cluster $block $name
+      incr rehung
+    }
+  }
+  lassign [judge_gates $block $ports] late late_pins
+  puts "Pass $pass: clusters hung again: $rehung"
+  set emptied {}
+  foreach kind {port other} {
+    set lead [expr { $kind == "port" ? $port_lead : 0.0 }]
+    set gates [dict get $late $kind]
+    puts "Pass $pass: moved $kind gates: [llength $gates]"
+    if { ![llength $gates] } {
+      continue
+    }
+    foreach chunk [split_sinks [gate_location_sinks $gates] 20 30.0] {
+      set chunk_gates [lmap sink $chunk { lindex $sink 2 }]
+      set pins {}
+      foreach gate $chunk_gates {
+        lappend pins {*}[dict get $late_pins $kind [$gate getName]]
+        lappend emptied [[[$gate findITerm CLK] getNet] getName]
+      }
+      while { [$block findInst clkearly_$cluster] != "NULL" } {
+        incr cluster
+      }
+      hang_cluster $block clkearly_$cluster $chunk_gates $pins $lead $kind
+      incr cluster
+    }
+  }
+  if { ![llength $emptied] && !$rehung } {
+    break
+  }
+  incr removed [remove_empty $block $emptied]
+  estimate_parasitics -placement
+}
 set means [register_mean]
-puts [format "Late gate clusters: %d, leaf buffers removed: %d, register mean %.1f ps slow, %.1f ps fast" \
+dict for {name cluster} $::gate_clusters {
+  lassign $cluster pins lead
+  lassign [pins_mean $pins] slow fast
+  puts [format "%s at the end: %.1f ps slow and %.1f ps fast after the register mean (target %.1f)" $name \
+    [expr { ($slow - [dict get $means slow]) * 1e12 }] [expr { ($fast - [dict get $means fast]) * 1e12 }] [expr { -$lead * 1e12 }]]
+}
+set means [register_mean]
+puts [format "Late gate clusters: %d, buffers removed: %d, register mean %.1f ps slow, %.1f ps fast" \
   $cluster $removed [expr { [dict get $means slow] * 1e12 }] [expr { [dict get $means fast] * 1e12 }]]
