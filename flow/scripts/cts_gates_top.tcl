@@ -27,8 +27,8 @@
 # own buffer at its centre, hung on the tree tap that brings the cluster's
 # registers nearest to their target, no more than window ps late where a tap
 # allows; if that leaves them over window + 10 ps ahead (port_limit for a
-# port cluster), delay buffers of about 20 ps each go ahead of the
-# cluster's buffer.
+# port cluster), delay buffers (BUFx4, 20 to 30 ps each) go ahead of the
+# cluster's buffer, each only where it brings the cluster nearer its target.
 #
 # No cluster hangs on a delay buffer's net. In runs/R24 eight clusters hung
 # on the net of a cluster's delay buffer, a BUFx4, which then drove nine
@@ -241,15 +241,32 @@ proc hang_buffer { block name buffer pins lead below } {
   [$buffer findITerm A] connect $best
   estimate_parasitics -placement
   # Delay buffers of about 20 ps each while the cluster stands ahead by more
-  # than window + 10 ps, or by more than port_limit for a port cluster.
+  # than window + 10 ps, or by more than port_limit for a port cluster, each
+  # kept only where it brings the cluster nearer its target: in a test on
+  # runs/R26's tree one such buffer took a port cluster from 12.6 ps ahead
+  # of its target to 17.4 ps after it.
   set threshold [expr { $::gate_window + 10e-12 }]
   if { [lindex [dict get $::gate_clusters $name] 3] == "port" } {
     set threshold $::port_limit
   }
   set delays 0
   while { $best_ahead > $threshold && $delays < 8 } {
-    insert_delay $block [list [$buffer findITerm A]] clkdelay_${name}_$delays
-    set best_ahead [expr { $target_mean - [lindex [pins_mean $pins] 0] }]
+    set input [$buffer findITerm A]
+    set upstream [$input getNet]
+    insert_delay $block [list $input] clkdelay_${name}_$delays
+    set ahead [expr { $target_mean - [lindex [pins_mean $pins] 0] }]
+    if { abs($ahead) >= abs($best_ahead) } {
+      # The buffer took the cluster further from its target: it goes.
+      set delay [$block findInst clkdelay_${name}_$delays]
+      set delayed [$input getNet]
+      $input disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delayed
+      $input connect $upstream
+      estimate_parasitics -placement
+      break
+    }
+    set best_ahead $ahead
     incr delays
   }
   lassign [pins_mean $pins] slow fast
