@@ -299,19 +299,29 @@ proc rehang_cluster { block name } {
   hang_buffer $block $name $buffer $pins $lead $below
 }
 
-# The clusters whose registers stand off their target: port clusters more
-# than port_limit from it on either side, others more than late_limit late.
+# The clusters whose registers stand off their target, with their offsets:
+# port clusters more than port_limit from it on either side, others more
+# than late_limit late. A cluster that a new hanging brought no nearer is
+# settled and left as it is.
 proc clusters_off { } {
   set means [register_mean]
   set off {}
-  dict for {name cluster} $::gate_clusters {
-    lassign $cluster pins lead count kind
+  dict for {name hung} $::gate_clusters {
+    if { [dict exists $::settled $name] } {
+      continue
+    }
+    lassign $hung pins lead count kind
     set offset [expr { [lindex [pins_mean $pins] 0] - ([dict get $means slow] - $lead) }]
     if { $kind == "port" ? abs($offset) > $::port_limit : $offset > $::late_limit } {
-      lappend off $name
+      dict set off $name $offset
     }
   }
   return $off
+}
+
+proc cluster_offset { name } {
+  lassign [dict get $::gate_clusters $name] pins lead
+  return [expr { [lindex [pins_mean $pins] 0] - ([dict get [register_mean] slow] - $lead) }]
 }
 
 set ::gate_window $window
@@ -391,14 +401,18 @@ proc remove_empty { block emptied } {
 }
 
 set ::gate_clusters {}
+set ::settled {}
 set cluster 0
 set removed 0
 for { set pass 0 } { $pass < 3 } { incr pass } {
   # Clusters already hung that now stand off their target hang again.
   set rehung 0
   if { $pass > 0 } {
-    foreach name [clusters_off] {
+    dict for {name offset} [clusters_off] {
       rehang_cluster $block $name
+      if { abs([cluster_offset $name]) >= abs($offset) - 1e-12 } {
+        dict set ::settled $name 1
+      }
       incr rehung
     }
   }
@@ -433,12 +447,12 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
   estimate_parasitics -placement
 }
 set means [register_mean]
-dict for {name cluster} $::gate_clusters {
-  lassign $cluster pins lead
+dict for {name hung} $::gate_clusters {
+  lassign $hung pins lead
   lassign [pins_mean $pins] slow fast
   puts [format "%s at the end: %.1f ps slow and %.1f ps fast after the register mean (target %.1f)" $name \
     [expr { ($slow - [dict get $means slow]) * 1e12 }] [expr { ($fast - [dict get $means fast]) * 1e12 }] [expr { -$lead * 1e12 }]]
 }
 set means [register_mean]
 puts [format "Late gate clusters: %d, buffers removed: %d, register mean %.1f ps slow, %.1f ps fast" \
-  $cluster $removed [expr { [dict get $means slow] * 1e12 }] [expr { [dict get $means fast] * 1e12 }]]
+  [dict size $::gate_clusters] $removed [expr { [dict get $means slow] * 1e12 }] [expr { [dict get $means fast] * 1e12 }]]
