@@ -955,6 +955,19 @@ mean insertion at SS. The structure is now as follows.
   branch buffer that drove 39 loads over 189 um, and hold repair padded every
   rasterizer data bit to meet them: the port's minimum input delay of 0 ps
   counts from a register at the mean.
+- Since R28 the gates and the clusters are judged again once every cluster
+  hangs, in up to three passes: a cluster off its target is hung again
+  (settled when that brings it no nearer), a gate off its target in no
+  cluster joins a new one, no cluster hangs on another cluster's net, and a
+  cluster's delay buffer stays only where it brings the cluster nearer. In
+  R26 each cluster was timed as it was hung and the gates were judged once
+  before any moved: six port clusters hung one after another on one
+  first-level buffer of the register tree (eight clusters in all) stood 38,
+  34, 25, 14, 11 and 4 ps later at the end of the tree stage than when each
+  was timed, in the order they were hung, and the beat clones left
+  on two leaves of the gates' tree, whose loads had moved away, came 32 to
+  40 ps before the mean at the end of the tree stage and 40 to 49 ps before
+  it once routed (``runs/R28_gate_passes.rst``).
 
 ``sensor_clk`` gets the same port buffer and root buffers.
 

@@ -50,8 +50,11 @@ Early port registers
   ``u_rast_input.beat_data[485]`` (-49.2 ps), alone on the clock net of the
   beat gate's ``u_cell_clone24``, and ``beat_data[357]``, ``[361]`` and
   ``[484]`` (-47.4 ps), the three registers of ``u_cell_clone23``. Both
-  clones hang on the gates' tree leaf ``clknet_leaf_9``, as do five more
-  beat clones whose registers come 40.9 to 42.2 ps early.
+  clones hang on the gates' tree leaf ``clknet_leaf_10``; six more beat
+  clones, whose registers' means come 40.1 to 42.0 ps early, and the skid gate
+  hang on ``clknet_leaf_9``. (This record first put all of them on
+  ``clknet_leaf_9``; corrected from a probe of R26's final database in
+  R28's record.)
 
   Fix (commit 65f4883, ``flow/scripts/eco.tcl``): a port register more
   than 5 ps inside the limit early is mended at the cell that drives its
@@ -141,8 +144,8 @@ FF was over. The moves made the port skew worse, not better: 20 port
 registers over against 4 (the ECO's first try, with one ``BUFx4`` before
 ``u_cell_clone24`` and no move, gave 3). Each move was judged alone under
 estimates, and every move took a load off ``clknet_leaf_9``, which also
-clocks ``u_cell_clone23`` and the skid gate, whose registers then come
-earlier. That reading rests on the figures above; the ECO's routed
+clocks the skid gate, whose registers then come earlier (``u_cell_clone23``
+hangs on ``clknet_leaf_10``, as corrected above). That reading rests on the figures above; the ECO's routed
 database was not kept (a result that is not applied is deleted).
 
 Two more tries on copies of R26's route, each on 7 threads beside the
@@ -192,8 +195,10 @@ themselves. In the fifth try the worst endpoints at SS are
 the clock's mean; and the path delay from ``rst_n`` to the ``rast_ready``
 output (-6.7 ps). In the sixth, ``beat_data[485]`` is no longer among the 12
 worst endpoints of the clock group, but ``beat_data[484]`` fell to -35.8 ps and ``beat_block_row[9]``
-from -19.6 to -29.7 ps: the delay buffer put ``clknet_leaf_9`` through
-the router again, and the other clones on it lost 7 to 10 ps. The
+from -19.6 to -29.7 ps: the delay buffer put ``clknet_leaf_10``, which
+also clocks ``u_cell_clone23``, through the router again (the ECO's record
+names that net; this record first said ``clknet_leaf_9``, and so does a
+comment in ``flow/scripts/eco.tcl``). The
 estimates under which the ECO judged its clock repair saw each group
 alone. So the clock repair is now off unless ``ECO_PORT_CLOCKS`` is set,
 and the moves are gone (commit of this record); the early groups are
