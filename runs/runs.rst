@@ -400,6 +400,17 @@ a typical view only. Cells are standard cells without taps.
      - not run
      - R26's plus 23 to 24 ECO cells
      - not recorded
+   * - R28
+     - top (slice signed off again)
+     - c6b0d00, the build folder (``RUN=R28 make signoff NUM_CORES=12``, the top from its tree stage)
+     - sign-off: slice SIGNOFF PASS; top SIGNOFF FAIL on slack, electrical open; the tree step judged its gates and clusters again (35 clusters, 20 on leaves of the gates' tree); ECO over its limit, not applied
+     - -52.3 (253 endpoints)
+     - -2,749
+     - -15.7 at FF (91 endpoints), -3.9 at SS
+     - 0; route 0
+     - see sign-off
+     - not recorded
+     - not recorded
 
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
@@ -413,7 +424,8 @@ Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 ``R13_global_route.rst`` (R13 to R15), ``R16_clock_steps.rst`` (R16 and
 R17), ``R18_post_route_eco.rst`` (R18 and R19), ``R20_eco_wires.rst`` (R20
 to R22), ``R23_path_groups.rst``, ``R24_bank_select.rst``,
-``R25_eco_corners.rst``, ``R26_views_hold.rst``, ``R27_eco_route.rst``.
+``R25_eco_corners.rst``, ``R26_views_hold.rst``, ``R27_eco_route.rst``,
+``R28_gate_passes.rst``.
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
 after global route), ``depth_slice_route.png`` (R11),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global

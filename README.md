@@ -18,7 +18,7 @@ the top, which holds the classifier, the late counters, the slot queues, the
 **Status: the slice signs off; the top does not, and the block is not
 signed off.** `depth_slice` gives SIGNOFF PASS with every check on the
 layout of run R11 (built at commit bc0a833 from an empty build folder),
-signed off again in run R27 at commit 3b4ae82. The top's best run is still
+signed off again in runs R27 (commit 3b4ae82) and R28 (commit c6b0d00). The top's best run is still
 R25, in a scratch work folder: the top of commit 1e6f384 (registered bank
 selects in the slot queues) from synthesis to route (R24), then the ECO of
 commit 7671e44 and the final stage. R25's sign-off ends SIGNOFF OPEN with
@@ -56,14 +56,28 @@ FF. The setup misses left are the early port registers of the beat gate's
 clones themselves, so the cause lies in the tree step; the clock repair is
 now off unless asked for (`ECO_PORT_CLOCKS`), and the next run starts from
 the tree step.
+
+R28 is `RUN=R28 make signoff NUM_CORES=12` at commit c6b0d00, the top built
+again from its tree stage (`runs/R28_gate_passes.rst`). The tree step now
+judges its gates and clusters again once every cluster hangs (R26's had
+timed each cluster once, as it was hung, and left the beat clones that
+came 40 to 49 ps early). The port registers came within the window once
+routed (39.8 ps at sign-off against 45.45, none over), but 20 of the
+35 clusters now hang on leaves of the gates' tree, and the paths between
+them and the clusters on the register tree miss: sign-off gives SIGNOFF
+FAIL on slack (setup -52.3 ps at SS at 253 endpoints, hold -15.7 ps at FF
+at 91), with 34 slew pins over at SS. The ECO did not act (more than its
+limit of 50 failing endpoints), and the final stage took the route as it
+was. The slice signed off again (SIGNOFF PASS, 29 groups). The tree stage
+took 7,177 s, against 59 minutes in R26.
 Release 1.0 has not been made.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels on R25: setup -4.0 ps at SS (two `rast_data` port paths; +1.6 ps with the flat script's reference of commit 625835f), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers); R26 (make, no ECO): setup -38.1 ps at 249 endpoints, hold +1.4 ps at FF, flat hold -1.3 ps at FF (4 endpoints); R27's ECO on R26's route without the clock repair (scratch, ECO's own extraction): setup -32.0 ps at 38 endpoints | R11, R25 and R26 sign-off, `scripts/flat_sta.sh` on R25 and R26, R27 ECO record |
-| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11); top 48.2 ps at SS on R24's tree, which R25 shares (27 of 1,478 port registers over, open); R26 49.2 ps (4 over); R27's ECO tries 48.3 to 49.4 ps (3 to 20 over, ECO's own figure); 41.5 ps on R15's tree (R22) | R11, R22, R24 and R26 sign-off, R27 ECO record |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels on R25: setup -4.0 ps at SS (two `rast_data` port paths; +1.6 ps with the flat script's reference of commit 625835f), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers); R26 (make, no ECO): setup -38.1 ps at 249 endpoints, hold +1.4 ps at FF, flat hold -1.3 ps at FF (4 endpoints); R27's ECO on R26's route without the clock repair (scratch, ECO's own extraction): setup -32.0 ps at 38 endpoints; R28 (make, no ECO): setup -52.3 ps at SS (253 endpoints), hold -15.7 ps at FF (91) | R11, R25, R26 and R28 sign-off, `scripts/flat_sta.sh` on R25 and R26, R27 ECO record |
+| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11); top 48.2 ps at SS on R24's tree, which R25 shares (27 of 1,478 port registers over, open); R26 49.2 ps (4 over); R27's ECO tries 48.3 to 49.4 ps (3 to 20 over, ECO's own figure); 41.5 ps on R15's tree (R22); R28 39.8 ps, none over (sign-off passes port skew) | R11, R22, R24, R26 and R28 sign-off, R27 and R28 ECO records |
 | scan shift | 100 MHz | shift setup and hold clean on both levels; shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains) | R25 sign-off, `scripts/scan_shift.sh` on R11 and R25 |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
@@ -198,9 +212,17 @@ Open (figures in `signoff/pending`, `runs/R24_bank_select.rst` and
   now puts a repeater at such a pin (five in R27's try, which left 2 pins
   over at SS and none at FF on its own extraction), but no applied ECO has
   used it yet.
+- The tree step (R28): judged again after every cluster hangs, it brings
+  the port registers within the window (none over once routed), but it
+  hangs 20 of its 35 clusters on leaves of the gates' tree, which come much
+  later once routed than the placement estimates said; the misses of R28
+  (setup -52.3 ps, hold -15.7 ps at FF) run between those clusters and the
+  register tree's (`runs/R28_gate_passes.rst`). The stage also takes an
+  hour longer than R26's.
 - Port register skew: 48.2 ps from the mean at SS against 45.45 ps in R25
   (27 of 1,478 over), 49.2 ps in R26 (4 over, the registers of two beat
-  gate clones on one leaf of the gates' tree). The ECO now puts a delay
+  gate clones on one leaf of the gates' tree); 39.8 ps in R28, none over
+  (sign-off passes it), on a tree whose timing fails. The ECO now puts a delay
   buffer before such a clone's clock input (one clone mended in R27's
   tries: 4 to 3 over); the other clone's registers would keep 4.6 ps of
   hold, under the 10 ps margin, and the clock moves that R27 also tried
@@ -283,7 +305,8 @@ step 59 minutes, the route stage 58 minutes, then in `make signoff` on 12
 threads the ECO and final stage about 40 minutes, the top's sign-off 21 minutes
 after the slice's, flat timing, the boundary comparison and the hand-off;
 in R27 on 14 threads the top's ECO stage took 44 minutes with a resumed
-route).
+route; in R28 on 12 threads the top's tree stage took 2 hours with its
+passes, the route stage 76 minutes, and the top's sign-off 42 minutes).
 `NUM_CORES` sets the threads; R26's route ran on 10 and its `make signoff`
 on 12.
 
