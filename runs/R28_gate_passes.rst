@@ -171,15 +171,45 @@ with the late or early derate of the SDC):
   ``skid_data_q[322]`` behind ``clkearly_10`` at 302.2 ps (-10.1 ps at
   ``skid_data_q[360]``).
 
-So the misses stand between clusters hung on leaves of the gates' tree and
-clusters hung on the register tree: 20 of R28's 35 clusters hang on leaves
-of the gates' tree (``clknet_leaf_4``, ``_9``, ``_14`` and parts of others),
-and 5 on its first-level buffer ``clknet_1_1_0_clkroot_clk_gates_net``,
-against 2 of R26's 27 on such leaves. The passes hung them there, where
-the placement estimates showed the arrival nearest the target; once routed
-those leaves come much later at SS and FF than the estimates said. That
-the leaves' routed wires are the cause is inferred from these stage delays
-and the tap counts; the routed wires of those nets were not read.
+So the misses stand between clusters hung on the gates' tree and clusters
+hung on the register tree. 20 of R28's 35 clusters hang on leaves of the
+gates' tree (``clknet_leaf_4``, ``_9``, ``_14`` and parts of others) and 5
+on its first-level buffer ``clknet_1_1_0_clkroot_clk_gates_net``, against
+2 of R26's 27 on such leaves. A third probe session read the port clusters'
+register arrivals on the route, against the mean of the clock's registers
+(497.0 ps at SS; 486.0 ps at the end of the tree stage), and compared them
+with the tree stage's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port clusters, by tap
+     - clusters
+     - change from the tree stage to the route, against the mean
+     - on the route
+   * - register tree (``clknet_0`` and ``clknet_1_1_0`` of the register tree)
+     - ``clkearly_2``, ``4``, ``5``, ``12``, ``14``, ``27``
+     - -16.1 to -20.7 ps
+     - -39.6 to -15.8 ps
+   * - first-level buffer of the gates' tree
+     - ``clkearly_3``, ``9``, ``10``, ``11``, ``13``
+     - +3.5 to +7.1 ps
+     - -24.6 to +4.6 ps
+   * - leaves of the gates' tree (``clknet_leaf_9`` and ``_14``)
+     - ``clkearly_0``, ``6``, ``7``, ``8``, ``34``
+     - +19.2 to +25.2 ps
+     - -0.2 to +20.6 ps
+   * - ``clknet_leaf_4`` of the gates' tree
+     - ``clkearly_1``
+     - +1.6 ps
+     - -7.1 to -2.7 ps
+
+The placement estimates of the tree stage put the gates' tree's taps 20 to
+46 ps nearer to the register tree's than the route does, and the passes, which trust
+those estimates, chose taps on both trees for clusters whose registers
+exchange data (the beat release, the reorder buffer's beat copy). Why the
+trees part once routed (wire of the leaves, the register tree's upper
+buffers) was not read.
 
 Sign-off
 --------
@@ -222,20 +252,19 @@ What this run shows
 - The passes brought the port registers within the window (39.8 ps against
   45.45; R26 49.2 ps with 4 over), as the cause read on R26 (gates judged
   once, clusters timed once) led one to expect.
-- They did so by hanging clusters on leaves of the gates' tree, whose
-  routed delay the placement estimates miss, and the top's setup and hold
-  are now worse than R26's (setup -52.3 against -38.1 ps at SS, hold
-  -15.7 against +1.4 ps at FF). The step should choose its taps from the
-  register tree as R26's mostly did, or judge the leaves' taps with their
-  routed delay in view, and then hang the beat release's launch and
-  capture clusters on one branch.
+- They hung clusters on both trees, which the route moves 20 to 46 ps
+  apart against the estimates, and the top's setup and hold are now worse
+  than R26's (setup -52.3 against -38.1 ps at SS, hold -15.7 against
+  +1.4 ps at FF). The step should hang the clusters on one tree (and the
+  beat release's launch and capture clusters on one branch), or time the
+  taps of each tree with the offset that the route gives it.
 - The tree stage took an hour more than R26's; each try of a tap estimates
   the whole design's parasitics and times it again.
 
 Next
 ----
 
-Hang no cluster on a leaf of the gates' tree (or time such taps with the
-wire that the route gives them), keep the passes, and build the top again
-from the tree stage; then the ECO, whose limit of 50 failing endpoints R28
+Hang the clusters on one tree (or time each tree's taps with the offset
+that the route gives it), keep the passes, and build the top again from
+the tree stage; then the ECO, whose limit of 50 failing endpoints R28
 exceeded.

@@ -63,8 +63,9 @@ judges its gates and clusters again once every cluster hangs (R26's had
 timed each cluster once, as it was hung, and left the beat clones that
 came 40 to 49 ps early). The port registers came within the window once
 routed (39.8 ps at sign-off against 45.45, none over), but 20 of the
-35 clusters now hang on leaves of the gates' tree, and the paths between
-them and the clusters on the register tree miss: sign-off gives SIGNOFF
+35 clusters now hang on leaves of the gates' tree, which the route makes
+20 to 46 ps later against the register tree's clusters than the estimates
+said, and the paths between the two trees' clusters miss: sign-off gives SIGNOFF
 FAIL on slack (setup -52.3 ps at SS at 253 endpoints, hold -15.7 ps at FF
 at 91), with 34 slew pins over at SS. The ECO did not act (more than its
 limit of 50 failing endpoints), and the final stage took the route as it
@@ -214,10 +215,11 @@ Open (figures in `signoff/pending`, `runs/R24_bank_select.rst` and
   used it yet.
 - The tree step (R28): judged again after every cluster hangs, it brings
   the port registers within the window (none over once routed), but it
-  hangs 20 of its 35 clusters on leaves of the gates' tree, which come much
-  later once routed than the placement estimates said; the misses of R28
-  (setup -52.3 ps, hold -15.7 ps at FF) run between those clusters and the
-  register tree's (`runs/R28_gate_passes.rst`). The stage also takes an
+  hangs clusters on both clock trees (20 of 35 on leaves of the gates'
+  tree), and the route moves the gates' tree's taps 20 to 46 ps later
+  against the register tree's than the placement estimates said; the
+  misses of R28 (setup -52.3 ps, hold -15.7 ps at FF) run between clusters
+  of the two trees (`runs/R28_gate_passes.rst`). The stage also takes an
   hour longer than R26's.
 - Port register skew: 48.2 ps from the mean at SS against 45.45 ps in R25
   (27 of 1,478 over), 49.2 ps in R26 (4 over, the registers of two beat
