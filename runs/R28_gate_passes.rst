@@ -246,6 +246,23 @@ shift on the final netlists, four-state reset, threshold crossing, the ECO
 case over its limit, SLVT share, cell classes, channels and the spine
 band).
 
+Flat timing across both levels (``scripts/flat_sta.sh`` in ``make
+signoff``) agrees with the top's sign-off and fails on the same figures::
+
+    FAIL: setup slack -52.3 ps in func at slow
+    FAIL: hold slack -3.9 ps in func at slow
+    FAIL: clk port to u_slice0/clk 262.7 ps, above 260.0 ps
+    FAIL: clk port to u_slice1/clk 261.9 ps, above 260.0 ps
+    ok:   clk port to u_slice2/clk 258.4 ps
+    ok:   clk port to u_slice3/clk 257.5 ps
+    ok:   clk insertion 574.2 ps at 25487 sinks
+    FAIL: hold slack -15.7 ps in func at fast
+    ok:   SRAM clock advance at least 57.7 ps (u_reorder_buffer.u_reorder_a.u_macro/wclk)
+    ok:   hold at every SRAM input, worst 20.5 ps in func
+
+Flat insertion stays within 595 ps (574.2 ps; R26 549.0), but two slices'
+clock pins come 1.9 and 2.7 ps after the plan's 260 ps share.
+
 What this run shows
 -------------------
 

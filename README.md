@@ -77,7 +77,7 @@ Release 1.0 has not been made.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels on R25: setup -4.0 ps at SS (two `rast_data` port paths; +1.6 ps with the flat script's reference of commit 625835f), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers); R26 (make, no ECO): setup -38.1 ps at 249 endpoints, hold +1.4 ps at FF, flat hold -1.3 ps at FF (4 endpoints); R27's ECO on R26's route without the clock repair (scratch, ECO's own extraction): setup -32.0 ps at 38 endpoints; R28 (make, no ECO): setup -52.3 ps at SS (253 endpoints), hold -15.7 ps at FF (91) | R11, R25, R26 and R28 sign-off, `scripts/flat_sta.sh` on R25 and R26, R27 ECO record |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels on R25: setup -4.0 ps at SS (two `rast_data` port paths; +1.6 ps with the flat script's reference of commit 625835f), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers); R26 (make, no ECO): setup -38.1 ps at 249 endpoints, hold +1.4 ps at FF, flat hold -1.3 ps at FF (4 endpoints); R27's ECO on R26's route without the clock repair (scratch, ECO's own extraction): setup -32.0 ps at 38 endpoints; R28 (make, no ECO): setup -52.3 ps at SS (253 endpoints), hold -15.7 ps at FF (91), flat the same | R11, R25, R26 and R28 sign-off, `scripts/flat_sta.sh` on R25, R26 and R28, R27 ECO record |
 | port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11); top 48.2 ps at SS on R24's tree, which R25 shares (27 of 1,478 port registers over, open); R26 49.2 ps (4 over); R27's ECO tries 48.3 to 49.4 ps (3 to 20 over, ECO's own figure); 41.5 ps on R15's tree (R22); R28 39.8 ps, none over (sign-off passes port skew) | R11, R22, R24, R26 and R28 sign-off, R27 and R28 ECO records |
 | scan shift | 100 MHz | shift setup and hold clean on both levels; shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains) | R25 sign-off, `scripts/scan_shift.sh` on R11 and R25 |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
@@ -86,8 +86,8 @@ Release 1.0 has not been made.
 | coverage | 90% of lines and branches | 100% and 100% on both levels | R11 and R25 sign-off, `make ci` |
 | mutants | 26 of 30, 14 of 20 in control | pass on both levels | R11 and R25 sign-off |
 | reset in four states | no control output unknown after reset | passes on the RTL and on the R11 slice and R25 top final netlists | `scripts/reset_x_sim.sh` |
-| insertion, flat | at most 595 ps | 562.8 ps at 25,487 sinks; clk port to the slice clock pins 249.2 to 251.7 ps (R25); R26 549.0 ps, 236.9 to 238.0 ps | `scripts/flat_sta.sh` on R25 and R26 |
-| insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R25 flat: 249.2 to 251.7 ps and 311.0 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R25, R11 views |
+| insertion, flat | at most 595 ps | 562.8 ps at 25,487 sinks; clk port to the slice clock pins 249.2 to 251.7 ps (R25); R26 549.0 ps, 236.9 to 238.0 ps; R28 574.2 ps, 257.5 to 262.7 ps | `scripts/flat_sta.sh` on R25, R26 and R28 |
+| insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R25 flat: 249.2 to 251.7 ps and 311.0 ps; R28 flat: 257.5 to 262.7 ps (two slices over 260) and 311.0 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R25, R11 views |
 | SRAM hold, flat (DR11) | no miss at FF | worst 16.8 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R25 |
 | SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R25): at least 60.8 ps at FF | R11, R25 |
 | static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.46% VDD, 0.42% VSS (R11); top 1.10% VDD, 1.03% VSS, 0.03% VDD_SENSOR (R25; R16 to R22 1.22% and 1.13%; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11, R16 to R22 and R25 sign-off |
