@@ -967,7 +967,12 @@ mean insertion at SS. The structure is now as follows.
   was timed, in the order they were hung, and the beat clones left
   on two leaves of the gates' tree, whose loads had moved away, came 32 to
   40 ps before the mean at the end of the tree stage and 40 to 49 ps before
-  it once routed (``runs/R28_gate_passes.rst``).
+  it once routed (``runs/R28_gate_passes.rst``). R28 brought the port
+  registers within the window (39.8 ps), but hung clusters on both trees,
+  which the route moved 20 to 46 ps apart against the estimates, and missed
+  setup by 52.3 ps and hold at FF by 15.7 ps between them. The clusters'
+  taps are now the gates' tree above its leaves (not yet built to a
+  route).
 
 ``sensor_clk`` gets the same port buffer and root buffers.
 

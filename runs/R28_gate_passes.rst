@@ -284,4 +284,11 @@ Next
 Hang the clusters on one tree (or time each tree's taps with the offset
 that the route gives it), keep the passes, and build the top again from
 the tree stage; then the ECO, whose limit of 50 failing endpoints R28
-exceeded.
+exceeded. The commit after this record's makes the gates' tree above its
+leaves the clusters' taps (the class that followed the mean within 3.5 to
+7.1 ps above), any other buffer only where the gates' tree has none. It
+was run only in the harness on R26's tree database, with the other gates'
+limit lifted: it ran to its end, and the nine port gates' two clusters
+ended on the gates' tree's first-level buffer at 8.4 ps after and 14.3 ps
+before their target (the second settled). It has not been built to a
+route.

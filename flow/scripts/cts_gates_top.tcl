@@ -30,6 +30,16 @@
 # port cluster), delay buffers (BUFx4, 20 to 30 ps each) go ahead of the
 # cluster's buffer, each only where it brings the cluster nearer its target.
 #
+# The clusters hang on the gates' tree above its leaves. In runs/R28 the
+# passes hung 20 of 35 clusters on leaves of the gates' tree, 5 on its
+# first-level buffer and 10 on the register tree, where the placement
+# estimates showed the arrival nearest the target. From the tree stage to
+# the route, against the clock's register mean at SS, the port clusters on
+# the register tree came 16 to 21 ps earlier, those on leaves of the gates'
+# tree 19 to 25 ps later, and those on its first-level buffer 3.5 to 7.1 ps
+# later; the top's worst setup (-52.3 ps) and hold at FF (-15.7 ps) ran
+# between clusters of the two trees.
+#
 # No cluster hangs on a delay buffer's net. In runs/R24 eight clusters hung
 # on the net of a cluster's delay buffer, a BUFx4, which then drove nine
 # loads: the registers behind that buffer came 31 to 33 ps after the port
@@ -202,12 +212,25 @@ proc hang_buffer { block name buffer pins lead below } {
   set mean [dict get [register_mean] slow]
   set target_mean [expr { $mean - $lead }]
 
+  # Taps: the gates' tree above its leaves, where the estimates followed
+  # the route best in runs/R28; any other tree buffer only where the gates'
+  # tree has none.
   set taps {}
+  set others {}
   foreach tap [tree_taps $block] {
+    set tap_net [[lindex $tap 0] getName]
     set tap_driver [[[[lindex $tap 0] getFirstOutput] getInst] getName]
-    if { ![string match clkdelay_* $tap_driver] && ![string match clkearly_* $tap_driver] } {
-      lappend taps $tap
+    if { [string match clkdelay_* $tap_driver] || [string match clkearly_* $tap_driver] } {
+      continue
     }
+    if { [string match *clkroot_clk_gates_net* $tap_net] && ![string match *leaf* $tap_net] } {
+      lappend taps $tap
+    } else {
+      lappend others $tap
+    }
+  }
+  if { ![llength $taps] } {
+    set taps $others
   }
   set target [expr { $target_mean - $below }]
   set tried {}
