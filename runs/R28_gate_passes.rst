@@ -263,6 +263,11 @@ signoff``) agrees with the top's sign-off and fails on the same figures::
 Flat insertion stays within 595 ps (574.2 ps; R26 549.0), but two slices'
 clock pins come 1.9 and 2.7 ps after the plan's 260 ps share.
 
+``make signoff`` ended with 20 steps passed and 2 failed (``top_signoff``,
+``flat_timing``); the hand-off and the boundary comparison passed their
+own checks. Its last start took 5 hours 5 minutes on 12 threads from the
+top's tree stage (05:01 to 10:06 by the machine's clock).
+
 What this run shows
 -------------------
 
