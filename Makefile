@@ -26,7 +26,10 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/depth_arbiter/config.mk WORK_HOM
 RTL_COMMON := rtl/common/depth_pkg.sv $(filter-out rtl/common/depth_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 SLICE_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+# The flow of each level reads its function SDC alone; the other modes are
+# read by the constraint check and by sign-off.
+SLICE_SDC := constraints/depth_slice_func.sdc
+TOP_SDC := constraints/depth_arbiter_func.sdc
 SHARED_TCL := $(addprefix flow/scripts/,layer_rc.tcl scan_swap.tcl scan_stitch.tcl tapcell.tcl post_place.tcl)
 CTS_TCL := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl)
 SLICE_TCL := $(SHARED_TCL) $(sort $(wildcard flow/scripts/slice_*.tcl))
@@ -53,14 +56,14 @@ endef
 
 .PHONY: all ci ci-flow model clean-flow check-cases signoff handoff
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-views slice-check
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-check bump-sources
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-check top-check-final top-check-cases bump-sources
 
 all: slice-check slice-views top-check
 
 ci-flow: slice-check
 
-# The test command of the README. The slice is judged early on its placed
-# database, the top on its netlist.
+# The test command of the README. Each level is placed and judged early on
+# its placed database, the top against the views of the placed slice.
 ci:
 	NUM_CORES=$(NUM_CORES) bash scripts/ci.sh
 
@@ -74,7 +77,7 @@ model:
 # SLICE
 slice-synth:
 	$(call stage,$(SLICE_DIR)/stamps/synth,$(SLICE_RESULTS)/1_synth.odb, \
-	  sha256sum $(SLICE_RTL) $(CONSTRAINTS); $(call config_upto,depth_slice,FLOORPLAN); \
+	  sha256sum $(SLICE_RTL) $(SLICE_SDC); $(call config_upto,depth_slice,FLOORPLAN); \
 	  echo "$(DONT_USE)"; $(tool_versions), \
 	  rm -f $(SLICE_RESULTS)/clock_period.txt && \
 	  $(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -91,7 +94,7 @@ slice-place: slice-floorplan
 
 slice-check: slice-place
 	$(call stage,$(SLICE_DIR)/stamps/check,$(SLICE_RESULTS)/3_place.odb, \
-	  cat $(SLICE_DIR)/stamps/place; sha256sum scripts/check_floorplan.tcl flow/scripts/check_constraints.tcl, \
+	  cat $(SLICE_DIR)/stamps/place; sha256sum scripts/check_floorplan.tcl flow/scripts/check_constraints.tcl constraints/depth_slice_*.sdc, \
 	  for sdc in constraints/depth_slice_*.sdc; do \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_constraints.tcl \
 	      RUN_LOG_NAME_STEM=check_$$(basename $$sdc .sdc) CHECK_SDC=$(CURDIR)/$$sdc || exit 1; \
@@ -134,22 +137,28 @@ slice-final: slice-eco
 	  $(SLICE_ORFS) do-finish do-gds)
 
 # The floorplan check must fail on each bad case, and for the reason that the
-# case names in its first line.
-CASES := $(sort $(wildcard tests/cases/slice_*.tcl))
-check-cases: slice-place
-	@mkdir -p $(SLICE_DIR)/cases
-	@for case in $(CASES); do \
+# case names in its first line (a regular expression).
+# $(1) ORFS command, $(2) cases, $(3) database the cases start from,
+# $(4) folder for the bad databases and logs
+define check_cases
+	@mkdir -p $(4)
+	@for case in $(2); do \
 	  name=$$(basename $$case .tcl); \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/$$case RUN_LOG_NAME_STEM=case_$$name \
-	    CASE_INPUT=$(SLICE_RESULTS)/3_place.odb CASE_OUTPUT=$(SLICE_DIR)/cases/$$name.odb > /dev/null || exit 1; \
-	  if $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_$$name \
-	      CHECK_ODB=$(SLICE_DIR)/cases/$$name.odb > $(SLICE_DIR)/cases/$$name.log 2>&1; then \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/$$case RUN_LOG_NAME_STEM=case_$$name \
+	    CASE_INPUT=$(3) CASE_OUTPUT=$(4)/$$name.odb > /dev/null || exit 1; \
+	  if $(1) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_$$name \
+	      CHECK_ODB=$(4)/$$name.odb > $(4)/$$name.log 2>&1; then \
 	    echo "$$name: the floorplan check passed a bad floorplan"; exit 1; \
 	  fi; \
-	  grep '^FAIL' $(SLICE_DIR)/cases/$$name.log; \
-	  grep -q "^FAIL: $$(sed -n 's/^# expect: //p' $$case)" $(SLICE_DIR)/cases/$$name.log || \
+	  grep '^FAIL' $(4)/$$name.log; \
+	  grep -q "^FAIL: $$(sed -n 's/^# expect: //p' $$case)" $(4)/$$name.log || \
 	    { echo "$$name: the check failed for another reason"; exit 1; }; \
 	done
+endef
+
+CASES := $(sort $(wildcard tests/cases/slice_*.tcl))
+check-cases: slice-place
+	$(call check_cases,$(SLICE_ORFS),$(CASES),$(SLICE_RESULTS)/3_place.odb,$(SLICE_DIR)/cases)
 
 # The top reads the slice through these views, written from the routed slice
 # with its extracted parasitics. A view whose content is unchanged but for its
@@ -186,7 +195,7 @@ slice-views: $(VIEW_SOURCE)
 # TOP
 top-synth: slice-views
 	$(call stage,$(TOP_DIR)/stamps/synth,$(TOP_RESULTS)/1_synth.odb, \
-	  sha256sum $(TOP_RTL) $(CONSTRAINTS) $(SLICE_VIEWS)/*; $(call config_upto,depth_arbiter,FLOORPLAN); \
+	  sha256sum $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/*; $(call config_upto,depth_arbiter,FLOORPLAN); \
 	  sha256sum views/*; echo "$(DONT_USE)"; $(tool_versions), \
 	  rm -f $(TOP_RESULTS)/clock_period.txt && \
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -233,13 +242,27 @@ bump-sources: top-floorplan
 
 top-check: top-place
 	$(call stage,$(TOP_DIR)/stamps/check,$(TOP_RESULTS)/3_place.odb, \
-	  cat $(TOP_DIR)/stamps/place; sha256sum scripts/check_floorplan.tcl flow/scripts/check_constraints.tcl, \
+	  cat $(TOP_DIR)/stamps/place; sha256sum scripts/check_floorplan.tcl flow/scripts/check_constraints.tcl constraints/depth_arbiter_*.sdc, \
 	  for sdc in constraints/depth_arbiter_*.sdc; do \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_constraints.tcl \
 	      RUN_LOG_NAME_STEM=check_$$(basename $$sdc .sdc) CHECK_SDC=$(CURDIR)/$$sdc || exit 1; \
 	  done && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	    CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/depth_arbiter/config.mk)
+
+# The top's floorplan check runs on the placed and on the final database.
+# Its bad cases start from the final one by default. CI, which places the top
+# alone, gives TOP_CASE_ODB=3_place.odb and the cases that need no clock tree.
+top-check-final: top-final
+	$(call stage,$(TOP_DIR)/stamps/check_final,$(TOP_RESULTS)/6_final.odb, \
+	  cat $(TOP_DIR)/stamps/final; sha256sum scripts/check_floorplan.tcl, \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	    CHECK_ODB=$(TOP_RESULTS)/6_final.odb)
+
+TOP_CASES ?= $(sort $(wildcard tests/cases/top_*.tcl))
+TOP_CASE_ODB ?= 6_final.odb
+top-check-cases:
+	$(call check_cases,$(TOP_ORFS),$(TOP_CASES),$(TOP_RESULTS)/$(TOP_CASE_ODB),$(TOP_DIR)/cases)
 
 # HAND-OFF
 # Views for chip integration from the final layouts of both levels. RUN names

@@ -7,9 +7,10 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Shift mode selects the scan inputs, opens the clock gates and bypasses the
-# reset synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode is held high, as the tester holds it through the whole test, so
+# the clock gates stay open and the reset synchronizers are bypassed. Scan
+# enable is left free and timed as a port below, because its switch between
+# shift and capture reaches the scan enable of every flop.
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
@@ -54,6 +55,9 @@ set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # SCAN PORTS
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {

@@ -6,8 +6,9 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Shift mode selects the scan inputs and opens the clock gates.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode is held high, as the tester holds it through the whole test, so
+# the clock gates stay open. Scan enable is left free and timed as a port,
+# because its switch between shift and capture reaches every scan flop.
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
@@ -26,7 +27,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 # PORT BUDGETS
 # The tester's 4 ns at the top ports plus up to 0.5 ns of spine routing.
 set core [at_mean_arrival clk]
-set inputs [get_ports {rst_n in_valid* in_data* late_valid late_data* out_credit* scan_in*}]
+set inputs [get_ports {rst_n in_valid* in_data* late_valid late_data* out_credit* scan_en scan_in*}]
 set outputs [get_ports {in_ready* late_ready out_valid* out_data* scan_out*}]
 set_input_delay {*}$core -max 4500 $inputs
 set_input_delay {*}$core -min 0 $inputs

@@ -76,10 +76,15 @@ if { $aspect < $low || $aspect > $high } {
   pass [format "height / width %.3f" $aspect]
 }
 
+# Fillers and decaps of the final layout take the free rows, so they are
+# left out of the utilization.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if { [$master getType] == "CORE_SPACER" } {
+    continue
+  }
   set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]

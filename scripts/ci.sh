@@ -50,9 +50,13 @@ run reset_x scripts/reset_x_sim.sh $slice_results/1_2_yosys.v
 run reset_x_bad_input scripts/reset_x_sim.sh --case tests/cases/reset_x_dispatch_valid_unreset.patch \
   $slice_results/1_2_yosys.v
 
-# TOP NETLIST
+# TOP
+# Placed against the views of the placed slice.
 run top_synthesis make top-synth NUM_CORES=2 SLICE_VIEW_STAGE=place
-signoff_run top_early signoff/depth_arbiter.toml --early build/depth_arbiter/results/asap7/depth_arbiter/base/1_2_yosys.v \
+run top_flow make top-check NUM_CORES=$cores SLICE_VIEW_STAGE=place
+run top_floorplan_bad_input make top-check-cases NUM_CORES=2 SLICE_VIEW_STAGE=place \
+  TOP_CASES=tests/cases/top_eco_cell_near_sensor.tcl TOP_CASE_ODB=3_place.odb
+signoff_run top_early signoff/depth_arbiter.toml --early build/depth_arbiter/results/asap7/depth_arbiter/base/3_place.odb \
   --out build/signoff/ci_top_early
 
 wait $slice_function

@@ -59,6 +59,9 @@ run top_layout make top-final NUM_CORES=$cores
   run slvt_share tclsh scripts/check_slvt.tcl $slice_results/6_final.v $top_results/6_final.v
   run cell_classes_top env CHECK_ODB=$top_results/6_final.odb openroad -no_init -exit scripts/cell_classes.tcl
   run top_channels env CHECK_ODB=$top_results/6_final.odb openroad -no_init -exit scripts/check_outline.tcl
+  run top_floorplan_placed make top-check NUM_CORES=2
+  run top_floorplan_final make top-check-final NUM_CORES=2
+  run top_floorplan_bad_input make top-check-cases NUM_CORES=2
   run spine_overflow env CHECK_ODB=$top_results/4_cts.odb \
     CHECK_LOG=build/depth_arbiter/logs/asap7/depth_arbiter/base/5_1_grt.log \
     CHECK_REPORT=build/depth_arbiter/reports/asap7/depth_arbiter/base/congestion.rpt \

@@ -68,9 +68,9 @@ reason = "settings acknowledge back into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*"]
+from = ["u_sensor_control.sensor_ready_q"]
 to = ["u_sensor_control.u_sensor_reset_sync.stage1"]
-reason = "flag that the sensor domain is in reset, into clk; its source is the sensor reset synchronizer, whose register synthesis may merge or rename, so the entry names its first stage"
+reason = "flag that the sensor domain is out of reset, a register of sensor_clk that falls under sensor_rst_n, into clk"
 
 [[crossing]]
 scheme = "synchroniser"
