@@ -46,7 +46,8 @@
       "+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=sensor",
       "+test=random +seed=7",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=idle_lanes,lane_lending,sensor_reset_words"
     ]
   },
   "spec": "doc/interface.rst",

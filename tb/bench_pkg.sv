@@ -66,6 +66,7 @@ package bench_pkg;
     bit [3:0] valid;
     bit [511:0] data;
     int gap;                              // idle cycles before the beat is offered
+    bit exact;                            // idle lanes carry data as given
   } beat_t;
 
   typedef struct {

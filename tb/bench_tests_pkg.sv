@@ -157,6 +157,7 @@ package bench_tests_pkg;
       end
       beat.valid = valid;
       beat.gap = gap;
+      beat.exact = 0;
       for (int lane = 0; lane < 4; lane++)
         beat.data[128*lane +: 128] = valid[lane] ? words[lane] : 128'd0;
       if (urgent)
@@ -1365,6 +1366,237 @@ package bench_tests_pkg;
           sensor_settings_check(index, phase_name);
         end
       $display("sensor settings transfer survived a reset in each of its first 150 cycles");
+    endtask
+
+    // IDLE LANES
+
+    // A quad word that is never sent as a valid lane, so it takes no quad id. Its id
+    // is one that no quad of the run uses before it, so a result made from it fails
+    // the scoreboard.
+    function bit [127:0] idle_quad(int slot, int x, int y, bit [23:0] z);
+      bit [127:0] word = '0;
+      word[Q_DEPTH_LSB +: 96] = flat(z);
+      word[Q_COVER_LSB +: 4] = 4'hF;
+      word[Q_SLOT_LSB +: 2] = slot;
+      word[Q_X_LSB +: 4] = x;
+      word[Q_Y_LSB +: 4] = y;
+      word[Q_ID_LSB +: 8] = 8'hF0;
+      return word;
+    endfunction
+
+    // Beat A has lanes 0 and 1 valid and a quad word on idle lane 2 that would
+    // complete a pair with lane 1. Beat B follows at the next edge with lane 2 alone.
+    // Both go straight to the driver, so they are taken at consecutive edges.
+    task idle_partner_beats(bit [127:0] first[2], bit [127:0] idle_word, bit [127:0] later);
+      beat_t beat;
+      drain();
+      beat.valid = 4'b0011;
+      beat.gap = 0;
+      beat.exact = 1;
+      beat.data = {128'd0, idle_word, first[1], first[0]};
+      beat_queue.push_back(beat);
+      beat.valid = 4'b0100;
+      beat.data = {128'd0, later, first[1], first[0]};
+      beat_queue.push_back(beat);
+      drain();
+    endtask
+
+    task test_idle_lanes();
+      bit [127:0] first[2];
+      bit [127:0] words[$];
+
+      // QUAD ON THE LANE AFTER AN IDLE PARTNER
+      phase_name = "idle partner quad";
+      set_state(depth_value(1, FUNC_LESS, 1), stencil_value(0, FUNC_ALWAYS, 0, 0, 0, 0, 0, 0));
+      drain();
+      first[0] = quad(0, 8, 5, flat(24'hF00000), 4'hF);
+      first[1] = quad(0, 2, 0, flat(24'hF00000), 4'hF);
+      idle_partner_beats(first, idle_quad(0, 3, 0, 24'hF00000), quad(0, 11, 7, flat(24'h100000), 4'hF));
+      send_one(quad(0, 11, 7, flat(24'h200000), 4'hF));
+      drain();
+      probe_depths(0, 2, 0, 2, 1);
+      probe_depths(0, 11, 7, 1, 1);
+      $display("idle lanes: quad after an idle partner lane tested at its own place");
+
+      // STATE WORD ON THE LANE AFTER AN IDLE PARTNER
+      // Every state number first holds a state with the test under change switched
+      // off, so a slice that misses the new state passes what the others fail.
+      for (int kind = 0; kind < 2; kind++) begin
+        bit [127:0] change;
+        phase_name = kind ? "stencil state" : "depth state";
+        words.delete();
+        for (int number = 0; number < STATES; number++)
+          words.push_back(kind ? stencil_word(stencil_value(0, FUNC_ALWAYS, 0, 0, 0, 0, 0, 0))
+                               : depth_word(depth_value(0, FUNC_NEVER, 0)));
+        send_words(words);
+        drain();
+        change = kind ? stencil_word(stencil_value(1, FUNC_NEVER, 8'h00, 8'hFF, 8'h00, OP_KEEP, OP_KEEP, OP_KEEP))
+                      : depth_word(depth_value(1, FUNC_LESS, 1));
+        first[0] = quad(0, 8, 9 + kind, flat(24'hF00000), 4'hF);
+        first[1] = quad(0, 4, 2 + 2 * kind, flat(24'hF00000), 4'hF);
+        idle_partner_beats(first, idle_quad(0, 5, 2 + 2 * kind, 24'hF00000), change);
+
+        // New state in every slice
+        for (int slot = 0; slot < 4; slot++) begin
+          words.delete();
+          words.push_back(quad(slot, 6, 4 + kind, flat(24'h100000), 4'hF));
+          send_words(words);
+          drain();
+          send_one(quad(slot, 6, 4 + kind, flat(24'h200000), 4'hF));
+          drain();
+        end
+        $display("idle lanes: %s word after an idle partner lane applied by every slice", phase_name);
+      end
+      set_state(depth_value(1, FUNC_LESS, 1), stencil_value(0, FUNC_ALWAYS, 0, 0, 0, 0, 0, 0));
+      for (int slot = 0; slot < 4; slot++)
+        probe_depths(slot, 6, 4, 1, 2);
+    endtask
+
+    // LANE LENDING
+
+    // Pairs of early quads of slot a on lanes 0 and 1 and of slot b on lanes 2 and
+    // 3, one beat every cycle. Each slice tests one pair a cycle, so each makes two
+    // results a cycle and the two lanes of the other slots carry the second ones.
+    // The last case takes slots 0, 1 and 2 in turn.
+    task test_lane_lending();
+      real lowest = 100.0;
+      string lowest_case;
+      phase_name = "lane lending";
+      set_state(depth_value(1, FUNC_LEQUAL, 1), stencil_value(0, FUNC_ALWAYS, 0, 0, 0, 0, 0, 0));
+      drain();
+      for (int pairing = 0; pairing < 7; pairing++) begin
+        int first_slot[7] = '{0, 0, 0, 1, 1, 2, 0};
+        int second_slot[7] = '{1, 2, 3, 2, 3, 3, 1};
+        int position[4] = '{0, 0, 0, 0};
+        longint base[4];
+        int beats = 0;
+        int count_start = -1;
+        int window_start = cycle + 50;
+        int window_end = window_start + 300;
+        real figure;
+        string what = (pairing < 6) ? $sformatf("slots %0d and %0d", first_slot[pairing], second_slot[pairing])
+                                    : "slots 0, 1 and 2 in turn";
+        bit [127:0] lanes[4];
+        for (int slot = 0; slot < 4; slot++)
+          base[slot] = 24'h200000 + below(24'hA00000);
+        phase_name = {"lane lending ", what};
+        while (cycle < window_end) begin
+          int slots[2];
+          slots[0] = (pairing < 6) ? first_slot[pairing] : beats % 3;
+          slots[1] = (pairing < 6) ? second_slot[pairing] : (beats + 1) % 3;
+          for (int pair = 0; pair < 2; pair++) begin
+            int slot = slots[pair];
+            int x = 2 * (position[slot] % 8);
+            int y = (position[slot] / 8) % 16;
+            for (int side = 0; side < 2; side++)
+              lanes[2 * pair + side] = quad(slot, x + side, y, plane(base[slot], 24'h800, -1024, x + side, y, 24'h200),
+                                            4'hF);
+            position[slot]++;
+          end
+          send_beat(4'hF, lanes);
+          beats++;
+          if (count_start < 0 && cycle >= window_start) begin
+            count_start = board.accepted_quads;
+            window_start = cycle;
+          end
+        end
+        figure = 4.0 * (board.accepted_quads - count_start) / (cycle - window_start);
+        drain();
+        $display("lane lending, %s: %0.2f samples per cycle", what, figure);
+        if (figure < lowest) begin
+          lowest = figure;
+          lowest_case = what;
+        end
+      end
+      $display("FIGURE samples_per_cycle_lent_lanes %0.2f", lowest);
+      if (lowest < 15.95)
+        fail($sformatf("lane lending: %0.2f samples per cycle with %s, one beat a cycle gives 16",
+                       lowest, lowest_case));
+    endtask
+
+    // SENSOR RESET AGAINST SETTINGS WORDS
+
+    // The settings give over-temperature at the model's temperature code for threshold
+    // 0 and never for 1023, so the flag shows which settings the sensor domain ended with.
+    function bit [127:0] flag_word(bit on);
+      return sensor_word(1, 8'h00, on ? 10'd0 : 10'd1023);
+    endfunction
+
+    task wait_config_words(int count, string what, int limit = 4000);
+      int start = cycle;
+      while (board.config_words < count) begin
+        @(falling);
+        if (cycle - start > limit)
+          fail($sformatf("%s: settings word not taken within %0d cycles", what, limit));
+      end
+    endtask
+
+    task settle_flag(bit on, string what);
+      wait_flag(0, on, 3000.0, what);
+      hold_flag(0, on, 200.0, what);
+    endtask
+
+    task test_sensor_reset_words();
+      int words_before;
+      bit on = 0;
+      set_temperature(300);
+      set_supply(8'hC0);
+
+      // RESET DURING A TRANSFER WITH A WORD WAITING
+      // The second word waits behind the first word's transfer, and sensor_rst_n
+      // falls at each of the 160 cycles after the first word is taken.
+      for (int offset = 0; offset < 160; offset++) begin
+        phase_name = $sformatf("sensor reset %0d cycles after a settings word", offset);
+        on = !on;
+        words_before = board.config_words;
+        send_one(flag_word(!on));
+        send_one(flag_word(on));
+        wait_config_words(words_before + 1, phase_name);
+        idle(offset);
+        sensor_reset(0);
+        wait_config_words(words_before + 2, phase_name);
+        settle_flag(on, phase_name);
+      end
+      $display("sensor reset in each of the 160 cycles after a settings word, with a second word waiting");
+
+      // WORDS TAKEN BEFORE THE FIRST EDGE UNDER RESET
+      // sensor_rst_n falls just after a sensor_clk edge while a transfer is in
+      // flight, and four words follow, in one beat or in four.
+      for (int round = 0; round < 8; round++) begin
+        bit [127:0] words[4];
+        int early = 0;
+        phase_name = $sformatf("settings words under sensor reset, round %0d", round);
+        on = !on;
+        words_before = board.config_words;
+        send_one(flag_word(on));
+        wait_config_words(words_before + 1, phase_name);
+        idle(2 + round);
+        @(sensor_rising);
+        #(0.2 + 0.5 * round);
+        sensor_rst_level = 0;
+        words_before = board.config_words;
+        for (int index = 0; index < 4; index++)
+          words[index] = flag_word((index % 2 == 1) ? on : !on);
+        if (round % 2 == 0)
+          send_beat(4'b1111, words);
+        else
+          for (int index = 0; index < 4; index++) begin
+            bit [127:0] single[4];
+            single[0] = words[index];
+            send_beat(4'b0001, single);
+          end
+        @(sensor_rising);
+        early = board.config_words - words_before;
+        @(sensor_rising);
+        #(1.0 + 0.001 * below(17000));
+        sensor_rst_level = 1;
+        wait_config_words(words_before + 4, phase_name);
+        settle_flag(on, phase_name);
+        $display("round %0d: %0d of 4 settings words taken before the first sensor_clk edge under reset",
+                 round, early);
+        if (early == 0)
+          fail("no settings word was taken before the first sensor_clk edge under reset");
+      end
     endtask
 
     // RANDOM MIX

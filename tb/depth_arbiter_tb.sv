@@ -188,23 +188,43 @@ module depth_arbiter_tb;
     #3;
     sensor_rst_level = 1;
 
-    case (test)
-      "workload": tests.test_workload();
-      "one_slot": tests.test_one_slot();
-      "late": tests.test_late();
-      "bounded": tests.test_bounded();
-      "stencil": tests.test_stencil();
-      "clear": tests.test_clear();
-      "backpressure": tests.test_backpressure();
-      "reset": tests.test_reset();
-      "sensor": tests.test_sensor();
-      default: tests.test_random();
-    endcase
-    tests.drain();
+    // A comma-separated list runs its tests one after the other.
+    while (test.len() != 0) begin
+      string name;
+      int comma;
+      name = test;
+      comma = -1;
+      for (int index = 0; index < test.len() && comma < 0; index++)
+        if (test[index] == ",")
+          comma = index;
+      if (comma >= 0) begin
+        name = test.substr(0, comma - 1);
+        test = test.substr(comma + 1, test.len() - 1);
+      end else
+        test = "";
+      phase_name = name;
+      case (name)
+        "workload": tests.test_workload();
+        "one_slot": tests.test_one_slot();
+        "late": tests.test_late();
+        "bounded": tests.test_bounded();
+        "stencil": tests.test_stencil();
+        "clear": tests.test_clear();
+        "backpressure": tests.test_backpressure();
+        "reset": tests.test_reset();
+        "sensor": tests.test_sensor();
+        "idle_lanes": tests.test_idle_lanes();
+        "lane_lending": tests.test_lane_lending();
+        "sensor_reset_words": tests.test_sensor_reset_words();
+        default: tests.test_random();
+      endcase
+      tests.drain();
+    end
     $display("bench results %0d: early %0d, shade %0d, late %0d, culled %0d, stray returns %0d",
              board.results_seen, board.early_results, board.shade_results, board.late_results,
              board.culled_results, strays_accepted);
-    $display("BENCH PASS");
+    if (!failed)
+      $display("BENCH PASS");
     $finish;
   end
 

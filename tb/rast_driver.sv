@@ -14,10 +14,38 @@ module rast_driver (
   beat_t offered;
   int wait_cycles;
   bit waiting;
+  bit [511:0] presented;
+
+  // IDLE LANE DATA
+  // An idle lane mostly keeps the last word sent on it and sometimes holds random
+  // bits. A generator of its own leaves the sequences' random numbers as they were.
+  longint unsigned idle_state = 64'hD1B54A32D192ED03;
+
+  function automatic bit [31:0] idle_random();
+    idle_state ^= idle_state >> 12;
+    idle_state ^= idle_state << 25;
+    idle_state ^= idle_state >> 27;
+    return 32'((idle_state * 64'h2545F4914F6CDD1D) >> 32);
+  endfunction
+
+  function automatic bit [511:0] with_idle_lanes(beat_t beat, bit [511:0] previous);
+    bit [511:0] data = beat.data;
+    if (beat.exact)
+      return data;
+    for (int lane = 0; lane < 4; lane++)
+      if (!beat.valid[lane]) begin
+        if (idle_random() % 4 != 0)
+          data[128*lane +: 128] = previous[128*lane +: 128];
+        else
+          data[128*lane +: 128] = {idle_random(), idle_random(), idle_random(), idle_random()};
+      end
+    return data;
+  endfunction
 
   initial begin
     rast_valid = '0;
     rast_data = '0;
+    presented = '0;
     wait_cycles = 0;
     waiting = 0;
     offered = '{default: 0};
@@ -50,8 +78,9 @@ module rast_driver (
       end else if (waiting) begin
         waiting = 0;
         rast_busy = 1;
+        presented = with_idle_lanes(offered, presented);
         rast_valid <= offered.valid;
-        rast_data <= offered.data;
+        rast_data <= presented;
       end else
         rast_valid <= '0;
     end
