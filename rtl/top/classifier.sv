@@ -39,7 +39,7 @@ module classifier
   input  logic [4*SLOTS-1:0]         bank_head,
   input  logic [4*SLOTS-1:0]         bank_next,
   input  logic [2*SLOTS-1:0]         in_ready,
-  output logic [2:0]                 write_lanes,
+  output logic [3:0]                 write_lanes,
   output logic [3:0]                 write_valid,
   output logic [4*SLOTS-1:0]         write_queues,
   output logic [4*ENTRY_W-1:0]       write_entry,
@@ -305,12 +305,13 @@ module classifier
   assign increment_valid = alloc_valid;
 
   // QUEUE WRITES
-  assign write_lanes = remaining[2:0];
+  assign write_lanes = remaining;
   assign write_valid = lane_done;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_write
     logic [ENTRY_W-1:0] quad_entry;
     logic [SLOTS-1:0] quad_queue;
+    logic [SLOTS-1:0] lane_queues;
 
     always_comb begin
       quad_entry = '0;
@@ -325,7 +326,19 @@ module classifier
     assign quad_queue = SLOTS'(1) << lane_slot[lane];
 
     assign write_entry[ENTRY_W*lane +: ENTRY_W] = is_config[lane] ? config_entry : quad_entry;
-    assign write_queues[4*lane +: 4] = is_config[lane] ? (config_lane[lane] ? config_queues : 4'd0) : quad_queue;
+
+    // A lane without a word selects no queue, whatever data it holds.
+    always_comb begin
+      if (!remaining[lane]) begin
+        lane_queues = '0;
+      end else if (is_config[lane]) begin
+        lane_queues = config_lane[lane] ? config_queues : '0;
+      end else begin
+        lane_queues = quad_queue;
+      end
+    end
+
+    assign write_queues[4*lane +: 4] = lane_queues;
   end
 
 endmodule

@@ -98,7 +98,7 @@ module depth_arbiter
   logic [4*SLOTS-1:0] bank_idle;
   logic [4*SLOTS-1:0] bank_head;
   logic [4*SLOTS-1:0] bank_next;
-  logic [2:0] write_lanes;
+  logic [3:0] write_lanes;
   logic [3:0] write_valid;
   logic [4*SLOTS-1:0] write_queues;
   logic [4*ENTRY_W-1:0] write_entry;

@@ -38,10 +38,12 @@ module result_output
   logic [SLOTS-1:0] lane_free;
   logic [SLOTS-1:0] waiting;          // buffer not empty
   logic [SLOTS-1:0] want;             // two or more results buffered
-  logic [SLOTS-1:0] offer;            // lane empty and its own slice has nothing waiting
-  logic [SLOTS-1:0] matched;          // slice s has a second lane this cycle
-  logic [SLOTS-1:0] lent;             // lane L carries another slice's second result
+  logic [SLOTS-1:0] offer_empty;      // lane empty and its own slice has nothing waiting
+  logic [SLOTS-1:0] offer_taken;      // lane full and its own slice has nothing waiting
+  logic [SLOTS-1:0] lent;             // lane L takes another slice's second result if free
   logic [1:0] borrower [SLOTS];
+  logic [SLOTS-1:0] lender [SLOTS];   // one-hot lane lent to slice s
+  logic [SLOTS-1:0] second_free;      // the second lane of slice s is free
   logic [SLOTS-1:0] own_ready;        // own lane loads if it is free
   logic [SLOTS-1:0] own_load;
   logic [SLOTS-1:0] extra_load;
@@ -55,29 +57,34 @@ module result_output
   end
 
   // SECOND LANES
-  // A slice with two results buffered may send its second on an empty lane
-  // whose own slice has nothing buffered. Round d pairs slice s with lane
-  // s XOR d, a permutation, so no two slices claim one lane in a round. The
-  // match uses registers only and keeps disp_ready off this logic.
+  // A slice with two results buffered may send its second on a lane whose
+  // own slice has nothing buffered, if that lane is empty or its result is
+  // taken in this cycle. Round d pairs slice s with lane s XOR d, a
+  // permutation, so no two slices claim one lane in a round. Empty lanes are
+  // matched first, so that a lane held by back-pressure does not take a
+  // slice that an empty lane could serve. The match uses registers only, and
+  // disp_ready only confirms a full lane at the end.
   always_comb begin
     logic [SLOTS-1:0] slice_open;
     logic [SLOTS-1:0] lane_open;
 
     slice_open = want;
-    lane_open = offer;
-    matched = '0;
     lent = '0;
     for (int lane = 0; lane < SLOTS; lane++) begin
       borrower[lane] = 2'(lane);
+      lender[lane] = '0;
     end
-    for (int distance = 1; distance < SLOTS; distance++) begin
-      for (int slice = 0; slice < SLOTS; slice++) begin
-        if (slice_open[slice] && lane_open[slice ^ distance]) begin
-          matched[slice] = 1'b1;
-          lent[slice ^ distance] = 1'b1;
-          borrower[slice ^ distance] = 2'(slice);
-          slice_open[slice] = 1'b0;
-          lane_open[slice ^ distance] = 1'b0;
+    for (int pass = 0; pass < 2; pass++) begin
+      lane_open = pass == 0 ? offer_empty : offer_taken;
+      for (int distance = 1; distance < SLOTS; distance++) begin
+        for (int slice = 0; slice < SLOTS; slice++) begin
+          if (slice_open[slice] && lane_open[slice ^ distance]) begin
+            lent[slice ^ distance] = 1'b1;
+            borrower[slice ^ distance] = 2'(slice);
+            lender[slice][slice ^ distance] = 1'b1;
+            slice_open[slice] = 1'b0;
+            lane_open[slice ^ distance] = 1'b0;
+          end
         end
       end
     end
@@ -102,6 +109,8 @@ module result_output
     logic [1:0] writes;
     logic [1:0] pops;                      // taken from the buffer if the own lane is free
     logic [DEPTH:1] fill_kept;
+    logic [DEPTH:1] fill_single;
+    logic [DEPTH:1] fill_double;
     logic [DEPTH:1] fill_popped;
     logic even_step;
     logic odd_step;
@@ -164,41 +173,44 @@ module result_output
     // HEAD AND SECOND RESULT
     assign waiting[slice] = fill_q[1];
     assign want[slice] = fill_q[2];
-    assign offer[slice] = !lane_valid_q[slice] && !waiting[slice];
+    assign offer_empty[slice] = !lane_valid_q[slice] && !waiting[slice];
+    assign offer_taken[slice] = lane_valid_q[slice] && !waiting[slice];
 
     assign own_word[slice] = !waiting[slice] ? first : (read_odd_q ? bank_out[1] : bank_out[0]);
     assign second_word[slice] = read_odd_q ? bank_out[0] : bank_out[1];
 
     // disp_ready arrives late, so every update is prepared for a free own
-    // lane and selected by lane_free at the end.
+    // lane, with and without a free second lane, and selected by lane_free
+    // at the end. A lent lane gives its own slice's arrival no load, so that
+    // result stays buffered and leaves on its own lane in a later cycle.
+    assign second_free[slice] = |(lender[slice] & lane_free);
     assign own_ready[slice] = !lent[slice] && (waiting[slice] || any_in);
     assign own_load[slice] = lane_free[slice] && own_ready[slice];
-    assign extra_load[slice] = matched[slice] && own_load[slice];
-    assign pops = {1'b0, own_ready[slice]} + {1'b0, matched[slice] && own_ready[slice]};
+    assign extra_load[slice] = second_free[slice] && own_load[slice];
+    assign pops = {1'b0, own_ready[slice]} + {1'b0, second_free[slice] && own_ready[slice]};
 
-    // The fill level is a thermometer code, so lane_free selects between
-    // two shifted copies without a carry chain. The credits keep the level
-    // at or below DEPTH before the pops.
+    // The fill level is a thermometer code, so lane_free and second_free
+    // select between shifted copies without a carry chain. The credits keep
+    // the level at or below DEPTH before the pops.
     always_comb begin
       case (writes)
         2'd1: fill_kept = {fill_q[DEPTH-1:1], 1'b1};
         2'd2: fill_kept = {fill_q[DEPTH-2:1], 2'b11};
         default: fill_kept = fill_q;
       endcase
-      case (pops)
-        2'd1: fill_popped = {1'b0, fill_kept[DEPTH:2]};
-        2'd2: fill_popped = {2'b00, fill_kept[DEPTH:3]};
-        default: fill_popped = fill_kept;
-      endcase
+      fill_single = own_ready[slice] ? {1'b0, fill_kept[DEPTH:2]} : fill_kept;
+      fill_double = own_ready[slice] ? {2'b00, fill_kept[DEPTH:3]} : fill_kept;
+      fill_popped = second_free[slice] ? fill_double : fill_single;
     end
 
     // Row pointers: a step of one moves the row of the bank that held the
     // head, a step of two moves both.
-    assign even_step = pops == 2'd2 || (pops == 2'd1 && !read_odd_q);
-    assign odd_step = pops == 2'd2 || (pops == 2'd1 && read_odd_q);
+    assign even_step = own_ready[slice] && (second_free[slice] || !read_odd_q);
+    assign odd_step = own_ready[slice] && (second_free[slice] || read_odd_q);
 
-    // The read pointers move only when the own lane is free, so disp_ready
-    // drives just their clock gate enable.
+    // The read pointers move only when the own lane is free, so the own
+    // disp_ready drives just their clock gate enable. The second lane's
+    // disp_ready only turns a step of one into a step of two.
     clock_gate u_read_gate (
       .clk        (clk),
       .enable     (lane_free[slice] || !rst_n),
@@ -248,12 +260,21 @@ module result_output
   // DISPATCH LANES
   // The top writes the slot field, since every slice sends 0 there.
   for (genvar lane = 0; lane < SLOTS; lane++) begin : g_lane
+    logic [SLOTS-1:0] lend_ready;          // one-hot borrower, if its own lane loads
     logic lent_load;
     logic data_load;
     logic data_clk;
     logic [LANE_W-1:0] data_q;
 
-    assign lent_load = lent[lane] && extra_load[borrower[lane]];
+    // The borrower is decoded from registers, so disp_ready of both lanes
+    // enters only the last AND-OR.
+    always_comb begin
+      for (int slice = 0; slice < SLOTS; slice++) begin
+        lend_ready[slice] = lent[lane] && borrower[lane] == 2'(slice) && own_ready[slice];
+      end
+    end
+
+    assign lent_load = lane_free[lane] && |(lend_ready & lane_free);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -265,11 +286,10 @@ module result_output
       end
     end
 
-    // A lent lane is empty, and a free lane with nothing to load turns
-    // invalid, so either may take a word whatever happens to the result.
-    // disp_ready reaches the data only through the gate enable, which keeps
-    // it off the word select.
-    assign data_load = lent[lane] || lane_free[lane];
+    // A free lane with nothing to load turns invalid, so it may take a word
+    // whatever happens to the result. disp_ready reaches the data only
+    // through the gate enable, which keeps it off the word select.
+    assign data_load = lane_free[lane];
 
     clock_gate u_data_gate (
       .clk        (clk),

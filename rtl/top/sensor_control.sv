@@ -49,8 +49,8 @@ module sensor_control (
 
   // HELD SETTINGS
   // The settings change only while no transfer is pending or in flight, or
-  // while the sensor domain is in reset and the request is low, so they are
-  // stable whenever the sensor domain can capture them.
+  // while the sensor domain is seen in reset, so they are stable whenever
+  // the sensor domain can capture them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_enable_q <= 1'b0;
@@ -183,12 +183,17 @@ module sensor_control (
   assign throttle_droop = throttle_droop_q;
 
   // CHECKS
+  // The held settings stay unchanged while the request is high or rising,
+  // except while the sensor reset is seen here. The request can still be
+  // high in the first cycle of that, but its synchronizer is held in reset,
+  // and no capture can follow until two sensor_clk edges after the reset
+  // ends, by when the clk side sees the sensor domain out of reset.
   // A word already taken can still be written in the two edges between the
   // reset's assertion and the registered core reset. The held settings are
   // reset right after, so the check waits for crossing_rst_n as well.
   always_ff @(posedge clk) begin
     if (rst_n && crossing_rst_n) begin
-      assert (!(settings_write && (request_q || raise)));
+      assert (!(settings_write && !sensor_in_reset && (request_q || raise)));
     end
   end
 

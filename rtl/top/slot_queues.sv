@@ -5,7 +5,7 @@ module slot_queues
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_mode,
-  input  logic [2:0]           write_lanes,     // lanes 0 to 2 that may write this cycle
+  input  logic [3:0]           write_lanes,     // lanes of the beat not yet written
   input  logic [3:0]           write_valid,     // lanes written this cycle
   input  logic [4*SLOTS-1:0]   write_queues,    // queues of lane i in [4*i +: 4]
   input  logic [4*ENTRY_W-1:0] write_entry,
@@ -20,7 +20,9 @@ module slot_queues
   // PAIRS
   // Two quads of one word on neighbouring lanes of a beat are marked at the
   // write, so the read side only looks up one flag. Pairs split across
-  // beats or by another lane of the queue go one by one.
+  // beats or by another lane of the queue go one by one. The partner lane
+  // must hold a word of the same beat, since an idle lane keeps whatever
+  // data the rasterizer left on it.
   logic [2:0] pair_start;
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_pair
@@ -29,7 +31,8 @@ module slot_queues
 
     assign this_entry = write_entry[ENTRY_W*lane +: ENTRY_W];
     assign next_entry = write_entry[ENTRY_W*(lane+1) +: ENTRY_W];
-    assign pair_start[lane] = this_entry[E_TYPE_LSB +: 2] == ENTRY_QUAD
+    assign pair_start[lane] = write_lanes[lane+1]
+                           && this_entry[E_TYPE_LSB +: 2] == ENTRY_QUAD
                            && next_entry[E_TYPE_LSB +: 2] == ENTRY_QUAD
                            && write_queues[4*lane +: 4] == write_queues[4*(lane+1) +: 4]
                            && this_entry[E_Y_LSB +: 4] == next_entry[E_Y_LSB +: 4]
@@ -205,6 +208,13 @@ module slot_queues
     // CHECKS
     always_ff @(posedge clk) begin
       if (rst_n) begin
+        assert (!(in_valid[2*queue+1]
+                  && !(head[E_TYPE_LSB +: 2] == ENTRY_QUAD
+                       && second[E_TYPE_LSB +: 2] == ENTRY_QUAD
+                       && head[E_Y_LSB +: 4] == second[E_Y_LSB +: 4]
+                       && !head[E_X_LSB]
+                       && second[E_X_LSB]
+                       && head[E_X_LSB + 1 +: 3] == second[E_X_LSB + 1 +: 3])));
         assert ((lane_write & occupied_q & ~popped) == 4'd0);
         assert (head_bank_q == 4'd1 << order[order_read_q]);
         assert (second_bank_q == 4'd1 << order[order_read_q + 2'd1]);
