@@ -44,6 +44,7 @@ package bench_pkg;
   logic droop_seen;
   logic rast_ready_seen;
   logic shd_ready_seen;
+  int valid_edge[4];                      // edge after which each lane's present result went valid
 
   // RUN STATE
   int unsigned cycle = 0;
@@ -174,6 +175,7 @@ package bench_pkg;
     int late_results;
     int culled_results;
     int early_latency_max;
+    int early_valid_latency_max;
     int lane_use[4][SLOTS];
     int config_words;
     bit dirty_tag[TAGS];                  // depth entry holds a shader return's depths
@@ -189,6 +191,7 @@ package bench_pkg;
       late_results = 0;
       culled_results = 0;
       early_latency_max = 0;
+      early_valid_latency_max = 0;
       config_words = 0;
       dirty_reuse = 0;
       for (int tag = 0; tag < TAGS; tag++)
@@ -376,6 +379,8 @@ package bench_pkg;
           early_results++;
           if (cycle - record.accept_cycle > early_latency_max)
             early_latency_max = cycle - record.accept_cycle;
+          if (valid_edge[result.lane] - record.accept_cycle > early_valid_latency_max)
+            early_valid_latency_max = valid_edge[result.lane] - record.accept_cycle;
           finish(record);
         end
         KIND_SHADE: begin

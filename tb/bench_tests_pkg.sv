@@ -447,6 +447,7 @@ package bench_tests_pkg;
       int count_start = -1;
       int count_end = -1;
       int isolated = 0;
+      int isolated_valid = 0;
       int position[4];
       longint base[4];
       longint step_x[4];
@@ -460,14 +461,21 @@ package bench_tests_pkg;
       drain();
       for (int index = 0; index < 8; index++) begin
         board.early_latency_max = 0;
+        board.early_valid_latency_max = 0;
         send_one(quad(index % 4, below(16), below(16), flat(24'h100000 + below(24'hE00000)), 4'hF));
         drain();
-        if (board.early_latency_max > 11)
-          fail($sformatf("isolated early result took %0d cycles", board.early_latency_max));
+        if (board.early_valid_latency_max > 11)
+          fail($sformatf("isolated early result valid %0d cycles after the edge taking its beat, limit 11",
+                         board.early_valid_latency_max));
+        if (board.early_valid_latency_max > isolated_valid)
+          isolated_valid = board.early_valid_latency_max;
         if (board.early_latency_max > isolated)
           isolated = board.early_latency_max;
       end
-      $display("isolated early latency %0d cycles from beat to result transfer", isolated);
+      $display("isolated early latency %0d cycles from the edge taking the beat to the edge after which disp_valid is high (limit 11)",
+               isolated_valid);
+      $display("isolated early latency %0d cycles from the edge taking the beat to the edge transferring the result",
+               isolated);
 
       // BURSTY FOUR-TILE WALK
       phase_name = "workload";

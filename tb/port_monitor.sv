@@ -22,6 +22,7 @@ module port_monitor (
   int sensor_reset_edges;                 // clk edges since the first sensor_clk edge under reset
   bit sensor_edge_seen;
   int handshakes_in_reset;
+  bit [3:0] result_held;                  // result stays on the lane past the coming edge
 
   initial begin
     high_edges = 0;
@@ -29,6 +30,7 @@ module port_monitor (
     sensor_reset_edges = 0;
     sensor_edge_seen = 0;
     handshakes_in_reset = 0;
+    result_held = '0;
   end
 
   always @(posedge sensor_clk)
@@ -54,6 +56,14 @@ module port_monitor (
       if ((disp_valid & disp_ready) != 0)
         fail($sformatf("case DR8: dispatch lanes %04b transfer at an edge where rst_n is asserted",
                        disp_valid & disp_ready));
+    end
+
+    // RESULT VALID EDGES
+    // cycle still numbers the edge before this sample.
+    for (int lane = 0; lane < 4; lane++) begin
+      if (disp_valid[lane] && !result_held[lane])
+        valid_edge[lane] = cycle;
+      result_held[lane] = disp_valid[lane] && !disp_ready[lane];
     end
 
     // SHADER RETURN READY
