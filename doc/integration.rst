@@ -249,7 +249,7 @@ Scan and test
      - in
      - 1
      - east
-     - held at 0 in ``func``, 4 ns in ``shift``
+     - held at 0 in ``func`` and at 1 in ``shift``
    * - ``scan_in``
      - in
      - 20
@@ -264,7 +264,9 @@ Scan and test
 The scan ports carry nothing in function. The function SDC gives them the
 rasterizer and dispatch budgets only so that no endpoint is left
 unconstrained. ``scan_in[19]`` and ``scan_out[19]`` are timed against
-``sensor_clk``, all others against ``clk``.
+``sensor_clk``, all others against ``clk``. In ``shift`` the SDC holds only
+``test_mode``, so the switch of ``scan_en`` between shift and capture is timed
+through its buffer tree to the scan enable of every flop, in both levels.
 
 Supplies
 ~~~~~~~~

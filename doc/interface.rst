@@ -179,10 +179,23 @@ low, because open clock gates load their registers in every cycle.
 Rasterizer port
 ---------------
 
-A beat carries up to four words. Lane 0 is the oldest and lanes are processed
-in lane order, so any mix of valid bits and word kinds is allowed. The beat is
-taken whole. A beat that holds configuration words can take several cycles to
-process, during which ``rast_ready`` is low.
+A beat carries up to four words. A lane whose ``rast_valid`` bit is 0 carries
+no word, whatever its data. Lane 0 is the oldest and lanes are processed in
+lane order, so any mix of valid bits and word kinds is allowed. The beat is
+taken whole into the beat register, or into a skid register while the beat
+register still holds a beat.
+
+Processing starts in the cycle after the beat enters the beat register. Each
+cycle takes the oldest remaining quads up to the first configuration word,
+and stops before a quad that must wait (a second late or bounded quad, a late
+or bounded quad without a free tag, or any quad while a slot queue it needs
+is full). A configuration word is processed in a cycle of its own, once the
+older lanes are done and it has nothing to wait for. A quad is classified
+with the late counts of the cycle in which it is processed.
+
+While a beat takes more than one cycle, the port takes one more beat, which
+waits in the skid register, and then holds ``rast_ready`` low until the edge
+at which the first beat is done.
 
 Quad word
 ~~~~~~~~~
@@ -281,16 +294,17 @@ The depth state and the stencil state together form the current state. A
 ``DEPTH_STATE`` or ``STENCIL_STATE`` word makes a new state from the current
 one with that register replaced, and every later quad uses it. The block keeps
 four states, numbered 0 to 3. The reset state is number 0, and each new state
-takes the next number modulo 4. A new state waits, with ``rast_ready`` low,
-while a late quad in flight still uses the state of that number. Every quad is
+takes the next number modulo 4. A new state waits while a late quad in flight
+still uses the state of that number, and its beat holds the port as any beat
+that takes more than one cycle. Every quad is
 tested with the state that was current when it arrived, however late its test
 is.
 
 Tile clear
 ~~~~~~~~~~
 
-A ``TILE_CLEAR`` word of slot s waits, with ``rast_ready`` low, until slot s
-has no late quad in flight. Every quad of slot s that arrived before the clear
+A ``TILE_CLEAR`` word of slot s waits until slot s has no late quad in flight,
+and its beat holds the port as any beat that takes more than one cycle. Every quad of slot s that arrived before the clear
 is tested against the old tile, and every quad that arrives after it against
 the cleared tile (every sample at the clear depth and clear stencil, every
 block summary at the clear depth as minimum and maximum).
@@ -299,9 +313,10 @@ Sensor settings
 ~~~~~~~~~~~~~~~
 
 A ``SENSOR`` word replaces the held settings, which are then sent to the
-sensor domain. A ``SENSOR`` word waits, with ``rast_ready`` low, while a
-transfer is pending or in flight, including the transfer that follows the end
-of either reset, except while the sensor domain is in reset. After a ``clk``
+sensor domain. A ``SENSOR`` word waits while a transfer is pending or in
+flight, including the transfer that follows the end of either reset, except
+while the sensor domain is in reset. Its beat holds the port as any beat that
+takes more than one cycle. After a ``clk``
 reset the request stays low for 128 ``clk`` cycles, longer than five
 ``sensor_clk`` periods, so that the sensor domain has seen the request fall
 and dropped its acknowledge before a new transfer starts.
@@ -424,9 +439,14 @@ culled result, or a shade result and later a late result.
 
 Results of slice s leave on lane s. When a slice has two or more results
 waiting (``SAMPLES_PER_CYCLE`` of 8 makes two a cycle), the second may leave
-on an empty lane whose own slice has none waiting. The order of results on different lanes is free.
-On one lane the results of one slice keep the order in which the slice made
-them.
+on a lane whose own slice has none waiting at the start of the cycle, if that
+lane is empty or its result is taken in that cycle. Such a lane is lent in
+every cycle in which this holds, so two slots with pairs reach 16 samples per
+cycle. A result of the lane's own slice that arrives in the cycle in which
+the lane is lent waits in its buffer and leaves on its own lane in the next
+cycle in which the lane is free. The order of results on different lanes is
+free. On one lane the results of one slice keep the order in which the slice
+made them.
 
 A tag is free for a new quad once the late or culled result of its previous
 quad has been made, which can be before that result has left on dispatch. So
@@ -437,9 +457,13 @@ must match a shade result's return by the tag alone, as sent.
 therefore have room for all 128 late quads that can be out for shading, or
 stall only on results that it can take without a shader return.
 
-An early result is on its lane, with ``disp_valid`` high, at most 11 cycles
-after the edge at which its quad's beat was taken, when nothing else is queued
-for its slot and its lane is ready.
+An early result is on its lane, with ``disp_valid`` high, 7 cycles after the
+edge that ends the cycle in which its quad is processed. This is 8 cycles after
+the edge at which the beat was taken when the quad is processed in the beat's
+first cycle, and at most 11 cycles when the beat enters the beat register as
+it is taken, nothing ahead of the quad in its beat waits, nothing else is
+queued for its slot and its lane is ready. Each configuration word ahead of
+the quad in its beat adds one cycle (9 behind one word, 11 behind three).
 
 Shader return word
 ------------------
@@ -469,7 +493,8 @@ Shader return word
 The shader core returns exactly one word for every shade result, also for a
 quad whose shader neither writes depth nor discards, in any order and at most
 one per cycle. ``shd_ready`` is high whenever the block is out of reset. A
-return whose tag has no shade result waiting is dropped.
+return is matched to its tag only when it is taken at a later edge than the
+tag's shade result was taken on dispatch. Any other return is dropped.
 
 The interpolated depths of a late quad are kept only when its
 ``writes_depth`` flag is clear, because the depth macros of the reorder buffer
@@ -492,8 +517,10 @@ While the captured enable is 0 the sensor is disabled and both registers are
 temperature threshold, and the droop flag follows the sampled droop output,
 which the sensor raises when the supply falls below the droop threshold. Each
 flag crosses to ``clk`` through a two-stage synchronizer and a register, and
-the throttle outputs are 0 while the held enable in the ``clk`` domain is 0.
-A throttle output therefore follows its flag within 4 rising edges of ``clk``
+the throttle outputs, which come from registers, are 0 from the ``clk`` edge
+after the held enable in the ``clk`` domain becomes 0. The held enable takes a
+``SENSOR`` word's value at the edge that ends the cycle in which the word is
+processed. A throttle output therefore follows its flag within 4 rising edges of ``clk``
 after the ``sensor_clk`` edge at which the flag changes, and never before
 that edge. The flag changes at the ``sensor_clk`` edge after the one that
 samples the crossing code or the droop output.
@@ -525,7 +552,7 @@ Ordering rules
        state
    * - allocation against return on the reorder depth macros
      - the return is written first and the allocation one cycle later. Seen
-       only as a cycle of ``rast_ready`` low
+       at the ports only as a beat that takes one more cycle
    * - late count increment and decrement in one cycle
      - both take effect, so the count is unchanged
    * - late input against queue at the slice
@@ -536,8 +563,9 @@ Ordering rules
        held settings after its reset ends
    * - sensor settings word against a transfer in flight
      - the word waits until the transfer has completed
-   * - shader return against the same tag's allocation
-     - the return is dropped, because the tag is not waiting
+   * - shader return against the same tag's allocation or dispatch
+     - the return is dropped, because its shade result has not yet been
+       taken on dispatch at an earlier edge
 
 Slice port contract
 -------------------

@@ -140,9 +140,10 @@ the reorder buffer asserts this in simulation.
 
 When an allocation that stores depths and a return with depth meet in one
 cycle, the return is written and the allocation waits a cycle, which is seen
-only as a cycle of ``rast_ready`` low. The returned flag, the surviving
-coverage and the waiting flag of every entry are registers. A return whose
-entry is not waiting is dropped. ``shd_ready`` is high whenever the top is out
+at the ports only as a beat that takes one more cycle. The returned flag, the surviving
+coverage and the waiting flag of every entry are registers. An entry waits
+for its return from the edge after its shade result is taken on dispatch, and
+a return whose entry is not waiting is dropped. ``shd_ready`` is high whenever the top is out
 of reset, because every tag in flight has its storage.
 
 Slice pipeline
@@ -304,8 +305,11 @@ Latency
 -------
 
 An early result leaves within the limit of the interface specification
-(11 cycles) when nothing else is queued for its slot. The plan reaches
-``disp_valid`` 9 cycles after the edge at which the beat was taken.
+(11 cycles) when nothing else is queued for its slot. As built, ``disp_valid``
+is high 8 cycles after the edge at which the beat was taken, for a quad
+processed in the beat's first cycle. Classification, the late count lookup
+and the queue write are logic in the cycle after that edge, and the stages
+below are registers.
 
 .. list-table::
    :header-rows: 1
@@ -318,26 +322,25 @@ An early result leaves within the limit of the interface specification
      - beat register (rasterizer handshake)
    * - 1
      - top
-     - classified beat, late count lookup done
+     - slot queue entry, never bypassed
    * - 2
-     - top
-     - slot queue output, bypassed when the queue is empty
-   * - 3
      - slice
-     - input register at the slice port
-   * - 4 to 7
+     - input buffer at the slice port
+   * - 3 to 6
      - slice
      - S0 to S3
-   * - 8
+   * - 7
      - slice
      - output register
-   * - 9
+   * - 8
      - top
-     - dispatch register, ``disp_valid`` high
+     - dispatch lane register, ``disp_valid`` high (the result buffer is
+       bypassed when empty)
 
-The result leaves at the next edge where ``disp_ready`` is high, edge 10 at
-the earliest. One cycle is left against the limit, for a spine repeater
-register if placement needs one.
+The result leaves at the next edge where ``disp_ready`` is high, edge 9 at the
+earliest. Each cycle that the beat spends before the quad's lane is processed
+(a configuration word ahead of it, or a second late or bounded quad) adds one
+cycle, so a quad behind three configuration words reaches the limit.
 
 Throughput
 ----------
@@ -353,9 +356,11 @@ which is the sign-off goal for ``bench_samples_per_cycle``.
 
 - Quads of one slot alone reach ``SAMPLES_PER_CYCLE`` samples per cycle. At 8
   the slice has two result outputs, and its second result leaves on any lane
-  whose own slice has no result waiting.
-- The 8 result credits of a slice cover a top round trip of up to 8 cycles,
-  about twice the planned loop.
+  whose own slice has no result waiting, if that lane is empty or its result
+  is taken in the same cycle. The match of slices to lanes uses registers
+  only, and ``disp_ready`` selects between the prepared updates at the end.
+- The 16 result credits of a slice cover a top round trip of up to 8 cycles
+  with two results a cycle, about twice the planned loop.
 - The late path is bounded by the shader return, reorder allocation and
   retire, one quad per cycle each. A late quad also takes two issue slots in
   its slice.
@@ -457,7 +462,7 @@ The logic behind it is as follows.
 
 - A ``clk`` reset empties every queue, pipeline, result buffer and reorder
   entry, clears the late counters, sets every clear flag and resets the four
-  states. The slice credit counters reset to 8 at the same edge as the top's
+  states. The slice credit counters reset to 16 at the same edge as the top's
   result buffers empty, so the credit loop restarts consistently.
 - A ``clk`` reset also resets the held sensor settings to enable 0 and the
   throttle registers to 0. The request of the settings handshake is held at 0.
