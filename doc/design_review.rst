@@ -197,11 +197,15 @@ passes, and the results of those runs are recorded with the runs.
        has one dispatch lane, so it stays at 4 samples per cycle.
      - medium
      - At 8 each slice has two result outputs. Results carry their slot and
-       may leave on any lane whose own slice has nothing waiting.
+       may leave on any lane whose own slice has nothing waiting, if the lane
+       is empty or its result is taken in that cycle, so a lane can be lent
+       in every cycle.
      - bench run test=one_slot at ``SAMPLES_PER_CYCLE`` of 8, case SR4 (8
-       samples per cycle)
+       samples per cycle), and test=lane_lending (pairs of two slots, 16
+       samples per cycle; 12 before commit fd96f59, when a lent lane was
+       lent again only every other cycle)
 
-Status of the covering runs: every bench case above passes in all eleven
+Status of the covering runs: every bench case above passes in all twelve
 runs (``signoff run --only bench`` on both levels, in CI), the ordering
 models pass, and the CI floorplan check finds nothing in the sensor
 keep-out.

@@ -51,16 +51,25 @@ Runs
    * - ``+test=random +seed=7`` and ``+seed=11``
      - random mixes of every word kind, including configuration words of the
        ignored indices 4 to 255 with random values
+   * - ``+test=idle_lanes,lane_lending,sensor_reset_words``
+     - an idle lane holding a quad or a state word after a beat, next to a
+       valid word of the next beat (no phantom pair, every slice applies the
+       state); pairs of two slots in every beat for each of the six pairs of
+       slots and three slots in turn, figure ``samples_per_cycle_lent_lanes``
+       (at least 15.95); two sensor words with ``sensor_rst_n`` falling at
+       each of the first 160 cycles of a transfer, and words taken between a
+       sensor reset's fall and its first ``sensor_clk`` edge
 
-The runs take about 5 s together (``rtl_simulation_s`` 4.3 to 6.3 s in the
-sign-off runs below, depending on the load of the machine). RTL assertions
+The driver fills every idle lane of every beat, with the lane's last word
+three times in four and random data otherwise. The runs take about 6 s
+together (``rtl_simulation_s`` 6.3 s at commit fd96f59). RTL assertions
 are off until the reset has acted, because the bench also starts from random
 register contents.
 
 Coverage
 --------
 
-Line and branch coverage of all eleven runs together comes from
+Line and branch coverage of all twelve runs together comes from
 ``signoff run signoff/depth_slice.toml --only coverage`` and the same run of
 ``signoff/depth_arbiter.toml``. The slice is measured where it stands in the
 top's bench. No ``[[coverage.exclude]]`` entry is used.
@@ -75,8 +84,8 @@ top's bench. No ``[[coverage.exclude]]`` entry is used.
      - 100% (370 of 370)
      - 100% (122 of 122)
    * - ``depth_arbiter``
-     - 100% (905 of 905)
-     - 100% (309 of 309)
+     - 100% (929 of 929)
+     - 100% (319 of 319)
 
 The top first reached 903 of 905 lines and 307 of 309 branches. The
 configuration decode had never seen an ignored register index, and the
@@ -104,7 +113,8 @@ The old random seed had caught it by chance, while the stencil operations
 phase had started slot 0 from stencil 0x00 only and used a random write mask
 for a quarter of the operations. That phase now runs a second round from the
 complemented start values with the full write mask. With the present bench,
-``signoff run ... --only bench,mutants`` gives:
+``signoff run ... --only bench,mutants`` gives (the top's row at commit
+fd96f59, with the same two survivors as before):
 
 .. list-table::
    :header-rows: 1
@@ -148,9 +158,15 @@ Own checks
    * - check
      - seen to fail on
    * - ``scripts/check_floorplan.tcl`` (outline, utilization, macros, pins,
-       keep-out, supplies, scan chains, routing layers)
+       keep-out, supplies, scan chains, routing layers), on the placed slice
+       in CI, on the placed top in CI and in ``make signoff``, and on the
+       final top in ``make signoff``
      - ``tests/cases/slice_macro_flipped.tcl``, a depth macro turned so that
-       its pins face east (``make check-cases``)
+       its pins face east (``make check-cases``).
+       ``tests/cases/top_eco_cell_near_sensor.tcl``, a buffer added 1 um
+       east of the sensor (on the placed top in CI and on the final top),
+       and ``top_clock_buffer_near_sensor.tcl``, a clock tree buffer moved
+       there (final top), both by ``make top-check-cases``
    * - ``scripts/check_lef.py`` on the sensor LEF
      - twelve broken copies made by ``tests/test_check_lef.py``
    * - ``tests/contract_violation.sh``: a return with ``depth_written`` 0 for

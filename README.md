@@ -71,6 +71,10 @@ at 91), with 34 slew pins over at SS. The ECO did not act (more than its
 limit of 50 failing endpoints), and the final stage took the route as it
 was. The slice signed off again (SIGNOFF PASS, 29 groups). The tree stage
 took 7,177 s, against 59 minutes in R26.
+
+Commit fd96f59 changes the top's RTL for three failing bench tests (see RTL
+freeze), so every layout figure above is of the RTL before it. The top of
+fd96f59 has not been built to a route yet.
 Release 1.0 has not been made.
 
 ## Targets and results
@@ -82,8 +86,9 @@ Release 1.0 has not been made.
 | scan shift | 100 MHz | shift setup and hold clean on both levels; shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains) | R25 sign-off, `scripts/scan_shift.sh` on R11 and R25 |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
-| early result latency | at most 11 cycles | 10 | bench run test=workload |
-| coverage | 90% of lines and branches | 100% and 100% on both levels | R11 and R25 sign-off, `make ci` |
+| throughput, pairs of two slots in every beat | 16.0 samples per cycle | 16.0 for each of the six pairs of slots and for three slots in turn (12.0 and 13.6 before commit fd96f59) | bench run test=lane_lending |
+| early result latency | at most 11 cycles to `disp_valid` high | 8 for an isolated quad (9 to its transfer; 10 to the transfer in the bursty walk, figure `early_latency_cycles`) | bench run test=workload at commit 735cafb |
+| coverage | 90% of lines and branches | 100% and 100% on both levels (top 929 lines, 319 branches at commit fd96f59) | R11 and R25 sign-off, `make ci` |
 | mutants | 26 of 30, 14 of 20 in control | pass on both levels | R11 and R25 sign-off |
 | reset in four states | no control output unknown after reset | passes on the RTL and on the R11 slice and R25 top final netlists | `scripts/reset_x_sim.sh` |
 | insertion, flat | at most 595 ps | 562.8 ps at 25,487 sinks; clk port to the slice clock pins 249.2 to 251.7 ps (R25); R26 549.0 ps, 236.9 to 238.0 ps; R28 574.2 ps, 257.5 to 262.7 ps | `scripts/flat_sta.sh` on R25, R26 and R28 |
@@ -133,6 +138,15 @@ order lookup (`order_read_q` to `order_entry_q` to the 130-bit bank mux)
 into the slices' `in_data` was the worst setup path of the routed top
 (`runs/R20_eco_wires.rst`).
 
+Commit fd96f59 mends three faults, each shown first by a bench test that
+fails on the RTL before it (commit 44d508f, run
+`+test=idle_lanes,lane_lending,sensor_reset_words`): an idle rasterizer lane
+whose stale data looked like a quad or a state word completed a pair in the
+slot queues (a phantom result, a lost state change, a depth written in the
+wrong place); a lent dispatch lane could be lent again only every other
+cycle (12.0 samples per cycle for pairs in two slots); and the check on the
+held sensor settings fired on a write while the sensor domain was in reset.
+
 ## Closed and open
 
 Closed:
@@ -140,7 +154,7 @@ Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), design review cases
   DR1 to DR12, SR1 to SR4 and the ordering model findings
   (`doc/design_review.rst`), Murphi models (`make model`).
-- RTL of both levels, testbench with eleven runs and the reference model,
+- RTL of both levels, testbench with twelve runs and the reference model,
   coverage at 100% of lines and branches on both levels, mutant bars (the
   R11 RTL change included).
 - `depth_slice` signs off: SIGNOFF PASS with every check, static IR drop
@@ -282,12 +296,13 @@ The test command, which CI runs from `.ci/run`:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
-levels, takes the slice through placement with its constraint, macro and
-supply checks, runs `signoff run --early` on the placed slice and on the
-top's netlist, the scan shift and four-state reset simulations on the slice
-and the top (each also on its bad inputs), the floorplan and scan check (and
-shows it failing on a bad input), the sensor LEF check and the contract
-check of the shader return.
+levels, takes the slice through placement and the top through placement
+(against the placed slice's views), each with its constraint, floorplan
+(macros, pins, keep-out, supplies, scan chains) and scan checks, shows the
+floorplan check failing on a bad input of each level, runs
+`signoff run --early` on both placed databases, the scan shift and
+four-state reset simulations on the slice (each also on its bad inputs),
+the sensor LEF check and the contract check of the shader return.
 
     make signoff
 
@@ -296,7 +311,9 @@ runs `signoff run` on both levels, then the project's own checks: scan shift
 through every chain on the final netlists, the four-state reset run, flat
 timing across both levels in both modes at SS and FF, flat insertion delay,
 the SRAM clock offset and flat SRAM hold (DR11), the SLVT share, the outline
-and channels, and global-route overflow in the spine band (DR12), and
+and channels, the top's floorplan check on its placed and final databases
+(and on two bad cases, a buffer and a clock buffer in the sensor's
+keep-out), and global-route overflow in the spine band (DR12), and
 writes the hand-off views. The slice's sign-off and own checks run beside
 the top's layout, the top's own checks beside its sign-off, and the
 boundary comparison beside the hand-off; the top's sign-off starts once
