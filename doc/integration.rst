@@ -387,9 +387,11 @@ The rasterizer and dispatch neighbours balance their trees to 595 ps on the
 GPU spine (the specification's insertion limit). We keep our insertion within
 that limit and count every port budget from the mean clock arrival at our
 registers. The spine must therefore line our clock entry up so that this
-mean meets the neighbours' 595 ps. The standalone SDCs of the hand-off give
-the budgets as plain numbers against the clock arrival of the release
-layout.
+mean meets the neighbours' 595 ps, which takes 595 ps less the mean of the
+table below in the spine. The figure moves with each build of the tree, so
+it is given here for the released layout, and the standalone SDCs of the
+hand-off give the budgets as plain numbers against that layout's clock
+arrival.
 
 .. list-table::
    :header-rows: 1
@@ -397,6 +399,12 @@ layout.
    * - figure
      - value
      - source
+   * - mean clock arrival at the top's registers, the reference of every
+       port budget
+     - no routed figure yet. Tree stage of R29 on placement estimates:
+       479.8 ps at SS, 316.8 ps at FF. R28's sign-off took its port
+       reference register at 532.0 ps at SS
+     - ``flow/scripts/cts_post.tcl`` report of run R29, sign-off of run R28
    * - insertion, port to the latest sink, flat
      - 576.1 ps at 25,407 sinks (R16)
      - ``scripts/flat_sta.sh``, run R16

@@ -411,6 +411,17 @@ a typical view only. Cells are standard cells without taps.
      - see sign-off
      - not recorded
      - not recorded
+   * - R29
+     - both, from an empty build folder
+     - 3addcb5 (RTL fd96f59), the build folder (``make slice-final slice-views``, then ``RUN=R29 make signoff NUM_CORES=12``)
+     - slice sign-off: SIGNOFF FAIL on slack (shift hold at the scan enables), electrical (``scan_en`` port unbuffered) and record; top: global route, detailed route not ended (1 violation at iteration 46)
+     - slice +16.8; top +10.0 at global route (estimate)
+     - top -21,955 before global-route repair
+     - slice -25.7 in shift at SS, +4.4 in func at FF; top +10.0 at global route (estimate)
+     - 0
+     - slice 0; top 1 (route not ended)
+     - slice 26,657
+     - not recorded
 
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
@@ -425,7 +436,7 @@ Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 R17), ``R18_post_route_eco.rst`` (R18 and R19), ``R20_eco_wires.rst`` (R20
 to R22), ``R23_path_groups.rst``, ``R24_bank_select.rst``,
 ``R25_eco_corners.rst``, ``R26_views_hold.rst``, ``R27_eco_route.rst``,
-``R28_gate_passes.rst``.
+``R28_gate_passes.rst``, ``R29_rtl_mends.rst``.
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
 after global route), ``depth_slice_route.png`` (R11),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global

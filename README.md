@@ -15,10 +15,23 @@ the top, which holds the classifier, the late counters, the slot queues, the
 
 ![routed top](runs/depth_arbiter_route.png)
 
-**Status: the slice signs off; the top does not, and the block is not
-signed off.** `depth_slice` gives SIGNOFF PASS with every check on the
+**Status: neither level signs off at the present RTL and constraints, and
+the block is not signed off.** The latest layout is R29
+(`runs/R29_rtl_mends.rst`), built from an empty build folder at commit
+3addcb5, the first with the RTL mends of commit fd96f59 and with `scan_en`
+timed in `shift`. Its slice gives SIGNOFF FAIL on hold in `shift` at the
+scan enables (-25.7 ps at SS) and on an unbuffered `scan_en` port, both
+from the newly timed `scan_en`; a flow fix (commits 2739eb1 and dd5d2c7)
+passes every group but record on a slice built in a scratch folder, and has
+not been built by `make`. R29's top passed global route (no overflow, setup
+and hold at +10 ps on estimates), but its detailed route had not converged
+when the session ended (one violation left from iteration 13 to 46), so it
+has no sign-off.
+
+Before R29, `depth_slice` gave SIGNOFF PASS with every check on the
 layout of run R11 (built at commit bc0a833 from an empty build folder),
-signed off again in runs R27 (commit 3b4ae82) and R28 (commit c6b0d00). The top's best run is still
+signed off again in runs R27 (commit 3b4ae82) and R28 (commit c6b0d00),
+with `scan_en` held by case analysis in `shift`. The top's best run is still
 R25, in a scratch work folder: the top of commit 1e6f384 (registered bank
 selects in the slot queues) from synthesis to route (R24), then the ECO of
 commit 7671e44 and the final stage. R25's sign-off ends SIGNOFF OPEN with
@@ -73,8 +86,7 @@ was. The slice signed off again (SIGNOFF PASS, 29 groups). The tree stage
 took 7,177 s, against 59 minutes in R26.
 
 Commit fd96f59 changes the top's RTL for three failing bench tests (see RTL
-freeze), so every layout figure above is of the RTL before it. The top of
-fd96f59 has not been built to a route yet.
+freeze), so every top layout figure above R29 is of the RTL before it.
 Release 1.0 has not been made.
 
 ## Targets and results
@@ -87,6 +99,7 @@ Release 1.0 has not been made.
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
 | throughput, pairs of two slots in every beat | 16.0 samples per cycle | 16.0 for each of the six pairs of slots and for three slots in turn (12.0 and 13.6 before commit fd96f59) | bench run test=lane_lending |
+| mean clock arrival at the registers (integration lines it up with 595 ps) | (no figure) | R29 tree stage, placement estimates: 479.8 ps at SS, 316.8 ps at FF; no routed figure | `flow/scripts/cts_post.tcl` report on R29 |
 | early result latency | at most 11 cycles to `disp_valid` high | 8 for an isolated quad (9 to its transfer; 10 to the transfer in the bursty walk, figure `early_latency_cycles`) | bench run test=workload at commit 735cafb |
 | coverage | 90% of lines and branches | 100% and 100% on both levels (top 929 lines, 319 branches at commit fd96f59) | R11 and R25 sign-off, `make ci` |
 | mutants | 26 of 30, 14 of 20 in control | pass on both levels | R11 and R25 sign-off |
@@ -214,13 +227,43 @@ Closed:
   2.7 ps in hold at FF.
 - Flat timing reads the top's port budgets from the top's own registers, as
   the top's sign-off does (R25's flat setup at SS: -4.0 to +1.6 ps).
+- The RTL mends of commit fd96f59, each with its bench test that fails on
+  the RTL before it (idle lanes, lane lending at 16.0 samples per cycle,
+  the settings check under a sensor reset); bench, coverage and mutant bars
+  pass.
+- The top's floorplan check (keep-out, pins, macros, spine, supplies,
+  chains) runs in CI on the placed top and in `make signoff` on the placed
+  and final top, with two bad cases in the sensor keep-out; R29's placed
+  top and CI's (commit 3addcb5) pass it. The crossing into the sensor
+  reset flag's synchronizer names its source register
+  (`u_sensor_control.sensor_ready_q`); the next top sign-off judges it.
 - Own checks with their failing inputs: scan shift, the four-state reset
   run, the threshold crossing, SLVT share, outline and channels, spine band
   overflow, flat insertion and SRAM clock, cell classes, the hand-off checks
   and the ECO cases.
 
-Open (figures in `signoff/pending`, `runs/R24_bank_select.rst` and
-`runs/R25_eco_corners.rst`):
+Open (figures in `signoff/pending`, `runs/R24_bank_select.rst`,
+`runs/R25_eco_corners.rst` and `runs/R29_rtl_mends.rst`):
+
+- `scan_en` timed in `shift` (both levels' shift SDCs, commit 223c5b6): on
+  R29's slice, hold misses by 25.7 ps at SS (6 endpoints) and 21.1 ps at FF
+  (12) at scan enables driven by the port itself, and sign-off's
+  `port_buffers` check fails on `scan_en`. The flow now buffers the pin and
+  repairs hold on `scan_en` (commits 2739eb1, dd5d2c7); that passed on a
+  slice built in a scratch folder on 4 threads from R29's placement, but
+  not yet on a layout that `make` built, and never on the top. The slice
+  views carry no `scan_en` timing, so at the top the switch of `scan_en`
+  into the slices is timed only by flat timing.
+- The top of the present RTL has no routed layout: R29's detailed route was
+  left at one violation when the session ended. The worst setup endpoint
+  before global-route repair was in the new lane lending
+  (`u_result_output.g_slice[1].odd_row_q[1]`, repaired to +10 ps on
+  estimates).
+- The block's mean clock arrival, which integration must line up with the
+  neighbours' 595 ps (`doc/integration.rst`, Clocks), is known only from
+  R29's tree stage on placement estimates (479.8 ps at SS, 316.8 ps at FF)
+  and from R28's sign-off reference register (532.0 ps at SS); the figure
+  of a signed-off layout is open.
 
 - Slew at FF: `u_slice2/in_data[33]` at 65.7 ps against the slice view's
   55 ps (R25). Its drivers are the strongest of their families; the ECO
@@ -259,8 +302,11 @@ Open (figures in `signoff/pending`, `runs/R24_bank_select.rst` and
   `doc/integration.rst` give edges; the generated pin table is R25's.
 - R24 and R25 ran in scratch work folders and are not reproduced by make;
   R26, built by make at a later commit, differs from them.
-- Release 1.0: a `make signoff` from an empty build folder (about six
-  hours from the stage times of R11 to R26) with its record; not run.
+- Release 1.0: a `make signoff` from an empty build folder with its
+  record; not run. R29 started from an empty folder on 12 threads: the
+  slice to its views in 37 minutes, the top to the end of its tree stage in
+  1 h 50 min, global route 31 minutes, and a detailed route that had not
+  ended after 65 minutes.
 - The top's own size (37,897 cells at synthesis in R24 against 16,000 in
   the plan) keeps the block well over about 104,000 cells.
 - The four-state reset run cannot tell pessimism of the gate models from a
@@ -318,15 +364,14 @@ writes the hand-off views. The slice's sign-off and own checks run beside
 the top's layout, the top's own checks beside its sign-off, and the
 boundary comparison beside the hand-off; the top's sign-off starts once
 the slice's has ended, since its levels group reads the slice's report.
-From an empty build folder it takes about six hours (estimated, not run,
-from the stage times of R11 to R26: about 45 minutes for the slice; for
-the top in R26 on 10 threads, synthesis to placement 9 minutes, the tree
-step 59 minutes, the route stage 58 minutes, then in `make signoff` on 12
-threads the ECO and final stage about 40 minutes, the top's sign-off 21 minutes
-after the slice's, flat timing, the boundary comparison and the hand-off;
-in R27 on 14 threads the top's ECO stage took 44 minutes with a resumed
-route; in R28 on 12 threads the top's tree stage took 2 hours with its
-passes, the route stage 76 minutes, and the top's sign-off 42 minutes).
+From an empty build folder it has not yet run to its end. R29 on 12
+threads took 37 minutes for the slice to its views, 10 minutes for the
+top's synthesis to placement, 89 minutes for the top's tree stage and 31
+minutes for its global route; its detailed route had not ended after 65
+minutes (one violation left). Earlier figures: the top's route stage 58
+minutes in R26 and 76 minutes in R28, the ECO and final stage about 40
+minutes, the top's sign-off 21 to 42 minutes after the slice's, then flat
+timing, the boundary comparison and the hand-off (about an hour in R28).
 `NUM_CORES` sets the threads; R26's route ran on 10 and its `make signoff`
 on 12.
 
