@@ -41,9 +41,11 @@ route had no overflow; its repair took setup to +10.0 ps (worst endpoint
 before it ``u_result_output.g_slice[1].odd_row_q[1]``, the read pointers of
 the new lane lending) and hold to +10.0 ps with 1,603 hold buffers (R28:
 313). Detailed route came down to one violation by its 13th iteration and kept
-it through the 46th, where one stubborn tile held a single worker for more
-than ten minutes; it had not ended after 65 minutes when the session
-stopped, so the top has no routed database.
+it through the 53rd, where stubborn tiles held one or two workers for
+minutes at a time (the 46th more than ten minutes, the 53rd more than 25).
+It was stopped after 2 h 18 min to end the session, so the top has no
+routed database and the router's report of the violation was never
+written.
 
 Slice sign-off
 --------------
@@ -119,8 +121,11 @@ signoff`` and CI) passes on R29's placed top: the sensor at (87.43,
 8 um channels, the slices mirrored towards the spine, 818 ports on their
 edges and chains 16 to 19 of 3,077, 3,077, 3,077 and 33 flops. The bad case
 ``tests/cases/top_eco_cell_near_sensor.tcl`` fails it for the reason it
-names. The clock buffer case needs a database with its tree and has not
-run yet.
+names. On R29's tree-stage database the check passes as well (density
+outside macros 54.0% against 60%), and the case
+``tests/cases/top_clock_buffer_near_sensor.tcl``, run from that database
+(``make top-check-cases TOP_CASES=... TOP_CASE_ODB=4_cts.odb``), fails it
+with ``FAIL: clkbuf_regs_0_ lies within 4.0 um of the sensor``.
 
 The shift SDC's check report on the placed top gives -47.2 ns of setup at
 the scan enables, because ``scan_en`` is not buffered before the tree (the
@@ -133,4 +138,4 @@ Not run
 - The top's ECO, final stage, sign-off, own checks, flat timing, hand-off
   and boundary comparison, since its detailed route did not end.
 - The scan enable fix on the top, and on a slice that ``make`` builds.
-- The clock buffer case of the top's floorplan check.
+- The top's floorplan check on a final database.

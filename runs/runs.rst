@@ -414,7 +414,7 @@ a typical view only. Cells are standard cells without taps.
    * - R29
      - both, from an empty build folder
      - 3addcb5 (RTL fd96f59), the build folder (``make slice-final slice-views``, then ``RUN=R29 make signoff NUM_CORES=12``)
-     - slice sign-off: SIGNOFF FAIL on slack (shift hold at the scan enables), electrical (``scan_en`` port unbuffered) and record; top: global route, detailed route not ended (1 violation at iteration 46)
+     - slice sign-off: SIGNOFF FAIL on slack (shift hold at the scan enables), electrical (``scan_en`` port unbuffered) and record; top: global route, detailed route stopped at 1 violation (iteration 53, 2 h 18 min)
      - slice +16.8; top +10.0 at global route (estimate)
      - top -21,955 before global-route repair
      - slice -25.7 in shift at SS, +4.4 in func at FF; top +10.0 at global route (estimate)

@@ -25,8 +25,8 @@ from the newly timed `scan_en`; a flow fix (commits 2739eb1 and dd5d2c7)
 passes every group but record on a slice built in a scratch folder, and has
 not been built by `make`. R29's top passed global route (no overflow, setup
 and hold at +10 ps on estimates), but its detailed route had not converged
-when the session ended (one violation left from iteration 13 to 46), so it
-has no sign-off.
+when it was stopped to end the session (one violation left from iteration
+13 to 53, 2 h 18 min), so it has no sign-off.
 
 Before R29, `depth_slice` gave SIGNOFF PASS with every check on the
 layout of run R11 (built at commit bc0a833 from an empty build folder),
@@ -255,7 +255,7 @@ Open (figures in `signoff/pending`, `runs/R24_bank_select.rst`,
   views carry no `scan_en` timing, so at the top the switch of `scan_en`
   into the slices is timed only by flat timing.
 - The top of the present RTL has no routed layout: R29's detailed route was
-  left at one violation when the session ended. The worst setup endpoint
+  stopped at one violation (iteration 53) to end the session. The worst setup endpoint
   before global-route repair was in the new lane lending
   (`u_result_output.g_slice[1].odd_row_q[1]`, repaired to +10 ps on
   estimates).
@@ -305,8 +305,8 @@ Open (figures in `signoff/pending`, `runs/R24_bank_select.rst`,
 - Release 1.0: a `make signoff` from an empty build folder with its
   record; not run. R29 started from an empty folder on 12 threads: the
   slice to its views in 37 minutes, the top to the end of its tree stage in
-  1 h 50 min, global route 31 minutes, and a detailed route that had not
-  ended after 65 minutes.
+  1 h 50 min, global route 31 minutes, and a detailed route stopped after
+  2 h 18 min at one violation.
 - The top's own size (37,897 cells at synthesis in R24 against 16,000 in
   the plan) keeps the block well over about 104,000 cells.
 - The four-state reset run cannot tell pessimism of the gate models from a
@@ -367,8 +367,8 @@ the slice's has ended, since its levels group reads the slice's report.
 From an empty build folder it has not yet run to its end. R29 on 12
 threads took 37 minutes for the slice to its views, 10 minutes for the
 top's synthesis to placement, 89 minutes for the top's tree stage and 31
-minutes for its global route; its detailed route had not ended after 65
-minutes (one violation left). Earlier figures: the top's route stage 58
+minutes for its global route; its detailed route was stopped after 2 h 18
+min at one violation. Earlier figures: the top's route stage 58
 minutes in R26 and 76 minutes in R28, the ECO and final stage about 40
 minutes, the top's sign-off 21 to 42 minutes after the slice's, then flat
 timing, the boundary comparison and the hand-off (about an hour in R28).
