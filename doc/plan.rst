@@ -821,6 +821,13 @@ neither level's own sign-off saw.
   flat timing did; on R25's database with the new views the 20 worst slice
   pins agree with flat timing within 0.2 to 5.8 ps (flat the worse). The
   budgets' slews stay the pins' ``max_transition``.
+- Scan enable is timed in ``shift`` at both levels (the tester's 4 ns, and a
+  minimum of 0). The flow buffers its port once the tree is built, with one
+  buffer at the pin that takes every load, and gives it the minimum delay
+  alone while it repairs hold, so hold is repaired on its paths to the scan
+  enables without a setup budget in ``func``. Without both, the routed
+  slice of commit 3addcb5 missed hold in ``shift`` by 25.7 ps at SS at six
+  scan enables that its port drove directly.
 - The minimum input delays are the top's fastest arrivals at the slice pins at
   FF in R10, counted from the slice's mean register arrival as the maximum
   budgets are, rounded down to 5 ps and never below 0. The top holds them by

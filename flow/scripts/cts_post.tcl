@@ -472,14 +472,41 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# SCAN ENABLE PORT BUFFER
+# Repair at placement sees scan enable held by the function SDC, so its port
+# still drives some scan enables directly. One buffer at the pin takes every
+# load, so that the port meets no logic and its hold paths start at a cell.
+proc buffer_port { block port_name master_name } {
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  set buffered [odb::dbNet_create $block ${port_name}_buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master ${port_name}_port_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+buffer_port $block scan_en BUFx4_ASAP7_75t_R
+global_connect
+detailed_placement
+
 # TIMING REPAIR
 # The SDC is read again so that port budgets count from the built tree. Scan
 # enable and test mode are left free in the flow, so that hold is repaired on
-# shift paths too; sign-off's modes hold them by case analysis.
+# shift paths too; sign-off's modes hold test mode by case analysis. Scan
+# enable takes the tester's minimum delay of shift, and no maximum, since its
+# 4 ns budget holds in shift alone.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 estimate_parasitics -placement
 # Repair before the tree holds scan enable and test mode constant, and so
 # leaves their nets unbuffered. With REPAIR_DESIGN_AFTER_TREE the nets are

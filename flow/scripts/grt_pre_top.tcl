@@ -49,6 +49,7 @@ proc repair_timing_helper { args } {
   read_sdc $::env(FLOW_SDC)
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
   estimate_parasitics -global_routing
   if { [info exists ::env(GRT_SLICE_CLOCK)] && $::env(GRT_SLICE_CLOCK) } {
     balance_slice_clock $block
