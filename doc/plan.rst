@@ -822,12 +822,14 @@ neither level's own sign-off saw.
   pins agree with flat timing within 0.2 to 5.8 ps (flat the worse). The
   budgets' slews stay the pins' ``max_transition``.
 - Scan enable is timed in ``shift`` at both levels (the tester's 4 ns, and a
-  minimum of 0). The flow buffers its port once the tree is built, with one
-  buffer at the pin that takes every load, and gives it the minimum delay
-  alone while it repairs hold, so hold is repaired on its paths to the scan
-  enables without a setup budget in ``func``. Without both, the routed
-  slice of commit 3addcb5 missed hold in ``shift`` by 25.7 ps at SS at six
-  scan enables that its port drove directly.
+  minimum of 0). Once the tree is built, the flow puts two buffers (``BUFx2``
+  then ``BUFx4``) at its pin, which take every load, and gives it the minimum
+  delay alone while it repairs hold, so hold is repaired on its paths to the
+  scan enables without a setup budget in ``func``. Without them, the routed
+  slice of R29 missed hold in ``shift`` by 25.7 ps at SS at scan enables
+  that its port drove directly. With one buffer, hold repair at global route
+  took 679 buffers (148 before), and static IR drop rose from 0.46% to 0.53%
+  at the clock buffer of the write stage; with two, 664 buffers and 0.47%.
 - The minimum input delays are the top's fastest arrivals at the slice pins at
   FF in R10, counted from the slice's mean register arrival as the maximum
   budgets are, rounded down to 5 ps and never below 0. The top holds them by

@@ -472,27 +472,35 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# SCAN ENABLE PORT BUFFER
+# SCAN ENABLE PORT BUFFERS
 # Repair at placement sees scan enable held by the function SDC, so its port
-# still drives some scan enables directly. One buffer at the pin takes every
-# load, so that the port meets no logic and its hold paths start at a cell.
-proc buffer_port { block port_name master_name } {
+# still drives some scan enables directly. Two buffers at the pin take every
+# load, so that the port meets no logic, and their delay lifts the hold of
+# the scan enables near the port, which would otherwise take a hold buffer
+# each.
+proc buffer_port { block port_name masters } {
   set bterm [$block findBTerm $port_name]
   set net [$bterm getNet]
-  set buffered [odb::dbNet_create $block ${port_name}_buffered]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $buffered
-  }
-  set master [[ord::get_db] findMaster $master_name]
-  set buffer [odb::dbInst_create $block $master ${port_name}_port_buffer]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
+  set loads [$net getITerms]
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
+  set index 0
+  foreach master_name $masters {
+    set master [[ord::get_db] findMaster $master_name]
+    set buffer [odb::dbInst_create $block $master ${port_name}_port_buffer_$index]
+    set buffered [odb::dbNet_create $block ${port_name}_buffered_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set net $buffered
+    incr index
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
-buffer_port $block scan_en BUFx4_ASAP7_75t_R
+buffer_port $block scan_en {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 global_connect
 detailed_placement
 
