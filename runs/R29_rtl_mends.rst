@@ -112,6 +112,13 @@ try peaks at the same clock buffer of the write stage
 (``clkbuf_1_0__f_u_write.u_w4_gate.gated_clk``). The top has not been built
 with the fix.
 
+The extra hold buffers are not understood. A third try, with the two pin
+buffers and without the minimum delay, also found 747 hold endpoints at
+global route (661 buffers) and was stopped before its sign-off, so the
+minimum delay may not be their cause. A probe of the scan enables' hold
+slacks on these databases timed none of the scan enables and gave no
+answer.
+
 Top
 ---
 
