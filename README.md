@@ -86,7 +86,8 @@ was. The slice signed off again (SIGNOFF PASS, 29 groups). The tree stage
 took 7,177 s, against 59 minutes in R26.
 
 Commit fd96f59 changes the top's RTL for three failing bench tests (see RTL
-freeze), so every top layout figure above R29 is of the RTL before it.
+freeze), so every top layout figure of R28 and earlier runs is of the RTL
+before it.
 Release 1.0 has not been made.
 
 ## Targets and results
