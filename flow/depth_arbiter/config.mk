@@ -154,4 +154,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre_top.tcl
 # Repair at global route runs with the limits of grt_pre_top.tcl.
 # ASAP7 has no antenna rules, and sign-off judges antennas on the GDS.
 export SKIP_ANTENNA_REPAIR = 1
+# In R29 detailed route kept one M3 spacing marker between VDD and a hold
+# buffer's output from its 13th pass to its 53rd, and was stopped after
+# 2 h 18 min. The passes now end at the 20th, and a session of its own
+# (drt_mend_top.tcl, run by the Makefile) moves the cells at the markers
+# that are left and routes again.
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl
