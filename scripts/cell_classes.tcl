@@ -71,6 +71,7 @@ set name_rules {
   hold     "hold delay cells"          {^holdfix_[0-9]+_[0-9]+$}
   hold     "ECO delay cells"           {^eco_hold_[0-9]+$}
   repair   "port buffers"              {^(input|output)[0-9]+$}
+  repair   "scan enable buffers"       {^scan_en_port_buffer_[0-9]+$}
   repair   "placement repair buffers"  {^place[0-9]+$}
   repair   "slew and load buffers"     {^load_slew[0-9]+$}
   repair   "long wire buffers"         {^wire[0-9]+$}
