@@ -422,6 +422,17 @@ a typical view only. Cells are standard cells without taps.
      - slice 0; top 1 (route not ended)
      - slice 26,657
      - not recorded
+   * - R30
+     - both (slice from its tree stage, top from synthesis)
+     - 90c8251 (top route from d9a7d6b), the build folder (``RUN=R30 make signoff NUM_CORES=12``)
+     - slice SIGNOFF PASS (``--record`` at 5b5a44e, pending rows removed); top: global route (no overflow, 113 hold buffers), stopped in detailed route (passes limited to 20); tree stage 13,157 s with 4,161 hold buffers
+     - slice +23.8; top +10.1 at global route (estimate), -14.2 after the tree
+     - slice 0
+     - slice +5.0 at FF (shift +5.0 at FF, +28.9 at SS)
+     - slice 0
+     - slice 0
+     - slice 27,005
+     - slice 3,832 um2 cells
 
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
@@ -436,9 +447,10 @@ Records: ``R1_first_synthesis.rst``, ``R2_top_first_placement.rst``,
 R17), ``R18_post_route_eco.rst`` (R18 and R19), ``R20_eco_wires.rst`` (R20
 to R22), ``R23_path_groups.rst``, ``R24_bank_select.rst``,
 ``R25_eco_corners.rst``, ``R26_views_hold.rst``, ``R27_eco_route.rst``,
-``R28_gate_passes.rst``, ``R29_rtl_mends.rst``.
+``R28_gate_passes.rst``, ``R29_rtl_mends.rst``,
+``R30_scan_enable_and_route_mend.rst``.
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
-after global route), ``depth_slice_route.png`` (R11),
+after global route), ``depth_slice_route.png`` (R30),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global
 route), ``depth_arbiter_congestion_R11.png`` (R11, the north band) and ``depth_arbiter_route.png`` (R25, routed top), drawn by
 ``scripts/layout_image.py``.

@@ -15,18 +15,24 @@ the top, which holds the classifier, the late counters, the slot queues, the
 
 ![routed top](runs/depth_arbiter_route.png)
 
-**Status: neither level signs off at the present RTL and constraints, and
-the block is not signed off.** The latest layout is R29
-(`runs/R29_rtl_mends.rst`), built from an empty build folder at commit
-3addcb5, the first with the RTL mends of commit fd96f59 and with `scan_en`
-timed in `shift`. Its slice gives SIGNOFF FAIL on hold in `shift` at the
-scan enables (-25.7 ps at SS) and on an unbuffered `scan_en` port, both
-from the newly timed `scan_en`; a flow fix (commits 2739eb1 and dd5d2c7)
-passes every group but record on a slice built in a scratch folder, and has
-not been built by `make`. R29's top passed global route (no overflow, setup
-and hold at +10 ps on estimates), but its detailed route had not converged
-when it was stopped to end the session (one violation left from iteration
-13 to 53, 2 h 18 min), so it has no sign-off.
+**Status: `depth_slice` signs off at the present RTL and constraints; the
+top does not yet, and the block is not signed off.** The latest layout is
+R30 (`runs/R30_scan_enable_and_route_mend.rst`), `make signoff` at commit
+90c8251 in R29's build folder, with the RTL mends of commit fd96f59 and
+`scan_en` timed in `shift`. Its slice gives SIGNOFF PASS with every check
+(`signoff run --record` at commit 5b5a44e, once the slice's three pending
+rows had nothing left under them): two buffers at the `scan_en` pin and
+hold repair on `scan_en` took hold in `shift` to +28.9 ps at SS and
++5.0 ps at FF, with setup in `func` at +23.8 ps at SS and static IR drop at
+0.466%. R30's top was stopped in its detailed route, after a global route
+with no overflow and setup and hold at +10 ps on estimates, so it has no
+sign-off. Its detailed route now ends at the 20th pass, and a session of
+its own moves the cells at any marker left and routes again
+(`flow/scripts/drt_mend_top.tcl`), since R29's route kept one marker
+between VDD and a hold buffer under an M5 strap from its 13th pass to its
+53rd. Each figure below names its run, and `runs/runs.rst` gives each
+run's commit (R30: the layout of commit 90c8251, the top's route stage of
+d9a7d6b, the slice's record of 5b5a44e).
 
 Before R29, `depth_slice` gave SIGNOFF PASS with every check on the
 layout of run R11 (built at commit bc0a833 from an empty build folder),
@@ -94,13 +100,13 @@ Release 1.0 has not been made.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R11): setup +16.8 ps, hold +2.0 ps; top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels on R25: setup -4.0 ps at SS (two `rast_data` port paths; +1.6 ps with the flat script's reference of commit 625835f), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers); R26 (make, no ECO): setup -38.1 ps at 249 endpoints, hold +1.4 ps at FF, flat hold -1.3 ps at FF (4 endpoints); R27's ECO on R26's route without the clock repair (scratch, ECO's own extraction): setup -32.0 ps at 38 endpoints; R28 (make, no ECO): setup -52.3 ps at SS (253 endpoints), hold -15.7 ps at FF (91), flat the same | R11, R25, R26 and R28 sign-off, `scripts/flat_sta.sh` on R25, R26 and R28, R27 ECO record |
-| port register skew | within 5% of the period (45.45 ps) of the mean | slice 25.7 ps (R11); top 48.2 ps at SS on R24's tree, which R25 shares (27 of 1,478 port registers over, open); R26 49.2 ps (4 over); R27's ECO tries 48.3 to 49.4 ps (3 to 20 over, ECO's own figure); 41.5 ps on R15's tree (R22); R28 39.8 ps, none over (sign-off passes port skew) | R11, R22, R24, R26 and R28 sign-off, R27 and R28 ECO records |
-| scan shift | 100 MHz | shift setup and hold clean on both levels; shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains) | R25 sign-off, `scripts/scan_shift.sh` on R11 and R25 |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R30): setup +23.8 ps at SS, hold +5.0 ps at FF (R11: +16.8 ps, +2.0 ps); top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels on R25: setup -4.0 ps at SS (two `rast_data` port paths; +1.6 ps with the flat script's reference of commit 625835f), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers); R26 (make, no ECO): setup -38.1 ps at 249 endpoints, hold +1.4 ps at FF, flat hold -1.3 ps at FF (4 endpoints); R27's ECO on R26's route without the clock repair (scratch, ECO's own extraction): setup -32.0 ps at 38 endpoints; R28 (make, no ECO): setup -52.3 ps at SS (253 endpoints), hold -15.7 ps at FF (91), flat the same | R11, R25, R26, R28 and R30 sign-off, `scripts/flat_sta.sh` on R25, R26 and R28, R27 ECO record |
+| port register skew | within 5% of the period (45.45 ps) of the mean | slice 22.4 ps at SS (R30; R11 25.7 ps); top 48.2 ps at SS on R24's tree, which R25 shares (27 of 1,478 port registers over, open); R26 49.2 ps (4 over); R27's ECO tries 48.3 to 49.4 ps (3 to 20 over, ECO's own figure); 41.5 ps on R15's tree (R22); R28 39.8 ps, none over (sign-off passes port skew) | R11, R22, R24, R26, R28 and R30 sign-off, R27 and R28 ECO records |
+| scan shift | 100 MHz | slice (R30, `scan_en` timed): shift hold +28.9 ps at SS and +5.0 ps at FF, setup +4.1 ns; top (R25, `scan_en` held) shift setup and hold clean; shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains) | R25 and R30 sign-off, `scripts/scan_shift.sh` on R11, R25 and R30 (slice) |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
 | throughput, pairs of two slots in every beat | 16.0 samples per cycle | 16.0 for each of the six pairs of slots and for three slots in turn (12.0 and 13.6 before commit fd96f59) | bench run test=lane_lending |
-| mean clock arrival at the registers (integration lines it up with 595 ps) | (no figure) | R29 tree stage, placement estimates: 479.8 ps at SS, 316.8 ps at FF; no routed figure | `flow/scripts/cts_post.tcl` report on R29 |
+| mean clock arrival at the registers (integration lines it up with 595 ps) | (no figure) | top: R30 tree stage, placement estimates: 490.7 ps at SS, 324.0 ps at FF (R29: 479.8 and 316.8 ps); no routed figure. Slice alone (R30, routed): 281.6 ps at SS, 194.6 ps at FF from its clock pin | `flow/scripts/cts_post.tcl` report on R29 and R30, R30 slice sign-off |
 | early result latency | at most 11 cycles to `disp_valid` high | 8 for an isolated quad (9 to its transfer; 10 to the transfer in the bursty walk, figure `early_latency_cycles`) | bench run test=workload at commit 735cafb |
 | coverage | 90% of lines and branches | 100% and 100% on both levels (top 929 lines, 319 branches at commit fd96f59) | R11 and R25 sign-off, `make ci` |
 | mutants | 26 of 30, 14 of 20 in control | pass on both levels | R11 and R25 sign-off |
@@ -109,16 +115,16 @@ Release 1.0 has not been made.
 | insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R25 flat: 249.2 to 251.7 ps and 311.0 ps; R28 flat: 257.5 to 262.7 ps (two slices over 260) and 311.0 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R25 and R28, R11 views |
 | SRAM hold, flat (DR11) | no miss at FF | worst 16.8 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R25 |
 | SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R25): at least 60.8 ps at FF | R11, R25 |
-| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.46% VDD, 0.42% VSS (R11); top 1.10% VDD, 1.03% VSS, 0.03% VDD_SENSOR (R25; R16 to R22 1.22% and 1.13%; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11, R16 to R22 and R25 sign-off |
-| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11); whole block 237.8 mW at TT (R25, each slice counted at its own run's 47.8 mW; R16 and R19 to R22 alike) | R11, R16, R19 to R22 and R25 sign-off |
-| routing, DRC, LVS | as `signoff` judges | slice pass (R11); top pass (R20 to R25, the ECO's databases); R19 failed them (27,651 routing markers) through the ECO's extraction, now mended | R11, R20 to R22, R24 and R25 sign-off |
-| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 46.4 ps (R11), top 37.1 ps (R25) | R11 and R25 sign-off |
+| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.47% VDD, 0.42% VSS (R30; R11 0.46% and 0.42%); top 1.10% VDD, 1.03% VSS, 0.03% VDD_SENSOR (R25; R16 to R22 1.22% and 1.13%; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11, R16 to R22, R25 and R30 sign-off |
+| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11 and R30); whole block 237.8 mW at TT (R25, each slice counted at its own run's 47.8 mW; R16 and R19 to R22 alike) | R11, R16, R19 to R22 and R25 sign-off |
+| routing, DRC, LVS | as `signoff` judges | slice pass (R11, R30); top pass (R20 to R25, the ECO's databases); R19 failed them (27,651 routing markers) through the ECO's extraction, now mended | R11, R20 to R22, R24 and R25 sign-off |
+| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 43.4 ps (R30; R11 46.4 ps), top 37.1 ps (R25) | R11, R25 and R30 sign-off |
 | global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R25 (R24's route) |
 | die | near square | 224.478 x 230.04 um (51,639 um2) | R10 |
 | slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2) | R10 |
 | channels between slices | at most 12 um | 10.04 um, plain (soft placement blockages); spine 58.05 um | R10 floorplan |
 | size, top | 16,000 own placed cells (estimate) | 37,897 at synthesis, 45,406 in the final netlist without taps (R25: 34,546 synthesized logic, 1,177 clock, 5,029 repair, 4,360 hold cells of which 2 from the ECO, 294 tie cells), far over the plan | `scripts/cell_classes.tcl` on R25 |
-| size, slice by class | (no figure) | 22,259 synthesized, 409 clock, 2,156 repair, 1,743 hold (R10: 3,470), 90 tie cells | `scripts/cell_classes.tcl` on R11 |
+| size, slice by class | (no figure) | R30: 22,259 synthesized, 409 clock, 1,988 repair (2 of them at `scan_en`), 2,259 hold, 90 tie cells; R11: 2,156 repair, 1,743 hold | `scripts/cell_classes.tcl` on R11 and R30 |
 | size, whole block | about 104,000 cells, 23 SRAMs | 152,034 cells, 23 SRAMs | `scripts/check_slvt.tcl` on R25 |
 | SLVT share | at most 25% | slice 15.5%, top 13.1%, block 14.7% | `scripts/check_slvt.tcl` on R25 |
 
@@ -171,9 +177,11 @@ Closed:
 - RTL of both levels, testbench with twelve runs and the reference model,
   coverage at 100% of lines and branches on both levels, mutant bars (the
   R11 RTL change included).
-- `depth_slice` signs off: SIGNOFF PASS with every check, static IR drop
-  0.46%, written to `runs/signoff.csv` (R11's layout, signed off again at
-  commit 7671e44).
+- `depth_slice` signs off at the present RTL and constraints: SIGNOFF PASS
+  with every check on R30's layout, with `scan_en` timed in `shift` (two
+  buffers at its pin, hold repair on it), static IR drop 0.47%, written to
+  `runs/signoff.csv` at commit 5b5a44e. R11's layout of the RTL before
+  fd96f59 had signed off with `scan_en` held.
 - Slice boundary budgets: minimum input delays from the top's fastest
   arrivals and a 100 ps input slew budget carried in the slice's views as
   `max_transition` (`doc/plan.rst`). The slice's hold cells halved (1,743
@@ -244,27 +252,43 @@ Closed:
   and the ECO cases.
 
 Open (figures in `signoff/pending`, `runs/R24_bank_select.rst`,
-`runs/R25_eco_corners.rst` and `runs/R29_rtl_mends.rst`):
+`runs/R25_eco_corners.rst`, `runs/R29_rtl_mends.rst` and
+`runs/R30_scan_enable_and_route_mend.rst`):
 
-- `scan_en` timed in `shift` (both levels' shift SDCs, commit 223c5b6): on
-  R29's slice, hold misses by 25.7 ps at SS (6 endpoints) and 21.1 ps at FF
-  (12) at scan enables driven by the port itself, and sign-off's
-  `port_buffers` check fails on `scan_en`. The flow now buffers the pin and
-  repairs hold on `scan_en` (commits 2739eb1, dd5d2c7); that passed on a
-  slice built in a scratch folder on 4 threads from R29's placement, but
-  not yet on a layout that `make` built, and never on the top. The slice
-  views carry no `scan_en` timing, so at the top the switch of `scan_en`
-  into the slices is timed only by flat timing.
-- The top of the present RTL has no routed layout: R29's detailed route was
-  stopped at one violation (iteration 53) to end the session. The worst setup endpoint
-  before global-route repair was in the new lane lending
+- The slice views carry no `scan_en` timing, so at the top the switch of
+  `scan_en` into the slices is timed only by flat timing. The top has not
+  been built to a route with `scan_en` timed.
+- The top of the present RTL has no routed layout. R29's detailed route was
+  stopped at one violation (iteration 53), now mended by its own session
+  after the route, which has run only on a marker set by hand on a slice;
+  R30's top was stopped in its detailed route. The worst setup endpoint of R29 before
+  global-route repair was in the new lane lending
   (`u_result_output.g_slice[1].odd_row_q[1]`, repaired to +10 ps on
   estimates).
+- Hold at the top's tree stage: before repair, about 2,200 endpoints miss
+  hold at FF with the 10 ps margin in both R29 and R30 (70.6 ns of
+  shortfall in R30), and each tree stage puts in about 4,000 hold buffers
+  (R29 3,991 and 1,603 more at global route; R30 4,161). Half the
+  shortfall and about 1,000 endpoints are the `rast_data` port paths into
+  the skid registers, whose gate clusters hang on the gates' tree root
+  behind delay buffers and capture 34 to 51 ps after the register mean at
+  FF (R30). The tree step aims port clusters 15 ps ahead of the mean at SS
+  and does not check them again after its last pass, in which R30 hung 36
+  other clusters again; it also places every cluster against the mean at
+  SS alone, and clusters on the gates' tree nets come 11 to 17 ps later
+  against it at FF. No fix has been tried
+  (`runs/R30_scan_enable_and_route_mend.rst`).
 - The block's mean clock arrival, which integration must line up with the
   neighbours' 595 ps (`doc/integration.rst`, Clocks), is known only from
-  R29's tree stage on placement estimates (479.8 ps at SS, 316.8 ps at FF)
-  and from R28's sign-off reference register (532.0 ps at SS); the figure
-  of a signed-off layout is open.
+  the tree stages on placement estimates (R29: 479.8 ps at SS, 316.8 ps
+  at FF; R30: 490.7 ps and 324.0 ps) and from R28's sign-off reference
+  register (532.0 ps at SS); the figure of a signed-off layout is open.
+- The top's tree stage took 3 h 39 min on 12 threads in R30 (89 minutes in
+  R29), most of it in its passes over the gates and clusters (68 clusters
+  against R29's 45) and in setup repair (32 minutes). It ended at -14.2 ps
+  of setup and -20.0 ps of hold on estimates, with 4,161 hold buffers, and
+  clocks the SRAM `u_reorder_b` 165.6 ps ahead of the register mean at SS
+  (the plan allows 140 ps).
 
 - Slew at FF: `u_slice2/in_data[33]` at 65.7 ps against the slice view's
   55 ps (R25). Its drivers are the strongest of their families; the ECO
@@ -369,7 +393,11 @@ From an empty build folder it has not yet run to its end. R29 on 12
 threads took 37 minutes for the slice to its views, 10 minutes for the
 top's synthesis to placement, 89 minutes for the top's tree stage and 31
 minutes for its global route; its detailed route was stopped after 2 h 18
-min at one violation. Earlier figures: the top's route stage 58
+min at one violation. The top's detailed route now ends at its 20th pass,
+and a session of its own then moves the cells at any markers left and
+routes again (`flow/scripts/drt_mend_top.tcl`). R30 took 41 minutes for the
+slice from its tree stage to its views and 3 h 39 min for the top's tree
+stage. Earlier figures: the top's route stage 58
 minutes in R26 and 76 minutes in R28, the ECO and final stage about 40
 minutes, the top's sign-off 21 to 42 minutes after the slice's, then flat
 timing, the boundary comparison and the hand-off (about an hour in R28).
