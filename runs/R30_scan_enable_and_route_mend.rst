@@ -148,8 +148,10 @@ repair took the worst setup from +4.5 ps to +10.1 ps in 353 s (229
 endpoints below the margin at its start, worst ``u_rast_input.beat_block_row[34]``),
 and hold repair found 636 endpoints and put in 113 buffers and 3 delay
 cells, to +10.0 ps (R29: 1,603 buffers). Detailed route started with its
-passes limited to 20, and the run was stopped in its passes to end the
-work period, so the top has no routed database, no sign-off and no run of
+passes limited to 20. Its first pass ended at 26,210 violations after
+15 minutes (R29: 25,384 after 11 minutes, with CI running beside R30's),
+and the run was stopped in the second pass, after 35 minutes of detailed
+route, so the top has no routed database, no sign-off and no run of
 ``drt_mend_top.tcl`` on a real marker.
 
 Hold at the top's tree stage
