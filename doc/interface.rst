@@ -67,9 +67,15 @@ contract.
 A reset of the ``sensor_clk`` domain alone clears the sensor domain (captured
 settings, samples, compare registers), so both throttle flags fall to 0 within
 4 ``clk`` cycles of the first ``sensor_clk`` edge under reset. Quad traffic is
-not affected. Sensor settings words that arrive while the sensor domain is in
-reset update the held settings without stalling the rasterizer. When the
-sensor reset ends, the held settings are sent to the sensor domain.
+not affected. The ``clk`` side sees a sensor reset from the second ``clk``
+edge after the first ``sensor_clk`` edge under reset, which can be a whole
+``sensor_clk`` period after ``sensor_rst_n`` falls. Sensor settings words
+processed from then until it sees the reset end update the held settings
+without stalling the rasterizer. Before that, a word waits for a transfer in
+flight as outside a reset, and is processed at the latest in the cycle that
+ends at the third ``clk`` edge after the first ``sensor_clk`` edge under
+reset. When the sensor reset ends, the held settings are sent to the sensor
+domain.
 
 After either reset the sensor domain always ends up with the settings held in
 the ``clk`` domain. Which settings it holds while a transfer is in flight is
@@ -187,9 +193,10 @@ register still holds a beat.
 
 Processing starts in the cycle after the beat enters the beat register. Each
 cycle takes the oldest remaining quads up to the first configuration word,
-and stops before a quad that must wait (a second late or bounded quad, a late
-or bounded quad without a free tag, or any quad while a slot queue it needs
-is full). A configuration word is processed in a cycle of its own, once the
+and stops before a quad that must wait (a second late or bounded quad, or a
+late or bounded quad without a free tag). No quad is processed in a cycle in
+which a remaining quad up to the first configuration word cannot be written
+to its slot queue. A configuration word is processed in a cycle of its own, once the
 older lanes are done and it has nothing to wait for. A quad is classified
 with the late counts of the cycle in which it is processed.
 
@@ -315,7 +322,8 @@ Sensor settings
 A ``SENSOR`` word replaces the held settings, which are then sent to the
 sensor domain. A ``SENSOR`` word waits while a transfer is pending or in
 flight, including the transfer that follows the end of either reset, except
-while the sensor domain is in reset. Its beat holds the port as any beat that
+while the ``clk`` side sees a sensor reset (see Clocks and resets). Its beat
+holds the port as any beat that
 takes more than one cycle. After a ``clk``
 reset the request stays low for 128 ``clk`` cycles, longer than five
 ``sensor_clk`` periods, so that the sensor domain has seen the request fall
@@ -461,8 +469,9 @@ An early result is on its lane, with ``disp_valid`` high, 7 cycles after the
 edge that ends the cycle in which its quad is processed. This is 8 cycles after
 the edge at which the beat was taken when the quad is processed in the beat's
 first cycle, and at most 11 cycles when the beat enters the beat register as
-it is taken, nothing ahead of the quad in its beat waits, nothing else is
-queued for its slot and its lane is ready. Each configuration word ahead of
+it is taken, nothing ahead of the quad in its beat waits, every quad of its
+beat up to the next configuration word can be written to its slot queue,
+nothing else is queued for its slot and its lane is ready. Each configuration word ahead of
 the quad in its beat adds one cycle (9 behind one word, 11 behind three).
 
 Shader return word
@@ -528,7 +537,8 @@ samples the crossing code or the droop output.
 Settings cross to the sensor domain by a four-phase handshake. The ``clk``
 side holds the settings and raises a request, the sensor domain captures the
 settings and raises its acknowledge, the request falls and then the
-acknowledge falls. The request is held at 0 while either domain is in reset,
+acknowledge falls. The request is held at 0 while the ``clk`` domain is in
+reset and while the ``clk`` side sees a sensor reset (see Clocks and resets),
 and a new transfer starts only once the synchronized acknowledge is 0.
 
 Ordering rules
@@ -559,8 +569,9 @@ Ordering rules
      - the late input goes first. The order is free, because a queued quad of
        the same block is late itself and is tested after the older late quad
    * - sensor settings word against a sensor reset
-     - the word updates the held settings, and the sensor domain receives the
-       held settings after its reset ends
+     - once the ``clk`` side sees the reset, the word updates the held
+       settings, and the sensor domain receives the held settings after its
+       reset ends. Before that, the word waits for a transfer in flight
    * - sensor settings word against a transfer in flight
      - the word waits until the transfer has completed
    * - shader return against the same tag's allocation or dispatch

@@ -339,8 +339,10 @@ below are registers.
 
 The result leaves at the next edge where ``disp_ready`` is high, edge 9 at the
 earliest. Each cycle that the beat spends before the quad's lane is processed
-(a configuration word ahead of it, or a second late or bounded quad) adds one
-cycle, so a quad behind three configuration words reaches the limit.
+(a configuration word ahead of it, a second late or bounded quad, or a quad of
+the beat up to the next configuration word that cannot be written to its full
+slot queue) adds one cycle, so a quad behind three configuration words reaches
+the limit.
 
 Throughput
 ----------
@@ -473,10 +475,13 @@ The logic behind it is as follows.
   ``sensor_clk`` edge under reset. The two flags reach the throttle ports
   through two synchronizer stages and a register in ``clk``, so they fall
   within 4 ``clk`` cycles of that edge.
-- A flag that the sensor domain is in reset is synchronized into ``clk``.
-  While it is set, settings words overwrite the held settings without
-  waiting and the request is held at 0, so quad traffic never stalls on a
-  sensor reset.
+- A flag that the sensor domain is in reset is set at the first
+  ``sensor_clk`` edge under reset and synchronized into ``clk`` by two
+  stages, so the ``clk`` side sees it from the second ``clk`` edge after that
+  edge. While it is seen, settings words overwrite the held settings without
+  waiting and the request is held at 0. Before that, a settings word waits for
+  a transfer in flight as outside a reset, at most one ``sensor_clk`` period
+  and three ``clk`` edges after ``sensor_rst_n`` falls.
 
 Settings handshake
 ~~~~~~~~~~~~~~~~~~
@@ -487,7 +492,8 @@ request is 1, so the sensor domain can capture them as a word. A transfer
 starts only when the request is 0 and the clk side sees the acknowledge as 0.
 Every reset of either domain leads back to that state, and the clk side then
 sends its held settings, whatever was in flight when the reset came. A second
-settings word waits only while a transfer is in flight outside a sensor reset.
+settings word waits only while a transfer is in flight and the clk side does
+not see a sensor reset.
 
 Sizes
 -----
