@@ -220,7 +220,7 @@ top-route: top-cts
 	$(call stage,$(TOP_DIR)/stamps/route,$(TOP_RESULTS)/5_route.odb, \
 	  cat $(TOP_DIR)/stamps/cts; sha256sum flow/depth_arbiter/config.mk flow/scripts/grt_pre_top.tcl \
 	    flow/scripts/top_clock_cells.tcl flow/scripts/hold_fix_top.tcl flow/scripts/grt_slice_clock_top.tcl \
-	    flow/scripts/grt_clock_channels_top.tcl flow/scripts/drt_mend_top.tcl, \
+	    flow/scripts/grt_clock_channels_top.tcl flow/scripts/grt_post_top.tcl flow/scripts/drt_mend_top.tcl, \
 	  $(TOP_ORFS) do-route && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/drt_mend_top.tcl RUN_LOG_NAME_STEM=5_2_route_mend)
 

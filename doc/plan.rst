@@ -836,6 +836,10 @@ neither level's own sign-off saw.
   that its port drove directly. With one buffer, hold repair at global route
   took 679 buffers (148 before), and static IR drop rose from 0.46% to 0.53%
   at the clock buffer of the write stage; with two, 664 buffers and 0.47%.
+  The scan enable tree behind those buffers comes from repair_design. At
+  the top, repair at global route builds it on the scan enable nets alone,
+  since the tree stage's repair left R31's scan enable driving 9,268 loads
+  from one buffer.
 - The minimum input delays are the top's fastest arrivals at the slice pins at
   FF in R10, counted from the slice's mean register arrival as the maximum
   budgets are, rounded down to 5 ps and never below 0. The top holds them by

@@ -138,7 +138,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # net reached them at 178 ps, and setup before repair stood at -115 ps
 # against -1,234 ps.
 export ENABLE_RESISTANCE_AWARE = 1
-# repair_design is skipped at global route (grt_pre_top.tcl, runs/R13).
+# repair_design at global route works on scan enable alone
+# (grt_pre_top.tcl, runs/R13 and R31).
 export GRT_REPAIR_DESIGN ?= 0
 # The slice clock step at global route (grt_slice_clock_top.tcl). Its first
 # run in the flow stopped repair_timing on EST-0104 (inconsistent
@@ -151,9 +152,14 @@ export GRT_SLICE_CLOCK ?= 1
 # and 168), and no routed run has measured it (runs/R16_clock_steps.rst).
 export GRT_SRAM_CLOCK ?= 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre_top.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post_top.tcl
 # Repair at global route runs with the limits of grt_pre_top.tcl.
 # ASAP7 has no antenna rules, and sign-off judges antennas on the GDS.
 export SKIP_ANTENNA_REPAIR = 1
+# The platform has no diode cell, so repair after detailed route can only
+# check. In R31 the checks after the top's detailed route took about 50
+# minutes on one thread.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # In R29 detailed route kept one M3 spacing marker between VDD and a hold
 # buffer's output from its 13th pass to its 53rd, and was stopped after
 # 2 h 18 min. The passes now end at the 20th, and a session of its own

@@ -76,11 +76,55 @@ proc repair_timing_helper { args } {
 # the slot queues to a slice pin stood at -426.2 ps, through an AO21x1
 # driving 64.8 fF at 731 ps of slew to a placement buffer. Slew and
 # capacitance are repaired after the tree on the placement estimate, and the
-# post-route ECO sizes the drivers that stay over the limit, so the top skips
-# repair_design here unless GRT_REPAIR_DESIGN is 1.
+# post-route ECO sizes the drivers that stay over the limit, so the top
+# repairs only the scan enable nets here unless GRT_REPAIR_DESIGN is 1.
+#
+# The tree step's repair_design is meant to buffer scan enable, but in
+# runs/R31 it left the port buffer driving all 9,269 scan enables (205 ns of
+# slew at SS). The same command on the tree stage's database in a session of
+# its own put 205 buffers on that net, so the scan enable tree is built here,
+# with every other net held.
+proc scan_enable_nets { block } {
+  set nets {}
+  set queue [list [[$block findBTerm scan_en] getNet]]
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
 if { ![info exists ::env(GRT_REPAIR_DESIGN)] || !$::env(GRT_REPAIR_DESIGN) } {
   proc repair_design_helper { args } {
-    puts "repair_design at global route skipped (GRT_REPAIR_DESIGN = 0)"
+    set block [ord::get_db_block]
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    estimate_parasitics -global_routing
+    set free [scan_enable_nets $block]
+    set held {}
+    foreach net [get_nets *] {
+      if { [lsearch -exact $free [get_full_name $net]] < 0 } {
+        lappend held $net
+      }
+    }
+    puts "Scan enable repair: [llength $free] nets free, [llength $held] held"
+    set_dont_touch $held
+    repair_design -verbose -slew_margin $::env(SLEW_MARGIN)
+    unset_dont_touch $held
+    set fanout 0
+    foreach name [scan_enable_nets $block] {
+      set fanout [expr { max($fanout, [[$block findNet $name] getITermCount] - 1) }]
+    }
+    puts "Scan enable nets after repair: [llength [scan_enable_nets $block]], largest fanout $fanout"
   }
 }
 
