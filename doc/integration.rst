@@ -401,11 +401,9 @@ arrival.
      - source
    * - mean clock arrival at the top's registers, the reference of every
        port budget
-     - no routed figure yet. Tree stage of R30 on placement estimates:
-       490.7 ps at SS, 324.0 ps at FF (R29: 479.8 ps and 316.8 ps). R28's
-       sign-off took its port reference register at 532.0 ps at SS
-     - ``flow/scripts/cts_post.tcl`` report of runs R29 and R30, sign-off
-       of run R28
+     - no released layout yet. Routed top of R31, which does not sign
+       off: 480.0 ps at SS, 375.8 ps at TT, 315.5 ps at FF
+     - sign-off of run R31 (port register skew items)
    * - insertion, port to the latest sink, flat
      - 576.1 ps at 25,407 sinks (R16)
      - ``scripts/flat_sta.sh``, run R16

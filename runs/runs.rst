@@ -433,6 +433,17 @@ a typical view only. Cells are standard cells without taps.
      - slice 0
      - slice 27,005
      - slice 3,832 um2 cells
+   * - R31
+     - top from its route stage on R30's tree (slice signed off again)
+     - 6521629, the build folder (``RUN=R31 make signoff NUM_CORES=12``)
+     - slice SIGNOFF PASS; top routed (0 router violations at the 7th pass), SIGNOFF FAIL on slack, electrical (scan enable unbuffered), clocks (port skew 47.4 ps at SS), IR drop (2.28%) and record; ECO over its limit, not applied
+     - -332.6 (454 endpoints)
+     - -6,099
+     - -11.5 at FF (241 endpoints)
+     - 0
+     - 0
+     - 45,881
+     - 7,161 um2 cells
 
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
@@ -448,9 +459,9 @@ R17), ``R18_post_route_eco.rst`` (R18 and R19), ``R20_eco_wires.rst`` (R20
 to R22), ``R23_path_groups.rst``, ``R24_bank_select.rst``,
 ``R25_eco_corners.rst``, ``R26_views_hold.rst``, ``R27_eco_route.rst``,
 ``R28_gate_passes.rst``, ``R29_rtl_mends.rst``,
-``R30_scan_enable_and_route_mend.rst``.
+``R30_scan_enable_and_route_mend.rst``, ``R31_top_route.rst``.
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
 after global route), ``depth_slice_route.png`` (R30),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global
-route), ``depth_arbiter_congestion_R11.png`` (R11, the north band) and ``depth_arbiter_route.png`` (R25, routed top), drawn by
+route), ``depth_arbiter_congestion_R11.png`` (R11, the north band) and ``depth_arbiter_route.png`` (R31, routed top), drawn by
 ``scripts/layout_image.py``.

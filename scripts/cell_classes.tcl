@@ -77,7 +77,7 @@ set name_rules {
   repair   "long wire buffers"         {^wire[0-9]+$}
   repair   "max capacitance buffers"   {^max_cap[0-9]+$}
   repair   "rebuffered nets"           {^rebuffer[0-9]+$}
-  repair   "split loads"               {^split[0-9]+$}
+  repair   "split loads"               {^split[0-9]*$}
   repair   "cloned drivers"            {^clone[0-9]+$}
   logic    "synthesized"               {^_[0-9]+_$|\$_[A-Z]}
 }

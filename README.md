@@ -13,112 +13,53 @@ hardened partition with five SRAMs placed four times, and `depth_arbiter`,
 the top, which holds the classifier, the late counters, the slot queues, the
 128-entry reorder buffer, the result lanes and the sensor.
 
-![routed top](runs/depth_arbiter_route.png)
+![routed top, R31](runs/depth_arbiter_route.png)
 
 **Status: `depth_slice` signs off at the present RTL and constraints; the
-top does not yet, and the block is not signed off.** The latest layout is
-R30 (`runs/R30_scan_enable_and_route_mend.rst`), `make signoff` at commit
-90c8251 in R29's build folder, with the RTL mends of commit fd96f59 and
-`scan_en` timed in `shift`. Its slice gives SIGNOFF PASS with every check
-(`signoff run --record` at commit 5b5a44e, once the slice's three pending
-rows had nothing left under them): two buffers at the `scan_en` pin and
-hold repair on `scan_en` took hold in `shift` to +28.9 ps at SS and
-+5.0 ps at FF, with setup in `func` at +23.8 ps at SS and static IR drop at
-0.466%. R30's top was stopped in its detailed route, after a global route
-with no overflow and setup and hold at +10 ps on estimates, so it has no
-sign-off. Its detailed route now ends at the 20th pass, and a session of
-its own moves the cells at any marker left and routes again
-(`flow/scripts/drt_mend_top.tcl`), since R29's route kept one marker
-between VDD and a hold buffer under an M5 strap from its 13th pass to its
-53rd. Each figure below names its run, and `runs/runs.rst` gives each
-run's commit (R30: the layout of commit 90c8251, the top's route stage of
-d9a7d6b, the slice's record of 5b5a44e).
+top does not, and the block is not signed off.** The slice gives SIGNOFF
+PASS with every check on R30's layout (`runs/R30_scan_enable_and_route_mend.rst`,
+recorded at commit 5b5a44e), and again as it stood in R31. The latest top
+is R31 (`runs/R31_top_route.rst`), `make signoff` at commit 6521629 on
+R30's tree: the top of the present RTL routed to no router violation, and
+it passes routing, DRC, LVS, power, equivalence, gate simulation, bench and
+mutants, but gives SIGNOFF FAIL on slack (setup -332.6 ps at SS, hold
+-11.5 ps at FF), on electrical and shift timing (the tree stage left the
+scan enable unbuffered), on the port registers' skew at SS (47.4 ps) and
+on static IR drop (2.28%). Two changes to the top's global route stage
+are committed but not yet built: it builds the scan enable tree itself,
+and it ends with a full global route, which routed the five nets behind
+the worst setup misses at their length where the incremental route had
+looped them 360 to 446 um round the slices. The top's best sign-off is
+still R25 (SIGNOFF OPEN, of the RTL before commit fd96f59), where slack
+passed in both modes at every corner. Each figure below names its run,
+and `runs/runs.rst` gives each run's commit (R31: the layout of commit
+6521629; this README's figures of R31 come from that run's reports).
 
-Before R29, `depth_slice` gave SIGNOFF PASS with every check on the
-layout of run R11 (built at commit bc0a833 from an empty build folder),
-signed off again in runs R27 (commit 3b4ae82) and R28 (commit c6b0d00),
-with `scan_en` held by case analysis in `shift`. The top's best run is still
-R25, in a scratch work folder: the top of commit 1e6f384 (registered bank
-selects in the slot queues) from synthesis to route (R24), then the ECO of
-commit 7671e44 and the final stage. R25's sign-off ends SIGNOFF OPEN with
-27 groups passing: slack passes in both modes at every corner (setup
-+4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF), and so do routing,
-DRC, LVS, static IR drop, power and levels. Two items stay open under their
-rows in `signoff/pending`: one slice input pin (`u_slice2/in_data[33]`) at
-65.7 ps of slew at FF against the slice's 55 ps, and the port registers'
-clock skew (48.2 ps from the mean at SS against 45.45 ps). Flat timing
-across both levels fails on R25 (hold -7.6 ps at FF at the slices' queue
-registers).
-
-R26 was built by `make` in the build folder at commit 9ccd8be
-(`runs/R26_views_hold.rst`): slice views with hold constraints measured at
-sharp edges, a tree step that keeps clock gate clusters off delay buffers,
-and flat timing that counts the top's port budgets from the top's own
-registers. Its ECO was not applied, so R26 signs off at its route: SIGNOFF
-FAIL on slack (-38.1 ps at 249 endpoints) and record, open clocks (49.2 ps,
-4 of 1,478 port registers over) and electrical (24 slew pins at SS).
-
-R27 is the ECO on R26's route (`runs/R27_eco_route.rst`). The detailed
-router stops on a pin without an access point on that route whatever the
-ECO changes, and a second route in the same session never converged; the
-ECO now routes in a session of its own after such a stop, which routed
-R26's ECO to no violation in 8 minutes (`make signoff` at commit 3b4ae82).
-Its result was not applied: setup at SS came out 0.7 ps worse (-38.8 ps;
-the total -3,389 to -423 ps), and clock moves that the ECO made for early
-port registers left 20 of them over the limit instead of 4. That
-`make signoff` was stopped after the slice's sign-off (PASS) and the top's
-ECO stage, since the top's final stage would have been R26's again.
-Two more tries of the same ECO in scratch folders, one without the clock
-repair and one with a single delay buffer, were applied: setup at SS
--32.0 ps (38 endpoints) and -35.8 ps, slew 2 pins over at SS and none at
-FF. The setup misses left are the early port registers of the beat gate's
-clones themselves, so the cause lies in the tree step; the clock repair is
-now off unless asked for (`ECO_PORT_CLOCKS`), and the next run starts from
-the tree step.
-
-R28 is `RUN=R28 make signoff NUM_CORES=12` at commit c6b0d00, the top built
-again from its tree stage (`runs/R28_gate_passes.rst`). The tree step now
-judges its gates and clusters again once every cluster hangs (R26's had
-timed each cluster once, as it was hung, and left the beat clones that
-came 40 to 49 ps early). The port registers came within the window once
-routed (39.8 ps at sign-off against 45.45, none over), but 20 of the
-35 clusters now hang on leaves of the gates' tree, which the route makes
-20 to 46 ps later against the register tree's clusters than the estimates
-said, and the paths between the two trees' clusters miss: sign-off gives SIGNOFF
-FAIL on slack (setup -52.3 ps at SS at 253 endpoints, hold -15.7 ps at FF
-at 91), with 34 slew pins over at SS. The ECO did not act (more than its
-limit of 50 failing endpoints), and the final stage took the route as it
-was. The slice signed off again (SIGNOFF PASS, 29 groups). The tree stage
-took 7,177 s, against 59 minutes in R26.
-
-Commit fd96f59 changes the top's RTL for three failing bench tests (see RTL
-freeze), so every top layout figure of R28 and earlier runs is of the RTL
-before it.
 Release 1.0 has not been made.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R30): setup +23.8 ps at SS, hold +5.0 ps at FF (R11: +16.8 ps, +2.0 ps); top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels on R25: setup -4.0 ps at SS (two `rast_data` port paths; +1.6 ps with the flat script's reference of commit 625835f), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers); R26 (make, no ECO): setup -38.1 ps at 249 endpoints, hold +1.4 ps at FF, flat hold -1.3 ps at FF (4 endpoints); R27's ECO on R26's route without the clock repair (scratch, ECO's own extraction): setup -32.0 ps at 38 endpoints; R28 (make, no ECO): setup -52.3 ps at SS (253 endpoints), hold -15.7 ps at FF (91), flat the same | R11, R25, R26, R28 and R30 sign-off, `scripts/flat_sta.sh` on R25, R26 and R28, R27 ECO record |
-| port register skew | within 5% of the period (45.45 ps) of the mean | slice 22.4 ps at SS (R30; R11 25.7 ps); top 48.2 ps at SS on R24's tree, which R25 shares (27 of 1,478 port registers over, open); R26 49.2 ps (4 over); R27's ECO tries 48.3 to 49.4 ps (3 to 20 over, ECO's own figure); 41.5 ps on R15's tree (R22); R28 39.8 ps, none over (sign-off passes port skew) | R11, R22, R24, R26, R28 and R30 sign-off, R27 and R28 ECO records |
-| scan shift | 100 MHz | slice (R30, `scan_en` timed): shift hold +28.9 ps at SS and +5.0 ps at FF, setup +4.1 ns; top (R25, `scan_en` held) shift setup and hold clean; shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains) | R25 and R30 sign-off, `scripts/scan_shift.sh` on R11, R25 and R30 (slice) |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R30): setup +23.8 ps at SS, hold +5.0 ps at FF (R11: +16.8 ps, +2.0 ps); top (R31, present RTL): setup -332.6 ps at SS (454 endpoints, 11 of them behind five looped global routes and the rest at -62.2 ps or better), hold -11.5 ps at FF (241 endpoints); top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels on R25: setup -4.0 ps at SS (two `rast_data` port paths; +1.6 ps with the flat script's reference of commit 625835f), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers); R26 (make, no ECO): setup -38.1 ps at 249 endpoints, hold +1.4 ps at FF, flat hold -1.3 ps at FF (4 endpoints); R27's ECO on R26's route without the clock repair (scratch, ECO's own extraction): setup -32.0 ps at 38 endpoints; R28 (make, no ECO): setup -52.3 ps at SS (253 endpoints), hold -15.7 ps at FF (91), flat the same | R11, R25, R26, R28, R30 and R31 sign-off, `scripts/flat_sta.sh` on R25, R26 and R28, R27 ECO record |
+| port register skew | within 5% of the period (45.45 ps) of the mean | slice 22.4 ps at SS (R30; R11 25.7 ps); top R31 47.4 ps at SS (32 of 1,545 over), 40.4 ps at FF; top 48.2 ps at SS on R24's tree, which R25 shares (27 of 1,478 port registers over, open); R26 49.2 ps (4 over); R27's ECO tries 48.3 to 49.4 ps (3 to 20 over, ECO's own figure); 41.5 ps on R15's tree (R22); R28 39.8 ps, none over (sign-off passes port skew) | R11, R22, R24, R26, R28, R30 and R31 sign-off, R27 and R28 ECO records |
+| scan shift | 100 MHz | slice (R30, `scan_en` timed): shift hold +28.9 ps at SS and +5.0 ps at FF, setup +4.1 ns; top (R31, `scan_en` timed): setup -90.3 ns at SS at every scan enable (unbuffered), hold -11.5 ps at FF (the func misses); top (R25, `scan_en` held) shift setup and hold clean; shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains) | R25 and R30 sign-off, `scripts/scan_shift.sh` on R11, R25 and R30 (slice) |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
 | throughput, pairs of two slots in every beat | 16.0 samples per cycle | 16.0 for each of the six pairs of slots and for three slots in turn (12.0 and 13.6 before commit fd96f59) | bench run test=lane_lending |
-| mean clock arrival at the registers (integration lines it up with 595 ps) | (no figure) | top: R30 tree stage, placement estimates: 490.7 ps at SS, 324.0 ps at FF (R29: 479.8 and 316.8 ps); no routed figure. Slice alone (R30, routed): 281.6 ps at SS, 194.6 ps at FF from its clock pin | `flow/scripts/cts_post.tcl` report on R29 and R30, R30 slice sign-off |
+| mean clock arrival at the registers (integration lines it up with 595 ps) | (no figure) | top, routed R31 (not signed off): 480.0 ps at SS, 375.8 ps at TT, 315.5 ps at FF; no released layout yet. Slice alone (R30, routed): 281.6 ps at SS, 194.6 ps at FF from its clock pin | R31 and R30 sign-off (port skew items) |
 | early result latency | at most 11 cycles to `disp_valid` high | 8 for an isolated quad (9 to its transfer; 10 to the transfer in the bursty walk, figure `early_latency_cycles`) | bench run test=workload at commit 735cafb |
 | coverage | 90% of lines and branches | 100% and 100% on both levels (top 929 lines, 319 branches at commit fd96f59) | R11 and R25 sign-off, `make ci` |
 | mutants | 26 of 30, 14 of 20 in control | pass on both levels | R11 and R25 sign-off |
 | reset in four states | no control output unknown after reset | passes on the RTL and on the R11 slice and R25 top final netlists | `scripts/reset_x_sim.sh` |
-| insertion, flat | at most 595 ps | 562.8 ps at 25,487 sinks; clk port to the slice clock pins 249.2 to 251.7 ps (R25); R26 549.0 ps, 236.9 to 238.0 ps; R28 574.2 ps, 257.5 to 262.7 ps | `scripts/flat_sta.sh` on R25, R26 and R28 |
-| insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R25 flat: 249.2 to 251.7 ps and 311.0 ps; R28 flat: 257.5 to 262.7 ps (two slices over 260) and 311.0 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R25 and R28, R11 views |
+| insertion, flat | at most 595 ps | R31 591.5 ps at 25,487 sinks, clk port to the slice clock pins 238.7 to 242.3 ps; R25 562.8 ps at 25,487 sinks; clk port to the slice clock pins 249.2 to 251.7 ps (R25); R26 549.0 ps, 236.9 to 238.0 ps; R28 574.2 ps, 257.5 to 262.7 ps | `scripts/flat_sta.sh` on R25, R26, R28 and R31 |
+| insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R31 flat: 238.7 to 242.3 ps and 320.5 to 320.6 ps (0.6 ps over, the slice of R30); R25 flat: 249.2 to 251.7 ps and 311.0 ps; R28 flat: 257.5 to 262.7 ps (two slices over 260) and 311.0 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R25, R28 and R31, R11 views |
 | SRAM hold, flat (DR11) | no miss at FF | worst 16.8 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R25 |
 | SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R25): at least 60.8 ps at FF | R11, R25 |
-| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.47% VDD, 0.42% VSS (R30; R11 0.46% and 0.42%); top 1.10% VDD, 1.03% VSS, 0.03% VDD_SENSOR (R25; R16 to R22 1.22% and 1.13%; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11, R16 to R22, R25 and R30 sign-off |
-| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11 and R30); whole block 237.8 mW at TT (R25, each slice counted at its own run's 47.8 mW; R16 and R19 to R22 alike) | R11, R16, R19 to R22 and R25 sign-off |
-| routing, DRC, LVS | as `signoff` judges | slice pass (R11, R30); top pass (R20 to R25, the ECO's databases); R19 failed them (27,651 routing markers) through the ECO's extraction, now mended | R11, R20 to R22, R24 and R25 sign-off |
-| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 43.4 ps (R30; R11 46.4 ps), top 37.1 ps (R25) | R11, R25 and R30 sign-off |
+| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.47% VDD, 0.42% VSS (R30; R11 0.46% and 0.42%); top 2.28% VDD, 1.96% VSS at the gates' tree first level by the reorder SRAMs (R31, open); top 1.10% VDD, 1.03% VSS, 0.03% VDD_SENSOR (R25; R16 to R22 1.22% and 1.13%; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11, R16 to R22, R25, R30 and R31 sign-off |
+| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11 and R30); whole block 239.1 mW at TT (R31); whole block 237.8 mW at TT (R25, each slice counted at its own run's 47.8 mW; R16 and R19 to R22 alike) | R11, R16, R19 to R22 and R25 sign-off |
+| routing, DRC, LVS | as `signoff` judges | slice pass (R11, R30); top pass (R31, no router violation after the 7th pass of detailed route); top pass (R20 to R25, the ECO's databases); R19 failed them (27,651 routing markers) through the ECO's extraction, now mended | R11, R20 to R22, R24, R25 and R31 sign-off |
+| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 43.4 ps (R30; R11 46.4 ps), top 35.4 ps (R31), 37.1 ps (R25) | R11, R25, R30 and R31 sign-off |
 | global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R25 (R24's route) |
 | die | near square | 224.478 x 230.04 um (51,639 um2) | R10 |
 | slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2) | R10 |
@@ -252,19 +193,29 @@ Closed:
   and the ECO cases.
 
 Open (figures in `signoff/pending`, `runs/R24_bank_select.rst`,
-`runs/R25_eco_corners.rst`, `runs/R29_rtl_mends.rst` and
-`runs/R30_scan_enable_and_route_mend.rst`):
+`runs/R25_eco_corners.rst`, `runs/R29_rtl_mends.rst`,
+`runs/R30_scan_enable_and_route_mend.rst` and `runs/R31_top_route.rst`):
 
 - The slice views carry no `scan_en` timing, so at the top the switch of
-  `scan_en` into the slices is timed only by flat timing. The top has not
-  been built to a route with `scan_en` timed.
-- The top of the present RTL has no routed layout. R29's detailed route was
-  stopped at one violation (iteration 53), now mended by its own session
-  after the route, which has run only on a marker set by hand on a slice;
-  R30's top was stopped in its detailed route. The worst setup endpoint of R29 before
-  global-route repair was in the new lane lending
-  (`u_result_output.g_slice[1].odd_row_q[1]`, repaired to +10 ps on
-  estimates).
+  `scan_en` into the slices is timed only by flat timing.
+- The top of the present RTL does not sign off (R31, `runs/R31_top_route.rst`).
+  Its tree stage left the scan enable's second port buffer driving all
+  9,268 scan enables and the slices' `scan_en` pins (205.6 ns of slew at
+  SS, shift setup -90.3 ns), although the same repair_design on that
+  database in a session of its own buffers it; the global route stage now
+  builds that tree itself. The incremental global route after hold repair
+  looped five nets of 61 to 101 um over 360 to 446 um round the slices,
+  behind the worst setup misses (-332.6 to -201.5 ps); the stage now ends
+  with a full global route, which routed them at their length on 2
+  threads in 420 s. The other 443 setup misses are at -62.2 ps or better
+  (341 of them from `u_block_counters` to `u_rast_input`), hold at FF
+  misses by 11.5 ps at 241 endpoints, the port registers' skew is 47.4 ps
+  at SS (32 over), and static IR drop is 2.28% at the gates' tree first
+  level by the reorder SRAMs. Neither global route change has been built
+  into a layout.
+- Flat timing on R31 puts each slice's clock pin 320.5 to 320.6 ps from
+  its sinks at SS, 0.6 ps over the plan's 320 ps (R30's slice, which signs
+  off alone).
 - Hold at the top's tree stage: before repair, about 2,200 endpoints miss
   hold at FF with the 10 ps margin in both R29 and R30 (70.6 ns of
   shortfall in R30), and each tree stage puts in about 4,000 hold buffers
@@ -279,10 +230,9 @@ Open (figures in `signoff/pending`, `runs/R24_bank_select.rst`,
   against it at FF. No fix has been tried
   (`runs/R30_scan_enable_and_route_mend.rst`).
 - The block's mean clock arrival, which integration must line up with the
-  neighbours' 595 ps (`doc/integration.rst`, Clocks), is known only from
-  the tree stages on placement estimates (R29: 479.8 ps at SS, 316.8 ps
-  at FF; R30: 490.7 ps and 324.0 ps) and from R28's sign-off reference
-  register (532.0 ps at SS); the figure of a signed-off layout is open.
+  neighbours' 595 ps (`doc/integration.rst`, Clocks), is known from R31's
+  routed top (480.0 ps at SS, 315.5 ps at FF), which does not sign off;
+  the figure of a released layout is open.
 - The top's tree stage took 3 h 39 min on 12 threads in R30 (89 minutes in
   R29), most of it in its passes over the gates and clusters (68 clusters
   against R29's 45) and in setup repair (32 minutes). It ended at -14.2 ps
@@ -397,7 +347,11 @@ min at one violation. The top's detailed route now ends at its 20th pass,
 and a session of its own then moves the cells at any markers left and
 routes again (`flow/scripts/drt_mend_top.tcl`). R30 took 41 minutes for the
 slice from its tree stage to its views and 3 h 39 min for the top's tree
-stage. Earlier figures: the top's route stage 58
+stage. R31 took 2 h 47 min for the top's route stage (global route
+35 minutes, detailed route 77 minutes to no violation, then about
+50 minutes of antenna checks on one thread, of which only the closing
+check is left), 27 minutes for the ECO, 5 for the final stage and
+50 for the top's sign-off. Earlier figures: the top's route stage 58
 minutes in R26 and 76 minutes in R28, the ECO and final stage about 40
 minutes, the top's sign-off 21 to 42 minutes after the slice's, then flat
 timing, the boundary comparison and the hand-off (about an hour in R28).
