@@ -445,6 +445,24 @@ a typical view only. Cells are standard cells without taps.
      - 45,881
      - 7,161 um2 cells
 
+The clean build of aaceb68 is ``make signoff`` of commit aaceb68 from a
+clean checkout and an empty build folder, outside the runs above; its
+layouts and reports are not kept. Of it only its list of the failing items
+that ``signoff/pending`` did not cover was read. It ends with SIGNOFF FAIL
+on the top: setup -108.3 ps at SS in func (489 of 20,818 endpoints,
+-6.106 ns in all; worst ``u_slot_queues.g_queue[2].second_bank_q[2]`` to
+``u_slice2/in_data[213]``), output setup -2.1 ps at SS (``u_slice2/scan_out[0]``
+to ``scan_out[8]``, 1 of 152 endpoints), hold -2.0 ps at SS (``shd_data[32]``
+to ``u_shader_return.port_data_q[32]``, 1 of 20,811 endpoints), eight more
+slack items, named by number only; the record (hold slack -17.2 ps against
+R25's +3.5 ps, 14 exceptions against 15, 2,676 excepted endpoints against
+2,472); static IR drop 2.2559% VDD (15.8 mV) at
+``clkbuf_1_1_0_clkroot_clk_gates_net`` (118.368, 143.37) um and 1.9391% VSS
+(13.6 mV) at ``clkload0`` (118.314, 143.1) um. The list names no slew
+item, which ``signoff/pending`` covers; since sign-off fails a pending row
+with nothing under it and the list names no such failure, slew failed
+there too, by figures that were not read.
+
 From R5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and hold is the worst over the corners. Cells are all placed cells,
 hold buffers included, without taps and fill.

@@ -18,22 +18,24 @@ the top, which holds the classifier, the late counters, the slot queues, the
 **Status: `depth_slice` signs off at the present RTL and constraints; the
 top does not, and the block is not signed off.** The slice gives SIGNOFF
 PASS with every check on R30's layout (`runs/R30_scan_enable_and_route_mend.rst`,
-recorded at commit 5b5a44e), and again as it stood in R31. The latest top
-is R31 (`runs/R31_top_route.rst`), `make signoff` at commit 6521629 on
-R30's tree: the top of the present RTL routed to no router violation, and
-it passes routing, DRC, LVS, power, equivalence, gate simulation, bench and
-mutants, but gives SIGNOFF FAIL on slack (setup -332.6 ps at SS, hold
--11.5 ps at FF), on electrical and shift timing (the tree stage left the
-scan enable unbuffered), on the port registers' skew at SS (47.4 ps) and
-on static IR drop (2.28%). Two changes to the top's global route stage
-are committed but not yet built: it builds the scan enable tree itself,
-and it ends with a full global route, which routed the five nets behind
-the worst setup misses at their length where the incremental route had
-looped them 360 to 446 um round the slices. The top's best sign-off is
-still R25 (SIGNOFF OPEN, of the RTL before commit fd96f59), where slack
-passed in both modes at every corner. Each figure below names its run,
-and `runs/runs.rst` gives each run's commit (R31: the layout of commit
-6521629; this README's figures of R31 come from that run's reports).
+recorded at commit 5b5a44e), and again as it stood in R31. `make signoff`
+of commit aaceb68 from an empty build folder (the clean build of aaceb68,
+`runs/runs.rst`) runs to its end and gives SIGNOFF FAIL on the top: setup
+-108.3 ps at SS (489 endpoints, the worst from the slot queues' bank
+selects into `u_slice2/in_data`), hold -2.0 ps at SS at the port
+`shd_data[32]` and -17.2 ps at worst, output setup -2.1 ps at
+`scan_out[8]`, eight more slack items, static IR drop 2.26% VDD and 1.94%
+VSS at the gates' tree first-level buffer in the channel between two
+reorder SRAMs, slew, and the record (R25's). These figures come from that
+run's list of failing items, which is all that was read of it;
+`signoff/pending` lists each miss with its figure. Since commit 293e2e4
+the global route stage moves that buffer out of the channel with the
+tree's dummy load beside it; no layout has been built with it. The top's
+last reports that were read in full are R31's (`runs/R31_top_route.rst`),
+on R30's tree. The top's best sign-off is still R25 (SIGNOFF OPEN, of the
+RTL before commit fd96f59), where slack passed in both modes at every
+corner. Each figure below names its run, and `runs/runs.rst` gives each
+run's commit.
 
 Release 1.0 has not been made.
 
@@ -41,7 +43,7 @@ Release 1.0 has not been made.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R30): setup +23.8 ps at SS, hold +5.0 ps at FF (R11: +16.8 ps, +2.0 ps); top (R31, present RTL): setup -332.6 ps at SS (454 endpoints, 11 of them behind five looped global routes and the rest at -62.2 ps or better), hold -11.5 ps at FF (241 endpoints); top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels on R25: setup -4.0 ps at SS (two `rast_data` port paths; +1.6 ps with the flat script's reference of commit 625835f), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers); R26 (make, no ECO): setup -38.1 ps at 249 endpoints, hold +1.4 ps at FF, flat hold -1.3 ps at FF (4 endpoints); R27's ECO on R26's route without the clock repair (scratch, ECO's own extraction): setup -32.0 ps at 38 endpoints; R28 (make, no ECO): setup -52.3 ps at SS (253 endpoints), hold -15.7 ps at FF (91), flat the same | R11, R25, R26, R28, R30 and R31 sign-off, `scripts/flat_sta.sh` on R25, R26 and R28, R27 ECO record |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R30): setup +23.8 ps at SS, hold +5.0 ps at FF (R11: +16.8 ps, +2.0 ps); top (clean build of aaceb68, present RTL): setup -108.3 ps at SS (489 endpoints), hold -2.0 ps at SS, -17.2 ps at worst; top (R31): setup -332.6 ps at SS (454 endpoints, 11 of them behind five looped global routes and the rest at -62.2 ps or better), hold -11.5 ps at FF (241 endpoints); top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels on R25: setup -4.0 ps at SS (two `rast_data` port paths; +1.6 ps with the flat script's reference of commit 625835f), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers); R26 (make, no ECO): setup -38.1 ps at 249 endpoints, hold +1.4 ps at FF, flat hold -1.3 ps at FF (4 endpoints); R27's ECO on R26's route without the clock repair (scratch, ECO's own extraction): setup -32.0 ps at 38 endpoints; R28 (make, no ECO): setup -52.3 ps at SS (253 endpoints), hold -15.7 ps at FF (91), flat the same | R11, R25, R26, R28, R30 and R31 sign-off, the clean build of aaceb68, `scripts/flat_sta.sh` on R25, R26 and R28, R27 ECO record |
 | port register skew | within 5% of the period (45.45 ps) of the mean | slice 22.4 ps at SS (R30; R11 25.7 ps); top R31 47.4 ps at SS (32 of 1,545 over), 40.4 ps at FF; top 48.2 ps at SS on R24's tree, which R25 shares (27 of 1,478 port registers over, open); R26 49.2 ps (4 over); R27's ECO tries 48.3 to 49.4 ps (3 to 20 over, ECO's own figure); 41.5 ps on R15's tree (R22); R28 39.8 ps, none over (sign-off passes port skew) | R11, R22, R24, R26, R28, R30 and R31 sign-off, R27 and R28 ECO records |
 | scan shift | 100 MHz | slice (R30, `scan_en` timed): shift hold +28.9 ps at SS and +5.0 ps at FF, setup +4.1 ns; top (R31, `scan_en` timed): setup -90.3 ns at SS at every scan enable (unbuffered), hold -11.5 ps at FF (the func misses); top (R25, `scan_en` held) shift setup and hold clean; shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains) | R25 and R30 sign-off, `scripts/scan_shift.sh` on R11, R25 and R30 (slice) |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
@@ -56,7 +58,7 @@ Release 1.0 has not been made.
 | insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R31 flat: 238.7 to 242.3 ps and 320.5 to 320.6 ps (0.6 ps over, the slice of R30); R25 flat: 249.2 to 251.7 ps and 311.0 ps; R28 flat: 257.5 to 262.7 ps (two slices over 260) and 311.0 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R25, R28 and R31, R11 views |
 | SRAM hold, flat (DR11) | no miss at FF | worst 16.8 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R25 |
 | SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R25): at least 60.8 ps at FF | R11, R25 |
-| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.47% VDD, 0.42% VSS (R30; R11 0.46% and 0.42%); top 2.28% VDD, 1.96% VSS at the gates' tree first level by the reorder SRAMs (R31, open); top 1.10% VDD, 1.03% VSS, 0.03% VDD_SENSOR (R25; R16 to R22 1.22% and 1.13%; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11, R16 to R22, R25, R30 and R31 sign-off |
+| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.47% VDD, 0.42% VSS (R30; R11 0.46% and 0.42%); top 2.26% VDD, 1.94% VSS at the gates' tree first-level buffer in the reorder SRAMs' channel (clean build of aaceb68, open; R31 2.28% and 1.96% there); top 1.10% VDD, 1.03% VSS, 0.03% VDD_SENSOR (R25; R16 to R22 1.22% and 1.13%; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11, R16 to R22, R25, R30, R31 and the clean build of aaceb68 |
 | power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11 and R30); whole block 239.1 mW at TT (R31); whole block 237.8 mW at TT (R25, each slice counted at its own run's 47.8 mW; R16 and R19 to R22 alike) | R11, R16, R19 to R22 and R25 sign-off |
 | routing, DRC, LVS | as `signoff` judges | slice pass (R11, R30); top pass (R31, no router violation after the 7th pass of detailed route); top pass (R20 to R25, the ECO's databases); R19 failed them (27,651 routing markers) through the ECO's extraction, now mended | R11, R20 to R22, R24, R25 and R31 sign-off |
 | clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 43.4 ps (R30; R11 46.4 ps), top 35.4 ps (R31), 37.1 ps (R25) | R11, R25, R30 and R31 sign-off |
@@ -198,21 +200,23 @@ Open (figures in `signoff/pending`, `runs/R24_bank_select.rst`,
 
 - The slice views carry no `scan_en` timing, so at the top the switch of
   `scan_en` into the slices is timed only by flat timing.
-- The top of the present RTL does not sign off (R31, `runs/R31_top_route.rst`).
-  Its tree stage left the scan enable's second port buffer driving all
-  9,268 scan enables and the slices' `scan_en` pins (205.6 ns of slew at
-  SS, shift setup -90.3 ns), although the same repair_design on that
-  database in a session of its own buffers it; the global route stage now
-  builds that tree itself. The incremental global route after hold repair
-  looped five nets of 61 to 101 um over 360 to 446 um round the slices,
-  behind the worst setup misses (-332.6 to -201.5 ps); the stage now ends
-  with a full global route, which routed them at their length on 2
-  threads in 420 s. The other 443 setup misses are at -62.2 ps or better
-  (341 of them from `u_block_counters` to `u_rast_input`), hold at FF
-  misses by 11.5 ps at 241 endpoints, the port registers' skew is 47.4 ps
-  at SS (32 over), and static IR drop is 2.28% at the gates' tree first
-  level by the reorder SRAMs. Neither global route change has been built
-  into a layout.
+- The top of the present RTL does not sign off. In the clean build of
+  commit aaceb68: setup -108.3 ps at SS (489 of 20,818 endpoints, -6.1 ns
+  in all; worst `u_slot_queues.g_queue[2].second_bank_q[2]` to
+  `u_slice2/in_data[213]`), hold -2.0 ps at SS (`shd_data[32]` to
+  `u_shader_return.port_data_q[32]`) and -17.2 ps at worst, output setup
+  -2.1 ps (`u_slice2/scan_out[0]` to `scan_out[8]`), eight more slack items
+  that its list names by number only, slew, static IR drop (2.26% VDD,
+  1.94% VSS at `clkbuf_1_1_0_clkroot_clk_gates_net` and its dummy load
+  `clkload0`, in the 8 um channel between the reorder SRAMs b and c), and
+  the record: 14 exceptions over 2,676 endpoints against R25's 15 over
+  2,472, and the hold slack. None of these paths has been analysed. The
+  global route stage moves that clock buffer and its dummy load out of the
+  channel since commit 293e2e4, not yet built. In R31, on R30's tree,
+  shift setup missed by 90.3 ns (the scan enable unbuffered; the global
+  route stage builds that tree), setup by 332.6 ps behind five nets looped
+  round the slices (the stage ends with a full global route), and the port
+  registers' skew was 47.4 ps at SS (32 over).
 - Flat timing on R31 puts each slice's clock pin 320.5 to 320.6 ps from
   its sinks at SS, 0.6 ps over the plan's 320 ps (R30's slice, which signs
   off alone).
@@ -339,7 +343,8 @@ writes the hand-off views. The slice's sign-off and own checks run beside
 the top's layout, the top's own checks beside its sign-off, and the
 boundary comparison beside the hand-off; the top's sign-off starts once
 the slice's has ended, since its levels group reads the slice's report.
-From an empty build folder it has not yet run to its end. R29 on 12
+From an empty build folder it runs to its end (the clean build of commit
+aaceb68, whose time is not known here). R29 on 12
 threads took 37 minutes for the slice to its views, 10 minutes for the
 top's synthesis to placement, 89 minutes for the top's tree stage and 31
 minutes for its global route; its detailed route was stopped after 2 h 18
