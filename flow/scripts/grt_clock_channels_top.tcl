@@ -2,10 +2,10 @@
 # Sourced by grt_pre_top.tcl before the global route. The tree builder puts
 # a branch buffer at the centre of its loads, which for the spine is the
 # 8 um channel between the reorder macros b and c, and puts its dummy loads
-# (clkload*, inverters and buffers whose output drives no net) beside it.
-# There the M1 rails are short and fed through few M5 straps, and a clock
-# buffer of the gates' tree's first level there, with its dummy load, is
-# the top's worst static IR drop (runs/R31_top_route.rst).
+# (clkload*, inverters, clock inverters and buffers whose output drives no
+# net) beside it. There the M1 rails are short and fed through few M5
+# straps, and a clock buffer of the gates' tree's first level there, with
+# its dummy load, is the top's worst static IR drop (runs/R31_top_route.rst).
 #
 # clear_clock_channels moves every branch buffer (a clock buffer whose loads
 # are all buffers, dummy loads aside) that stands in a channel narrower than
@@ -42,9 +42,11 @@ proc macro_channels { block width } {
   return $channels
 }
 
-# A dummy load of the tree: a buffer or inverter whose output drives no net.
+# A dummy load of the tree: a buffer or inverter (INV*, or the clock
+# inverters CKINV*) whose output drives no net.
 proc dummy_load { inst } {
-  if { ![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]] } {
+  set master [[$inst getMaster] getName]
+  if { ![string match BUF* $master] && ![string match INV* $master] && ![string match CKINV* $master] } {
     return 0
   }
   foreach iterm [$inst getITerms] {
