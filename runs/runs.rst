@@ -444,6 +444,17 @@ a typical view only. Cells are standard cells without taps.
      - 0
      - 45,881
      - 7,161 um2 cells
+   * - R32
+     - both, from an empty build folder
+     - 293e2e4 (aaceb68 and the first dummy load rule of the clock channels), ``RUN=R32 make signoff NUM_CORES=12``
+     - slice SIGNOFF PASS with the recorded figures (record passes) and its own checks pass; top tree stage (11,015 s), equal to R30's (-14.19 ps setup and -20.04 ps hold on estimates, 4,161 hold buffers); stopped in the global route stage, whose clock channel rule left ``clkbuf_1_1_0_clkroot_clk_gates_net`` and its dummy load, a ``CKINVDCx9p33``, in the reorder SRAMs' channel (the rule now takes clock inverters as dummy loads, commit 653e380)
+     - slice +23.8; top -14.2 after the tree (estimate)
+     - slice 0
+     - slice +5.0 at FF
+     - not run
+     - slice 0
+     - slice 27,005
+     - slice 3,832 um2 cells
 
 The clean build of aaceb68 is ``make signoff`` of commit aaceb68 from a
 clean checkout and an empty build folder, outside the runs above; its

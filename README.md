@@ -18,7 +18,9 @@ the top, which holds the classifier, the late counters, the slot queues, the
 **Status: `depth_slice` signs off at the present RTL and constraints; the
 top does not, and the block is not signed off.** The slice gives SIGNOFF
 PASS with every check on R30's layout (`runs/R30_scan_enable_and_route_mend.rst`,
-recorded at commit 5b5a44e), and again as it stood in R31. `make signoff`
+recorded at commit 5b5a44e), again as it stood in R31, and from an
+empty build folder in R32 (commit 293e2e4), with the recorded figures.
+`make signoff`
 of commit aaceb68 from an empty build folder (the clean build of aaceb68,
 `runs/runs.rst`) runs to its end and gives SIGNOFF FAIL on the top: setup
 -108.3 ps at SS (489 endpoints, the worst from the slot queues' bank
@@ -28,7 +30,7 @@ selects into `u_slice2/in_data`), hold -2.0 ps at SS at the port
 VSS at the gates' tree first-level buffer in the channel between two
 reorder SRAMs, slew, and the record (R25's). These figures come from that
 run's list of failing items, which is all that was read of it;
-`signoff/pending` lists each miss with its figure. Since commit 293e2e4
+`signoff/pending` lists each miss with its figure. Since commit 653e380
 the global route stage moves that buffer out of the channel with the
 tree's dummy load beside it; no layout has been built with it. The top's
 last reports that were read in full are R31's (`runs/R31_top_route.rst`),
@@ -212,7 +214,7 @@ Open (figures in `signoff/pending`, `runs/R24_bank_select.rst`,
   the record: 14 exceptions over 2,676 endpoints against R25's 15 over
   2,472, and the hold slack. None of these paths has been analysed. The
   global route stage moves that clock buffer and its dummy load out of the
-  channel since commit 293e2e4, not yet built. In R31, on R30's tree,
+  channel since commit 653e380, not yet built. In R31, on R30's tree,
   shift setup missed by 90.3 ns (the scan enable unbuffered; the global
   route stage builds that tree), setup by 332.6 ps behind five nets looped
   round the slices (the stage ends with a full global route), and the port
@@ -350,7 +352,10 @@ top's synthesis to placement, 89 minutes for the top's tree stage and 31
 minutes for its global route; its detailed route was stopped after 2 h 18
 min at one violation. The top's detailed route now ends at its 20th pass,
 and a session of its own then moves the cells at any markers left and
-routes again (`flow/scripts/drt_mend_top.tcl`). R30 took 41 minutes for the
+routes again (`flow/scripts/drt_mend_top.tcl`). R32, from an empty build
+folder on 12 threads, took 37 minutes for the
+slice to its views, 12 minutes for the top's synthesis to placement and
+3 h 4 min for the top's tree stage. R30 took 41 minutes for the
 slice from its tree stage to its views and 3 h 39 min for the top's tree
 stage. R31 took 2 h 47 min for the top's route stage (global route
 35 minutes, detailed route 77 minutes to no violation, then about
