@@ -401,9 +401,9 @@ arrival.
      - source
    * - mean clock arrival at the top's registers, the reference of every
        port budget
-     - no released layout yet. Routed top of R31, which does not sign
-       off: 480.0 ps at SS, 375.8 ps at TT, 315.5 ps at FF
-     - sign-off of run R31 (port register skew items)
+     - no released layout yet. Routed top of R33, which does not sign
+       off: 471.1 ps at SS, 368.1 ps at TT, 308.4 ps at FF
+     - sign-off of run R33 (port register skew items)
    * - insertion, port to the latest sink, flat
      - 576.1 ps at 25,407 sinks (R16)
      - ``scripts/flat_sta.sh``, run R16

@@ -455,6 +455,17 @@ a typical view only. Cells are standard cells without taps.
      - slice 0
      - slice 27,005
      - slice 3,832 um2 cells
+   * - R33
+     - top from its route stage on R32's tree (slice signed off again)
+     - cabb084, the build folder (``RUN=R33 make signoff NUM_CORES=12``), run to its end
+     - slice SIGNOFF PASS; top routed (0 router violations at the 8th pass), ECO over its limit, not applied; SIGNOFF FAIL on the empty IR drop row (1.18% VDD, 1.13% VSS pass) and port register skew (47.3 ps at SS), open on slack, slew and record (``R33_signoff_of_main.rst``)
+     - -88.3 (335 endpoints); shift -4,817.2 at the sensor domain's scan enables
+     - -3,956
+     - -13.4 at FF (223 endpoints); shift -23.7 at FF (226)
+     - 0
+     - 0
+     - 46,162
+     - 7,234 um2 cells
 
 The clean build of aaceb68 is ``make signoff`` of commit aaceb68 from a
 clean checkout and an empty build folder, outside the runs above; its
@@ -488,9 +499,10 @@ R17), ``R18_post_route_eco.rst`` (R18 and R19), ``R20_eco_wires.rst`` (R20
 to R22), ``R23_path_groups.rst``, ``R24_bank_select.rst``,
 ``R25_eco_corners.rst``, ``R26_views_hold.rst``, ``R27_eco_route.rst``,
 ``R28_gate_passes.rst``, ``R29_rtl_mends.rst``,
-``R30_scan_enable_and_route_mend.rst``, ``R31_top_route.rst``.
+``R30_scan_enable_and_route_mend.rst``, ``R31_top_route.rst``,
+``R33_signoff_of_main.rst``.
 Pictures: ``depth_slice_place.png`` (R3), ``depth_arbiter_place.png`` (R8
 after global route), ``depth_slice_route.png`` (R30),
 ``depth_arbiter_congestion.png`` (R7, the overflow of the first global
-route), ``depth_arbiter_congestion_R11.png`` (R11, the north band) and ``depth_arbiter_route.png`` (R31, routed top), drawn by
+route), ``depth_arbiter_congestion_R11.png`` (R11, the north band) and ``depth_arbiter_route.png`` (R33, routed top), drawn by
 ``scripts/layout_image.py``.

@@ -13,31 +13,29 @@ hardened partition with five SRAMs placed four times, and `depth_arbiter`,
 the top, which holds the classifier, the late counters, the slot queues, the
 128-entry reorder buffer, the result lanes and the sensor.
 
-![routed top, R31](runs/depth_arbiter_route.png)
+![routed top, R33](runs/depth_arbiter_route.png)
 
 **Status: `depth_slice` signs off at the present RTL and constraints; the
 top does not, and the block is not signed off.** The slice gives SIGNOFF
 PASS with every check on R30's layout (`runs/R30_scan_enable_and_route_mend.rst`,
-recorded at commit 5b5a44e), again as it stood in R31, and from an
-empty build folder in R32 (commit 293e2e4), with the recorded figures.
-`make signoff`
-of commit aaceb68 from an empty build folder (the clean build of aaceb68,
-`runs/runs.rst`) runs to its end and gives SIGNOFF FAIL on the top: setup
--108.3 ps at SS (489 endpoints, the worst from the slot queues' bank
-selects into `u_slice2/in_data`), hold -2.0 ps at SS at the port
-`shd_data[32]` and -17.2 ps at worst, output setup -2.1 ps at
-`scan_out[8]`, eight more slack items, static IR drop 2.26% VDD and 1.94%
-VSS at the gates' tree first-level buffer in the channel between two
-reorder SRAMs, slew, and the record (R25's). These figures come from that
-run's list of failing items, which is all that was read of it;
-`signoff/pending` lists each miss with its figure. Since commit 653e380
-the global route stage moves that buffer out of the channel with the
-tree's dummy load beside it; no layout has been built with it. The top's
-last reports that were read in full are R31's (`runs/R31_top_route.rst`),
-on R30's tree. The top's best sign-off is still R25 (SIGNOFF OPEN, of the
-RTL before commit fd96f59), where slack passed in both modes at every
-corner. Each figure below names its run, and `runs/runs.rst` gives each
-run's commit.
+recorded at commit 5b5a44e), and again in R32 (from an empty build folder)
+and R33, with the recorded figures. R33 is `make signoff` of commit
+cabb084 run to its end (`runs/R33_signoff_of_main.rst`); it gives SIGNOFF
+FAIL on the top only for the pending row of IR drop, which nothing failed
+under (the row is gone since), and otherwise fails only items that
+`signoff/pending` lists, each with its R33 figure: setup -88.3 ps at SS
+in func (335 endpoints, the worst from the slot queues' bank selects into
+`u_slice2/in_data`), hold -13.4 ps at FF in func (223 endpoints), shift
+setup -4.8 ns at SS from `scan_en` into the sensor domain's scan enables
+(33 endpoints) and shift hold -23.7 ps at FF (226 endpoints), port
+register skew 47.3 ps at SS (34 of 1,545 over 45.45 ps), slew (41 pins,
+40 of them on one net behind a placement buffer), and the record (R25's).
+Static IR drop passes (1.18% VDD, 1.13% VSS), as do routing, DRC, LVS,
+crossings, power and the rest. The documents and `signoff/pending` of the
+landed commit differ from cabb084's, and no input of a layout stage does.
+The top's best sign-off is still R25 (SIGNOFF OPEN, of the RTL before
+commit fd96f59), where slack passed in both modes at every corner. Each
+figure below names its run, and `runs/runs.rst` gives each run's commit.
 
 Release 1.0 has not been made.
 
@@ -45,25 +43,25 @@ Release 1.0 has not been made.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R30): setup +23.8 ps at SS, hold +5.0 ps at FF (R11: +16.8 ps, +2.0 ps); top (clean build of aaceb68, present RTL): setup -108.3 ps at SS (489 endpoints), hold -2.0 ps at SS, -17.2 ps at worst; top (R31): setup -332.6 ps at SS (454 endpoints, 11 of them behind five looped global routes and the rest at -62.2 ps or better), hold -11.5 ps at FF (241 endpoints); top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels on R25: setup -4.0 ps at SS (two `rast_data` port paths; +1.6 ps with the flat script's reference of commit 625835f), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers); R26 (make, no ECO): setup -38.1 ps at 249 endpoints, hold +1.4 ps at FF, flat hold -1.3 ps at FF (4 endpoints); R27's ECO on R26's route without the clock repair (scratch, ECO's own extraction): setup -32.0 ps at 38 endpoints; R28 (make, no ECO): setup -52.3 ps at SS (253 endpoints), hold -15.7 ps at FF (91), flat the same | R11, R25, R26, R28, R30 and R31 sign-off, the clean build of aaceb68, `scripts/flat_sta.sh` on R25, R26 and R28, R27 ECO record |
-| port register skew | within 5% of the period (45.45 ps) of the mean | slice 22.4 ps at SS (R30; R11 25.7 ps); top R31 47.4 ps at SS (32 of 1,545 over), 40.4 ps at FF; top 48.2 ps at SS on R24's tree, which R25 shares (27 of 1,478 port registers over, open); R26 49.2 ps (4 over); R27's ECO tries 48.3 to 49.4 ps (3 to 20 over, ECO's own figure); 41.5 ps on R15's tree (R22); R28 39.8 ps, none over (sign-off passes port skew) | R11, R22, R24, R26, R28, R30 and R31 sign-off, R27 and R28 ECO records |
-| scan shift | 100 MHz | slice (R30, `scan_en` timed): shift hold +28.9 ps at SS and +5.0 ps at FF, setup +4.1 ns; top (R31, `scan_en` timed): setup -90.3 ns at SS at every scan enable (unbuffered), hold -11.5 ps at FF (the func misses); top (R25, `scan_en` held) shift setup and hold clean; shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains) | R25 and R30 sign-off, `scripts/scan_shift.sh` on R11, R25 and R30 (slice) |
+| clock, func, SS and FF, 5% OCV | 909 ps, 27/8 ps uncertainty | slice (R30): setup +23.8 ps at SS, hold +5.0 ps at FF (R11: +16.8 ps, +2.0 ps); top (R33, present RTL): setup -88.3 ps at SS (335 endpoints), hold -13.4 ps at FF (223 endpoints); flat across both levels on R33: setup -79.0 ps at SS (359 endpoints), hold -13.4 ps at FF (223); top (R31): setup -332.6 ps at SS (454 endpoints, 11 of them behind five looped global routes and the rest at -62.2 ps or better), hold -11.5 ps at FF (241 endpoints); top (R25): setup +4.0 ps at SS, hold +5.4 ps at SS and +4.1 ps at FF (R22: setup -31.7 ps at 75 endpoints); flat across both levels on R25: setup -4.0 ps at SS (two `rast_data` port paths; +1.6 ps with the flat script's reference of commit 625835f), hold +5.4 ps at SS and -7.6 ps at FF (29 endpoints at the slices' queue registers); R26 (make, no ECO): setup -38.1 ps at 249 endpoints, hold +1.4 ps at FF, flat hold -1.3 ps at FF (4 endpoints); R27's ECO on R26's route without the clock repair (scratch, ECO's own extraction): setup -32.0 ps at 38 endpoints; R28 (make, no ECO): setup -52.3 ps at SS (253 endpoints), hold -15.7 ps at FF (91), flat the same | R11, R25, R26, R28, R30, R31 and R33 sign-off, `scripts/flat_sta.sh` on R25, R26, R28 and R33, R27 ECO record |
+| port register skew | within 5% of the period (45.45 ps) of the mean | slice 22.4 ps at SS (R30; R11 25.7 ps); top R33 47.3 ps at SS (34 of 1,545 over), 42.6 ps at TT, 41.8 ps at FF; top R31 47.4 ps at SS (32 of 1,545 over), 40.4 ps at FF; top 48.2 ps at SS on R24's tree, which R25 shares (27 of 1,478 port registers over, open); R26 49.2 ps (4 over); R27's ECO tries 48.3 to 49.4 ps (3 to 20 over, ECO's own figure); 41.5 ps on R15's tree (R22); R28 39.8 ps, none over (sign-off passes port skew) | R11, R22, R24, R26, R28, R30, R31 and R33 sign-off, R27 and R28 ECO records |
+| scan shift | 100 MHz | slice (R30, `scan_en` timed): shift hold +28.9 ps at SS and +5.0 ps at FF, setup +4.1 ns; top (R33, `scan_en` timed): setup -4.8 ns at SS at the 33 scan enables of the sensor domain (the 909 ps bound from clk to sensor_clk counts the port's 4 ns input delay), hold -23.7 ps at FF (226 endpoints) from `scan_en`; top (R31, `scan_en` timed): setup -90.3 ns at SS at every scan enable (unbuffered), hold -11.5 ps at FF (the func misses); top (R25, `scan_en` held) shift setup and hold clean; shift simulation passes through every chain on both final netlists (slice: 4 chains, 1,077 cycles; top: 20 chains) | R25, R30 and R33 sign-off, `scripts/scan_shift.sh` on R11, R25, R30 (slice) and R33 |
 | throughput, bursty four-tile walk | 16.0 samples per cycle | 16.0 | bench run test=workload |
 | throughput, one slot | follows `SAMPLES_PER_CYCLE` (8) | 8.0 | bench run test=one_slot |
 | throughput, pairs of two slots in every beat | 16.0 samples per cycle | 16.0 for each of the six pairs of slots and for three slots in turn (12.0 and 13.6 before commit fd96f59) | bench run test=lane_lending |
-| mean clock arrival at the registers (integration lines it up with 595 ps) | (no figure) | top, routed R31 (not signed off): 480.0 ps at SS, 375.8 ps at TT, 315.5 ps at FF; no released layout yet. Slice alone (R30, routed): 281.6 ps at SS, 194.6 ps at FF from its clock pin | R31 and R30 sign-off (port skew items) |
+| mean clock arrival at the registers (integration lines it up with 595 ps) | (no figure) | top, routed R33 (not signed off): 471.1 ps at SS, 368.1 ps at TT, 308.4 ps at FF; R31 480.0, 375.8 and 315.5 ps; no released layout yet. Slice alone (R30, routed): 281.6 ps at SS, 194.6 ps at FF from its clock pin | R33, R31 and R30 sign-off (port skew items) |
 | early result latency | at most 11 cycles to `disp_valid` high | 8 for an isolated quad (9 to its transfer; 10 to the transfer in the bursty walk, figure `early_latency_cycles`) | bench run test=workload at commit 735cafb |
 | coverage | 90% of lines and branches | 100% and 100% on both levels (top 929 lines, 319 branches at commit fd96f59) | R11 and R25 sign-off, `make ci` |
 | mutants | 26 of 30, 14 of 20 in control | pass on both levels | R11 and R25 sign-off |
 | reset in four states | no control output unknown after reset | passes on the RTL and on the R11 slice and R25 top final netlists | `scripts/reset_x_sim.sh` |
-| insertion, flat | at most 595 ps | R31 591.5 ps at 25,487 sinks, clk port to the slice clock pins 238.7 to 242.3 ps; R25 562.8 ps at 25,487 sinks; clk port to the slice clock pins 249.2 to 251.7 ps (R25); R26 549.0 ps, 236.9 to 238.0 ps; R28 574.2 ps, 257.5 to 262.7 ps | `scripts/flat_sta.sh` on R25, R26, R28 and R31 |
-| insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R31 flat: 238.7 to 242.3 ps and 320.5 to 320.6 ps (0.6 ps over, the slice of R30); R25 flat: 249.2 to 251.7 ps and 311.0 ps; R28 flat: 257.5 to 262.7 ps (two slices over 260) and 311.0 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R25, R28 and R31, R11 views |
-| SRAM hold, flat (DR11) | no miss at FF | worst 16.8 ps at the SRAM inputs in func | `scripts/flat_sta.sh` on R25 |
-| SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat (R25): at least 60.8 ps at FF | R11, R25 |
-| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.47% VDD, 0.42% VSS (R30; R11 0.46% and 0.42%); top 2.26% VDD, 1.94% VSS at the gates' tree first-level buffer in the reorder SRAMs' channel (clean build of aaceb68, open; R31 2.28% and 1.96% there); top 1.10% VDD, 1.03% VSS, 0.03% VDD_SENSOR (R25; R16 to R22 1.22% and 1.13%; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11, R16 to R22, R25, R30, R31 and the clean build of aaceb68 |
-| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11 and R30); whole block 239.1 mW at TT (R31); whole block 237.8 mW at TT (R25, each slice counted at its own run's 47.8 mW; R16 and R19 to R22 alike) | R11, R16, R19 to R22 and R25 sign-off |
-| routing, DRC, LVS | as `signoff` judges | slice pass (R11, R30); top pass (R31, no router violation after the 7th pass of detailed route); top pass (R20 to R25, the ECO's databases); R19 failed them (27,651 routing markers) through the ECO's extraction, now mended | R11, R20 to R22, R24, R25 and R31 sign-off |
-| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 43.4 ps (R30; R11 46.4 ps), top 35.4 ps (R31), 37.1 ps (R25) | R11, R25, R30 and R31 sign-off |
+| insertion, flat | at most 595 ps | R33 590.7 ps at 25,487 sinks, clk port to the slice clock pins 206.0 to 212.6 ps; R31 591.5 ps at 25,487 sinks, clk port to the slice clock pins 238.7 to 242.3 ps; R25 562.8 ps at 25,487 sinks; clk port to the slice clock pins 249.2 to 251.7 ps (R25); R26 549.0 ps, 236.9 to 238.0 ps; R28 574.2 ps, 257.5 to 262.7 ps | `scripts/flat_sta.sh` on R25, R26, R28, R31 and R33 |
+| insertion split | at most 260 ps to the slice clock pins and 320 ps inside the slice, derated (plan, restated from the built slice; first 300 and 250) | R33 flat: 206.0 to 212.6 ps and 320.6 to 320.8 ps (0.8 ps over, the slice of R30); R31 flat: 238.7 to 242.3 ps and 320.5 to 320.6 ps (0.6 ps over, the slice of R30); R25 flat: 249.2 to 251.7 ps and 311.0 ps; R28 flat: 257.5 to 262.7 ps (two slices over 260) and 311.0 ps; slice mean 264.6 ps at SS without derate (R11 views) | `scripts/flat_sta.sh` on R25, R28, R31 and R33, R11 views |
+| SRAM hold, flat (DR11) | no miss at FF | worst 58.0 ps at the SRAM inputs in func (R33); 16.8 ps (R25) | `scripts/flat_sta.sh` on R25 and R33 |
+| SRAM clock advance | at least 50 ps at FF, at most 140 ps at SS (plan, from the slice's slacks) | slice after the tree (R11): 74 to 100 ps at FF, 110 to 138 ps at SS, SRAM input hold +56.7 ps at FF and setup +102.9 ps at SS; flat: at least 88.6 ps at FF (R33), 60.8 ps (R25) | R11, R25, R33 |
+| static IR drop | 0.5% slice, 1.5% top, every rail | slice 0.47% VDD, 0.42% VSS (R30; R11 0.46% and 0.42%); top 1.18% VDD, 1.13% VSS, 0.03% VDD_SENSOR (R33, the branch buffers and their dummy loads out of the macro channels); 2.26% VDD, 1.94% VSS with the gates' tree first-level buffer in the reorder SRAMs' channel (the clean build of aaceb68; R31 2.28% and 1.96% there); top 1.10% VDD, 1.03% VSS, 0.03% VDD_SENSOR (R25; R16 to R22 1.22% and 1.13%; R15 2.07% and 2.19%, before the branch buffers left the macro channels) | R11, R16 to R22, R25, R30, R31, R33 and the clean build of aaceb68 |
+| power (estimate, typical SRAM models) | about 121 mA at 0.7 V for the block (plan) | slice 47.8 mW at TT (R11 and R30); whole block 239.2 mW at TT (R33), 239.1 mW (R31); whole block 237.8 mW at TT (R25, each slice counted at its own run's 47.8 mW; R16 and R19 to R22 alike) | R11, R16, R19 to R22, R25, R31 and R33 sign-off |
+| routing, DRC, LVS | as `signoff` judges | slice pass (R11, R30); top pass (R33, no router violation at the end of detailed route, no ECO applied); top pass (R31, no router violation after the 7th pass of detailed route); top pass (R20 to R25, the ECO's databases); R19 failed them (27,651 routing markers) through the ECO's extraction, now mended | R11, R20 to R22, R24, R25, R31 and R33 sign-off |
+| clock slew at TT | at most 60 ps (sign-off's ASAP7 rule) | slice 43.4 ps (R30; R11 46.4 ps), top 37.7 ps (R33), 35.4 ps (R31), 37.1 ps (R25) | R11, R25, R30, R31 and R33 sign-off |
 | global-route overflow in the spine band (DR12) | none | none (no overflow in the die) | `scripts/check_spine_overflow.tcl` on R25 (R24's route) |
 | die | near square | 224.478 x 230.04 um (51,639 um2) | R10 |
 | slice outline | about 4:3, 54% at first synthesis | 80.19 x 106.65 um (8,552 um2) | R10 |
@@ -161,7 +159,10 @@ Closed:
   gates' tree branch buffer standing in the 8 um channel between two
   reorder macros. Branch clock buffers now move out of such channels before
   the global route (`flow/scripts/grt_clock_channels_top.tcl`), and R16
-  drops 1.22% and 1.12% against 1.5%.
+  drops 1.22% and 1.12% against 1.5%. Dummy loads of the tree move with
+  their buffer: R33 drops 1.18% VDD and 1.13% VSS, where the clean build
+  of aaceb68, with a buffer and its dummy load left in a channel, dropped
+  2.26% and 1.94%.
 - The slices' clock against the top's registers: balanced at global route
   (`flow/scripts/grt_slice_clock_top.tcl`), so that R16's slices' registers
   come 8 ps after the top's on extracted parasitics, where R15's came
@@ -190,7 +191,8 @@ Closed:
   and final top, with two bad cases in the sensor keep-out; R29's placed
   top and CI's (commit 3addcb5) pass it. The crossing into the sensor
   reset flag's synchronizer names its source register
-  (`u_sensor_control.sensor_ready_q`); the next top sign-off judges it.
+  (`u_sensor_control.sensor_ready_q`); R33's crossings check passes it
+  in both modes, with its other nine items.
 - Own checks with their failing inputs: scan shift, the four-state reset
   run, the threshold crossing, SLVT share, outline and channels, spine band
   overflow, flat insertion and SRAM clock, cell classes, the hand-off checks
@@ -198,29 +200,30 @@ Closed:
 
 Open (figures in `signoff/pending`, `runs/R24_bank_select.rst`,
 `runs/R25_eco_corners.rst`, `runs/R29_rtl_mends.rst`,
-`runs/R30_scan_enable_and_route_mend.rst` and `runs/R31_top_route.rst`):
+`runs/R30_scan_enable_and_route_mend.rst`, `runs/R31_top_route.rst` and
+`runs/R33_signoff_of_main.rst`):
 
 - The slice views carry no `scan_en` timing, so at the top the switch of
   `scan_en` into the slices is timed only by flat timing.
-- The top of the present RTL does not sign off. In the clean build of
-  commit aaceb68: setup -108.3 ps at SS (489 of 20,818 endpoints, -6.1 ns
-  in all; worst `u_slot_queues.g_queue[2].second_bank_q[2]` to
-  `u_slice2/in_data[213]`), hold -2.0 ps at SS (`shd_data[32]` to
-  `u_shader_return.port_data_q[32]`) and -17.2 ps at worst, output setup
-  -2.1 ps (`u_slice2/scan_out[0]` to `scan_out[8]`), eight more slack items
-  that its list names by number only, slew, static IR drop (2.26% VDD,
-  1.94% VSS at `clkbuf_1_1_0_clkroot_clk_gates_net` and its dummy load
-  `clkload0`, in the 8 um channel between the reorder SRAMs b and c), and
-  the record: 14 exceptions over 2,676 endpoints against R25's 15 over
-  2,472, and the hold slack. None of these paths has been analysed. The
-  global route stage moves that clock buffer and its dummy load out of the
-  channel since commit 653e380, not yet built. In R31, on R30's tree,
-  shift setup missed by 90.3 ns (the scan enable unbuffered; the global
-  route stage builds that tree), setup by 332.6 ps behind five nets looped
-  round the slices (the stage ends with a full global route), and the port
-  registers' skew was 47.4 ps at SS (32 over).
-- Flat timing on R31 puts each slice's clock pin 320.5 to 320.6 ps from
-  its sinks at SS, 0.6 ps over the plan's 320 ps (R30's slice, which signs
+- The top of the present RTL does not sign off. In R33 (`make signoff`
+  of commit cabb084, `runs/R33_signoff_of_main.rst`): setup -88.3 ps at SS
+  in func (335 of 20,818 endpoints, -3.956 ns in all; worst
+  `u_slot_queues.g_queue[2].second_bank_q[2]` to `u_slice2/in_data[193]`),
+  hold -13.4 ps at FF in func (223 endpoints; worst
+  `u_config_decode.depth_state[22]` to
+  `u_slot_queues.g_queue[0].g_lane[3].stored_q[26]`), shift setup -4.8 ns
+  at SS, -4.4 ns at TT and -4.2 ns at FF at the 33 scan enables of the
+  sensor domain (the shift SDC's 909 ps bound from clk to sensor_clk
+  covers `scan_en`, whose input delay is 4 ns), shift hold -6.6, -14.3 and
+  -23.7 ps at SS, TT and FF from `scan_en` (3, 3 and 226 endpoints), port
+  register skew 47.3 ps at SS (34 of 1,545 over), slew (41 pins at SS: 40
+  on `net10805`, which the placement buffer `place10810` drives with 78
+  loads, up to 419.3 ps against 320 ps; at FF also four slice input pins,
+  up to 76.7 ps against the views' 55 ps), and the record (R25's). The ECO
+  was over its limit and left the route as it was. None of these paths
+  has been analysed further.
+- Flat timing on R33 puts each slice's clock pin 320.6 to 320.8 ps from
+  its sinks at SS, 0.8 ps over the plan's 320 ps (R30's slice, which signs
   off alone).
 - Hold at the top's tree stage: before repair, about 2,200 endpoints miss
   hold at FF with the 10 ps margin in both R29 and R30 (70.6 ns of
@@ -236,8 +239,8 @@ Open (figures in `signoff/pending`, `runs/R24_bank_select.rst`,
   against it at FF. No fix has been tried
   (`runs/R30_scan_enable_and_route_mend.rst`).
 - The block's mean clock arrival, which integration must line up with the
-  neighbours' 595 ps (`doc/integration.rst`, Clocks), is known from R31's
-  routed top (480.0 ps at SS, 315.5 ps at FF), which does not sign off;
+  neighbours' 595 ps (`doc/integration.rst`, Clocks), is known from R33's
+  routed top (471.1 ps at SS, 308.4 ps at FF), which does not sign off;
   the figure of a released layout is open.
 - The top's tree stage took 3 h 39 min on 12 threads in R30 (89 minutes in
   R29), most of it in its passes over the gates and clusters (68 clusters
@@ -346,7 +349,12 @@ the top's layout, the top's own checks beside its sign-off, and the
 boundary comparison beside the hand-off; the top's sign-off starts once
 the slice's has ended, since its levels group reads the slice's report.
 From an empty build folder it runs to its end (the clean build of commit
-aaceb68, whose time is not known here). R29 on 12
+aaceb68, whose time is not known here). R33 (commit cabb084, on 12
+threads, from the top's route stage) took 2 h 6 min for the top's route,
+ECO and final stages (global route stage 79 minutes, detailed route 38
+minutes to no violation), 55 minutes for the top's sign-off, 4 for
+flat timing, 15 for the hand-off and 46 for the boundary comparison
+beside it: 3 h 55 min for the whole `make signoff`. R29 on 12
 threads took 37 minutes for the slice to its views, 10 minutes for the
 top's synthesis to placement, 89 minutes for the top's tree stage and 31
 minutes for its global route; its detailed route was stopped after 2 h 18
