@@ -135,4 +135,13 @@ Pending rows after R33
 
 ``signoff/pending`` was written again from these figures: the slack,
 electrical slew and record rows give R33's items, a row for port register
-skew was added, and the IR drop row was removed.
+skew was added, and the IR drop row was removed (commit 7809c41, which
+changes no input of a layout stage). ``signoff run signoff/depth_arbiter.toml
+-j 8`` at that commit, on R33's layout, took 44 minutes and gives:
+
+.. code-block:: text
+
+   SIGNOFF OPEN depth_arbiter (not signed off): 26 passed; open: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+with the same figures as R33's sign-off. The slice's sign-off, the own
+checks, flat timing and the hand-off were not run again at that commit.

@@ -458,7 +458,7 @@ a typical view only. Cells are standard cells without taps.
    * - R33
      - top from its route stage on R32's tree (slice signed off again)
      - cabb084, the build folder (``RUN=R33 make signoff NUM_CORES=12``), run to its end
-     - slice SIGNOFF PASS; top routed (0 router violations at the 8th pass), ECO over its limit, not applied; SIGNOFF FAIL on the empty IR drop row (1.18% VDD, 1.13% VSS pass) and port register skew (47.3 ps at SS), open on slack, slew and record (``R33_signoff_of_main.rst``)
+     - slice SIGNOFF PASS; top routed (0 router violations at the 8th pass), ECO over its limit, not applied; SIGNOFF FAIL on the empty IR drop row (1.18% VDD, 1.13% VSS pass) and port register skew (47.3 ps at SS), open on slack, slew and record; with the rows of commit 7809c41 the top's sign-off on this layout gives SIGNOFF OPEN (``R33_signoff_of_main.rst``)
      - -88.3 (335 endpoints); shift -4,817.2 at the sensor domain's scan enables
      - -3,956
      - -13.4 at FF (223 endpoints); shift -23.7 at FF (226)

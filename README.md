@@ -21,9 +21,9 @@ PASS with every check on R30's layout (`runs/R30_scan_enable_and_route_mend.rst`
 recorded at commit 5b5a44e), and again in R32 (from an empty build folder)
 and R33, with the recorded figures. R33 is `make signoff` of commit
 cabb084 run to its end (`runs/R33_signoff_of_main.rst`); it gives SIGNOFF
-FAIL on the top only for the pending row of IR drop, which nothing failed
-under (the row is gone since), and otherwise fails only items that
-`signoff/pending` lists, each with its R33 figure: setup -88.3 ps at SS
+FAIL on the top for the pending row of IR drop, under which nothing
+failed, and for port register skew, which no row listed. The misses, each
+in `signoff/pending` with its R33 figure: setup -88.3 ps at SS
 in func (335 endpoints, the worst from the slot queues' bank selects into
 `u_slice2/in_data`), hold -13.4 ps at FF in func (223 endpoints), shift
 setup -4.8 ns at SS from `scan_en` into the sensor domain's scan enables
@@ -31,8 +31,10 @@ setup -4.8 ns at SS from `scan_en` into the sensor domain's scan enables
 register skew 47.3 ps at SS (34 of 1,545 over 45.45 ps), slew (41 pins,
 40 of them on one net behind a placement buffer), and the record (R25's).
 Static IR drop passes (1.18% VDD, 1.13% VSS), as do routing, DRC, LVS,
-crossings, power and the rest. The documents and `signoff/pending` of the
-landed commit differ from cabb084's, and no input of a layout stage does.
+crossings, power and the rest. With the rows written from R33 (commit 7809c41,
+where no input of a layout stage differs from cabb084's), the top's
+sign-off on R33's layout gives SIGNOFF OPEN: every failing item stands
+under a row of `signoff/pending`, and no row is empty.
 The top's best sign-off is still R25 (SIGNOFF OPEN, of the RTL before
 commit fd96f59), where slack passed in both modes at every corner. Each
 figure below names its run, and `runs/runs.rst` gives each run's commit.
@@ -276,7 +278,9 @@ Open (figures in `signoff/pending`, `runs/R24_bank_select.rst`,
   a new extraction it stood at -38.8 ps (46 endpoints), so the ECO was not
   applied and the top misses setup by 38.1 ps at 249 endpoints
   (`runs/R27_eco_route.rst`).
-- Flat timing across both levels fails: R25 on hold at FF (-7.6 ps at 29
+- Flat timing across both levels fails: R33 on func setup (-79.0 ps at
+  SS, 359 endpoints), func hold (-13.4 ps at FF) and shift (-4,813.3 ps
+  setup at SS, -23.6 ps hold at FF), as its top does; R25 on hold at FF (-7.6 ps at 29
   endpoints, before the view fix), R26 on setup (-42.1 ps, no ECO) and on
   hold at FF (-1.3 ps at 4 endpoints behind a slice pin that the ECO had
   mended).
